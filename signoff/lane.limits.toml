@@ -1,0 +1,38 @@
+# lane: limits of the specification for the hardened lane partition
+
+kind = "block"
+kit  = "asap7"
+
+# planned size: twice the lane estimate of 25,000 cells
+cells = 50000
+
+[limits]
+# share of the 3% rail budget left to the lane, from its pins to its cells
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 5.0
+
+# clocks: functional mode
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+# clocks: scan shift mode
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.150]
