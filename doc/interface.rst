@@ -1,6 +1,6 @@
-===========================
+============================
 Sabik-VSE cluster interfaces
-===========================
+============================
 
 1 Overview
 ==========
@@ -262,6 +262,8 @@ and a request that was outstanding when the reset began is answered once, with
 an error reply, unless its reply had already been sent. The ring side holds the
 reset indication until the core side acknowledges it after release, so even a
 reset shorter than a ``ring_clk`` period is seen.
+A request that reaches a node within 10 ``ring_clk`` cycles after ``rst_n`` is
+released may still get an error reply, and a later one is served.
 
 A ring reset alone clears the words on the ring, and ``ring_out_valid`` is 0
 while it lasts. A request that was outstanding is lost with no reply, and the
