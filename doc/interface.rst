@@ -59,8 +59,9 @@ Port                   Width  Dir   Clock      Function
 ``scan_out``           40     out   shift      scan chain outputs
 =====================  =====  ====  =========  ==========================================
 
-``scan_en`` must be 0 in functional mode. In the RTL ``scan_out`` is tied to 0
-and ``scan_in`` is unused. The chains are inserted in the netlist.
+``scan_en`` must be 0 in functional mode. In the RTL the scan ports are wired
+to the lanes' scan ports, which the lane RTL ties to 0. The chains are
+inserted in the netlist.
 
 3 Query port
 ============
@@ -225,6 +226,9 @@ Address  Name        Type  Reset    Content
 0x04     INSERTS     RO    0x0000   list insertions in this search, bits [15:0]
 =======  ==========  ====  =======  ================================================
 
+SETS and INSERTS keep their values after a search and are cleared when the
+first query of the next batch is loaded.
+
 6.4 Lane registers (hops 1 to 4)
 --------------------------------
 
@@ -244,7 +248,8 @@ Address  Name        Type  Reset    Content
 0x07     (reserved)  RO    0x0000
 =======  ==========  ====  =======  ================================================
 
-The counters wrap, and are cleared at the start of each search.
+The counters wrap. They keep their values after a search and are cleared when
+the first pass of the next search is committed to the lane.
 
 7 Resets
 ========

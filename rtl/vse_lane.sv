@@ -400,12 +400,29 @@ module vse_lane #(
     .reg_error      (reg_error)
   );
 
+  //---- Register bank ---------------------------------------------------------
+
+  // Counters stay readable after a search and clear at the first commit of
+  // the next one.
+  logic search_open_q;
+  logic counter_clear;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || restart_q) begin
+      search_open_q <= 1'b0;
+    end else if (commit) begin
+      search_open_q <= 1'b1;
+    end
+  end
+
+  assign counter_clear = commit & ~search_open_q;
+
   vse_lane_regs #(
     .READ_BANKS (READ_BANKS)
   ) u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .restart        (restart_q),
+    .clear          (counter_clear),
     .finished_event (finished_event),
     .dropped_event  (dropped_event),
     .pass_event     (pass_event),

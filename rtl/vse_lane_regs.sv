@@ -8,7 +8,7 @@ module vse_lane_regs #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  restart,
+  input  logic                  clear,
 
   // events
   input  logic [READ_BANKS-1:0] finished_event,
@@ -53,7 +53,7 @@ module vse_lane_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || clear) begin
       passes_q   <= 8'd0;
       finished_q <= 16'd0;
       dropped_q  <= 16'd0;
