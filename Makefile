@@ -1,0 +1,173 @@
+#==============================================================================
+# Makefile
+# Lane and cluster from RTL through placement
+#==============================================================================
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+#---- Kit ----
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEF     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+TAP_CELL     := TAPCELL_ASAP7_75t_L
+
+CELL_GROUPS  := AO_LVT_%_nldm_211120.lib.gz INVBUF_LVT_%_nldm_220122.lib.gz \
+                OA_LVT_%_nldm_211120.lib.gz SIMPLE_LVT_%_nldm_211120.lib.gz \
+                SEQ_LVT_%_nldm_220123.lib
+LIB_SS := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,SS,$(CELL_GROUPS)))
+LIB_FF := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,FF,$(CELL_GROUPS)))
+LIB_TT := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,TT,$(CELL_GROUPS)))
+
+# Flip-flops that have no scan twin, the clock gates and the smallest drive
+# strengths stay out of synthesis. Layout may size scan flops.
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+DONT_USE_SYNTH  := $(DONT_USE_LAYOUT) SDF*
+
+#---- Design ----
+RTL_ALL := $(sort $(wildcard rtl/*.sv))
+RTL     := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+
+LANE    := build/lane
+CLUSTER := build/cluster
+
+LANE_MACROS    := fakeram_256x128
+CLUSTER_MACROS := fakeram7_64x256 fakeram_256x64
+LANE_VIEWS     := $(LANE)/views/vse_lane.lef $(LANE)/views/vse_lane_ss.lib $(LANE)/views/vse_lane_tt.lib \
+                  $(LANE)/views/vse_lane_ff.lib
+
+LIBERTY_lane    := $(LIB_SS) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+LIBERTY_lane_tt := $(LIB_TT) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+LIBERTY_lane_ff := $(LIB_FF) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+LEF_lane        := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(LANE_MACROS),$(LEF_DIR)/$(macro).lef)
+
+LIBERTY_cluster := $(LIB_SS) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib) $(LANE)/views/vse_lane_ss.lib
+LEF_cluster     := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef) $(LANE)/views/vse_lane.lef
+
+#---- Synthesis ----
+$(LANE)/1_synth.v: $(RTL) constraints/lane_func.sdc constraints/common.sdc tools/synth.tcl
+	$(call synthesize,$(LANE),vse_lane,constraints/lane_func.sdc,,$(LIBERTY_lane))
+
+# The cluster sees each lane as a hardened block, by the views of the
+# placed lane.
+$(CLUSTER)/1_synth.v: $(RTL) constraints/cluster_func.sdc constraints/common.sdc tools/synth.tcl $(LANE_VIEWS)
+	$(call synthesize,$(CLUSTER),vse_cluster,constraints/cluster_func.sdc,vse_lane,$(LIBERTY_cluster))
+
+#---- Floorplan and placement of a level ----
+# $(1) level. Stages that differ between the levels have a script of the
+# level's own name.
+define level_stages
+$(1)_SHARED := flow/setup.tcl flow/$(1)_settings.tcl $(wildcard flow/$(1)_geometry.tcl)
+
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl $$($(1)_SHARED)
+	$$(call layout,$(1),flow/floorplan.tcl,$$<,$$@)
+
+build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb flow/$(1)_macros.tcl
+	$$(call layout,$(1),flow/$(1)_macros.tcl,$$<,$$@)
+
+build/$(1)/2_3_pins.odb: build/$(1)/2_2_macros.odb flow/$(1)_pins.tcl
+	$$(call layout,$(1),flow/$(1)_pins.tcl,$$<,$$@)
+
+build/$(1)/2_4_taps.odb: build/$(1)/2_3_pins.odb flow/taps.tcl
+	$$(call layout,$(1),flow/taps.tcl,$$<,$$@)
+
+build/$(1)/2_5_grid.odb: build/$(1)/2_4_taps.odb flow/$(1)_grid.tcl
+	$$(call layout,$(1),flow/$(1)_grid.tcl,$$<,$$@)
+
+build/$(1)/2_6_scan_swap.odb: build/$(1)/2_5_grid.odb flow/scan_swap.tcl
+	$$(call layout,$(1),flow/scan_swap.tcl,$$<,$$@)
+
+build/$(1)/3_1_global.odb: build/$(1)/2_6_scan_swap.odb flow/global_place.tcl
+	$$(call layout,$(1),flow/global_place.tcl,$$<,$$@)
+
+build/$(1)/3_2_stitch.odb: build/$(1)/3_1_global.odb flow/$(1)_scan_stitch.tcl flow/scan_procs.tcl
+	$$(call layout,$(1),flow/$(1)_scan_stitch.tcl,$$<,$$@,build/$(1)/reports/scan_chains.txt)
+
+build/$(1)/3_3_detail.odb: build/$(1)/3_2_stitch.odb flow/detail_place.tcl
+	$$(call layout,$(1),flow/detail_place.tcl,$$<,$$@)
+
+# Stages that hand a netlist or a DEF on write them beside their checkpoint.
+build/$(1)/%.def build/$(1)/%.v: build/$(1)/%.odb ;
+
+build/$(1)/reports/placed_timing.txt: build/$(1)/3_3_detail.odb flow/report_placed.tcl
+	$$(call layout,$(1),flow/report_placed.tcl,$$<,build/$(1)/logs/report_placed.done,$$@)
+
+build/$(1)/reports/check/legalized.def: build/$(1)/3_2_stitch.odb flow/check_placed.tcl
+	$$(call layout,$(1),flow/check_placed.tcl,$$<,build/$(1)/logs/check_placed.done,build/$(1)/reports/check)
+
+build/$(1)/reports/floorplan_check.txt: build/$(1)/reports/check/legalized.def scripts/check_floorplan.py scripts/layout_data.py
+	python3 scripts/check_floorplan.py --settings flow/$(1)_settings.tcl \
+	    --floorplan build/$(1)/2_6_scan_swap.def --placed $$< \
+	    --lef $$(filter-out $(TECH_LEF),$$(LEF_$(1))) $(if $(filter cluster,$(1)),--lane-chains $(LANE)/reports/scan_chains.txt) \
+	    > $$@ || { cat $$@; false; }
+	tail -1 $$@
+
+build/$(1)/reports/vt_mix.txt: build/$(1)/3_3_detail.odb scripts/vt_mix.py
+	python3 scripts/vt_mix.py build/$(1)/3_3_detail.def --max-slvt 25 > $$@ || { cat $$@; false; }
+	cat $$@
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check
+$(1)-synth:     build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_6_scan_swap.odb
+$(1)-place:     build/$(1)/3_2_stitch.odb
+$(1)-detail:    build/$(1)/3_3_detail.odb
+$(1)-check:     build/$(1)/reports/floorplan_check.txt
+$(1):           build/$(1)/reports/placed_timing.txt build/$(1)/reports/vt_mix.txt doc/$(1)_placed.png
+endef
+
+$(eval $(call level_stages,lane))
+$(eval $(call level_stages,cluster))
+
+#---- Lane views for the cluster ----
+$(LANE)/views/vse_lane.lef: $(LANE)/3_3_detail.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_lef.done,$@,,lef)
+
+$(LANE)/views/vse_lane_ss.lib: $(LANE)/3_3_detail.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_ss.done,$@,,ss)
+
+$(LANE)/views/vse_lane_tt.lib: $(LANE)/3_3_detail.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_tt.done,$@,$(LIBERTY_lane_tt),tt)
+
+$(LANE)/views/vse_lane_ff.lib: $(LANE)/3_3_detail.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_ff.done,$@,$(LIBERTY_lane_ff),ff)
+
+#---- Equivalence ----
+$(LANE)/eq/report.json: $(LANE)/3_2_stitch.v $(RTL)
+	$(call equivalence,$(LANE),vse_lane,$(LANE)/3_2_stitch.v,,$(LIBERTY_lane))
+
+#---- Pictures ----
+# Cells are drawn only where a pixel covers less than about 0.2 um.
+PICTURE_WIDTH_lane    := 600
+PICTURE_WIDTH_cluster := 1800
+
+doc/%_placed.png: build/%/3_3_detail.odb flow/picture.tcl
+	env LEF_FILES="$(LEF_$*)" PICTURE_DEF=build/$*/3_3_detail.def PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	    > build/$*/logs/picture.log 2>&1
+	test -s $@
+
+#---- Continuous integration ----
+# The lane through global placement with its checks, then the proof of
+# that netlist against the RTL.
+.PHONY: ci-flow early check-floorplan-test
+ci-flow: $(LANE)/reports/floorplan_check.txt $(LANE)/eq/report.json
+
+# What the early sign-off run reads: the placed lane and the cluster's
+# netlist.
+early: $(LANE)/3_2_stitch.odb $(CLUSTER)/1_synth.v
+
+# The floorplan check must fail on a lane whose SRAM is turned.
+check-floorplan-test: $(LANE)/reports/check/legalized.def
+	sed -f tests/cases/lane_sram_turned.sed $< > $(LANE)/reports/check/sram_turned.def
+	! python3 scripts/check_floorplan.py --settings flow/lane_settings.tcl \
+	    --floorplan $(LANE)/2_6_scan_swap.def --placed $(LANE)/reports/check/sram_turned.def \
+	    --lef $(filter-out $(TECH_LEF),$(LEF_lane)) > $(LANE)/reports/check/sram_turned.txt
+	grep 'FAIL  macro orientation' $(LANE)/reports/check/sram_turned.txt
