@@ -4,6 +4,7 @@
 #==============================================================================
 
 include tools/tools.mk
+-include checks.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -45,7 +46,8 @@ LIBERTY_lane_tt := $(LIB_TT) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).
 LIBERTY_lane_ff := $(LIB_FF) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
 LEF_lane        := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(LANE_MACROS),$(LEF_DIR)/$(macro).lef)
 
-LIBERTY_cluster := $(LIB_SS) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib) $(LANE)/views/vse_lane_ss.lib
+LIBERTY_cluster    := $(LIB_SS) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib) $(LANE)/views/vse_lane_ss.lib
+LIBERTY_cluster_ff := $(LIB_FF) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib) $(LANE)/views/vse_lane_ff.lib
 LEF_cluster     := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef) $(LANE)/views/vse_lane.lef
 
 #---- Synthesis ----
@@ -89,6 +91,19 @@ build/$(1)/3_2_stitch.odb: build/$(1)/3_1_global.odb flow/$(1)_scan_stitch.tcl f
 
 build/$(1)/3_3_detail.odb: build/$(1)/3_2_stitch.odb flow/detail_place.tcl
 	$$(call layout,$(1),flow/detail_place.tcl,$$<,$$@)
+
+#---- Clock tree and routing of a level ----
+build/$(1)/4_1_tree.odb: build/$(1)/3_3_detail.odb flow/clock_tree.tcl
+	$$(call layout,$(1),flow/clock_tree.tcl,$$<,$$@)
+
+build/$(1)/4_2_repair.odb: build/$(1)/4_1_tree.odb flow/tree_repair.tcl
+	$$(call layout,$(1),flow/tree_repair.tcl,$$<,$$@)
+
+build/$(1)/5_1_global_route.odb: build/$(1)/4_2_repair.odb flow/global_route.tcl
+	$$(call layout,$(1),flow/global_route.tcl,$$<,$$@)
+
+build/$(1)/5_2_route.odb: build/$(1)/5_1_global_route.odb flow/detail_route.tcl
+	$$(call layout,$(1),flow/detail_route.tcl,$$<,$$@)
 
 # Stages that hand a netlist or a DEF on write them beside their checkpoint.
 build/$(1)/%.def build/$(1)/%.v: build/$(1)/%.odb ;
@@ -171,3 +186,21 @@ check-floorplan-test: $(LANE)/reports/check/legalized.def
 	    --floorplan $(LANE)/2_6_scan_swap.def --placed $(LANE)/reports/check/sram_turned.def \
 	    --lef $(filter-out $(TECH_LEF),$(LEF_lane)) > $(LANE)/reports/check/sram_turned.txt
 	grep 'FAIL  macro orientation' $(LANE)/reports/check/sram_turned.txt
+
+#---- Checks of the RTL and the early sign-off ----
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci model-test rtl-signoff early-signoff
+model-test:
+	python3 -m unittest discover -s model
+
+rtl-signoff:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/lane_rtl
+	signoff run signoff/cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cluster_rtl
+
+early-signoff: early
+	signoff run signoff/lane.toml --early $(LANE)/3_2_stitch.def --out $(SIGNOFF_OUT)/lane_early
+	signoff run signoff/cluster.toml --early $(CLUSTER)/1_synth.v --out $(SIGNOFF_OUT)/cluster_early
+
+# The test command of the repository
+ci: model-test rtl-signoff ci-flow check-floorplan-test early-signoff

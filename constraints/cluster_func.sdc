@@ -23,7 +23,6 @@ if {![info exists scan_enable_free]} {
     # Hold of the enable, counted from the same shift edge
     set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
-set_input_delay 0 -clock clk [get_ports scan_en]
 
 #---- Shared ----
 source constraints/common.sdc
@@ -43,6 +42,7 @@ set query_outputs  [get_ports query_tready]
 set result_inputs  [get_ports result_tready]
 set result_outputs [get_ports {result_tdata* result_tvalid result_tlast}]
 set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside 0        [get_ports scan_en]
 set_input_delay  {*}$outside -max 350 $fill_inputs
 set_input_delay  {*}$outside -min 0   $fill_inputs
 set_output_delay {*}$outside -max 350 $fill_outputs
@@ -57,8 +57,9 @@ set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0   $result_outputs
 
 #---- Scan ports ----
-# The chains carry no data in functional mode, so their ports leave the
-# whole cycle to the paths inside. Chain 36 runs on ring_clk.
+# The chains carry no data in functional mode. Their ports get half the
+# period outside, as the tester's pins would in a capture cycle. Chain 36
+# runs on ring_clk.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 40} {incr chain} {
@@ -66,10 +67,10 @@ for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$outside -max 0 $core_scan_in
-set_input_delay  {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 0 $core_scan_out
-set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay  {*}$outside -max 500 $core_scan_in
+set_input_delay  {*}$outside -min 0   $core_scan_in
+set_output_delay {*}$outside -max 500 $core_scan_out
+set_output_delay {*}$outside -min 0   $core_scan_out
 
 #---- Register ring ----
 set ring_inputs  [get_ports ring_in_*]
@@ -79,7 +80,7 @@ set_input_delay  {*}$outside -max 2000 $ring_inputs
 set_input_delay  {*}$outside -min 0    $ring_inputs
 set_output_delay {*}$outside -max 2000 $ring_outputs
 set_output_delay {*}$outside -min 0    $ring_outputs
-set_input_delay  {*}$outside -max 0    [get_ports {scan_in[36]}]
+set_input_delay  {*}$outside -max 2500 [get_ports {scan_in[36]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in[36]}]
-set_output_delay {*}$outside -max 0    [get_ports {scan_out[36]}]
+set_output_delay {*}$outside -max 2500 [get_ports {scan_out[36]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[36]}]

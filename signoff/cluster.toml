@@ -33,6 +33,41 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+#---- Lanes ----
+[[macro]]
+name = "vse_lane"
+lef  = "build/lane/views/vse_lane.lef"
+gds  = "build/lane/6_final.gds"
+lib  = { slow = "build/lane/views/vse_lane_ss.lib", typical = "build/lane/views/vse_lane_tt.lib", fast = "build/lane/views/vse_lane_ff.lib" }
+
+#---- Scan ports ----
+# In functional mode the chains carry no data, and their ports keep half
+# the period outside.
+[[timing.port]]
+name      = ["scan_in[36]", "scan_out[36]"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# Shift mode runs both clocks at 10 ns; ports keep 30% of that outside.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
 #---- Scan ----
 [[inserted]]
 hold   = { scan_en = 0 }

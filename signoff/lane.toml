@@ -35,6 +35,15 @@ output_ns = [0.0, 0.6]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
 
+# Shift mode runs both clocks at 10 ns; ports keep 60% of that outside.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
 #---- Scan ----
 [[inserted]]
 hold   = { scan_en = 0 }
