@@ -398,8 +398,10 @@ module vse_result_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_tvalid <= 1'b0;
+      result_tlast  <= 1'b0;
     end else if (out_load) begin
       result_tvalid <= 1'b1;
+      result_tlast  <= fifo_word[fifo_read][56:53] == 4'd15;
     end else if (result_tready) begin
       result_tvalid <= 1'b0;
     end
@@ -408,7 +410,6 @@ module vse_result_writer (
   always_ff @(posedge clk) begin
     if (out_load) begin
       result_tdata[56:0] <= fifo_word[fifo_read];
-      result_tlast       <= fifo_word[fifo_read][56:53] == 4'd15;
     end
   end
 
