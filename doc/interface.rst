@@ -9,15 +9,16 @@ The cluster (``vse_cluster``) scores resident blocks of int8 vectors against up
 to 16 int8 queries of 128 dimensions and returns the 16 best lines of each
 query. It has four streaming ports and one register ring, all listed below.
 Every stream follows AXI4-Stream rules: a transfer happens on a rising edge of
-``clk`` where ``TVALID`` and ``TREADY`` are both high, a source never withdraws
-a beat once ``TVALID`` is high, and ``TREADY`` may depend on ``TVALID``.
+``clk`` where ``TVALID`` and ``TREADY`` are both high, and a source never
+withdraws a beat once ``TVALID`` is high. The cluster drives every ``TREADY`` from a
+register, independent of ``TVALID``.
 
 A search runs in four phases:
 
 1. Query load. The dispatcher sends 1 to 16 queries on the query port.
-2. Fill and scan. The memory controller sends block sets on the fill port.
-   Scanning starts once the query batch is complete and a block set is held by
-   all four lanes.
+2. Fill and scan. The memory controller sends block sets on the fill port,
+   which is open from query load on. Scanning starts once the query batch is
+   complete and a block set is held by all four lanes.
 3. End of scan. The memory controller sends the end-of-scan mark.
 4. Result output. After the last score is inserted, the cluster streams 16
    results for every loaded query on the result port and then returns to
@@ -38,14 +39,14 @@ Port                   Width  Dir   Clock      Function
 ``fill_tdata``         256    in    clk        fill beat
 ``fill_tvalid``        1      in    clk
 ``fill_tready``        1      out   clk
-``fill_tlast``         1      in    clk        last beat of a lane packet
+``fill_tlast``         1      in    clk        not used, beat counts decide
 ``fill_tdest``         2      in    clk        lane number, 0 to 3
 ``fill_tuser``         1      in    clk        1 on a descriptor beat
 ``query_tdata``        128    in    clk        16 int8 elements
 ``query_tvalid``       1      in    clk
 ``query_tready``       1      out   clk
-``query_tlast``        1      in    clk        last (eighth) beat of a query
-``query_tuser``        1      in    clk        with ``query_tlast``: last query of the batch
+``query_tlast``        1      in    clk        not used, beat counts decide
+``query_tuser``        1      in    clk        on the eighth beat: last query of the batch
 ``result_tdata``       64     out   clk        one result entry
 ``result_tvalid``      1      out   clk
 ``result_tready``      1      in    clk
@@ -59,9 +60,10 @@ Port                   Width  Dir   Clock      Function
 ``scan_out``           40     out   shift      scan chain outputs
 =====================  =====  ====  =========  ==========================================
 
-``scan_en`` must be 0 in functional mode. In the RTL the scan ports are wired
-to the lanes' scan ports, which the lane RTL ties to 0. The chains are
-inserted in the netlist.
+``scan_en`` must be 0 in functional mode. In the RTL, chains 0 to 36 are wired
+to the lanes' scan ports, which the lane RTL ties to 0, and ``scan_out`` of
+chains 37 to 39 is 0. The chains are inserted in the netlist (Sabik-VSE
+cluster specification, section 12).
 
 3 Query port
 ============
@@ -70,8 +72,9 @@ inserted in the netlist.
 ----------
 
 A query is eight beats of 16 int8 elements, element ``16 b + i`` of beat ``b``
-in ``query_tdata[8 i + 7 : 8 i]``. ``query_tlast`` is 1 on the eighth beat and
-0 on the others. Queries are numbered 0, 1, 2, ... in the order they arrive.
+in ``query_tdata[8 i + 7 : 8 i]``. The count of beats alone ends a query, and
+``query_tlast`` is not used. Queries are numbered 0, 1, 2, ... in the order
+they arrive.
 
 A batch ends with the query whose eighth beat has ``query_tuser`` = 1, or with
 the sixteenth query. ``query_tuser`` is ignored on other beats.
@@ -79,10 +82,10 @@ the sixteenth query. ``query_tuser`` is ignored on other beats.
 3.2 Flow control
 ----------------
 
-``query_tready`` is 1 only in the query-load phase, after reset has been
-released and before the batch has ended. A beat with ``query_tlast`` = 0 on the
-eighth beat, or 1 on another beat, is taken as if the flag were correct; the
-count of beats decides the query boundary.
+``query_tready`` is 1 only in the query-load phase, from the cycle after the
+core domain leaves reset until the batch has ended. It also falls for five
+cycles after the eighth beat of each query, while that query is written into
+the query buffer.
 
 Loading a query clears the valid bit of its threshold, so a query never
 inherits the threshold of an earlier query of the same number.
@@ -95,8 +98,9 @@ inherits the threshold of an earlier query of the same number.
 
 Each lane receives its part of a block set as one packet on the fill port,
 addressed by ``fill_tdest``: one descriptor beat (``fill_tuser`` = 1) followed
-by 256 data beats (``fill_tuser`` = 0), the last with ``fill_tlast`` = 1.
-A lane's part holds two blocks of up to 32 lines, one for each read bank.
+by exactly 256 data beats (``fill_tuser`` = 0). The count of data beats ends a
+packet, and ``fill_tlast`` is not used. A lane's part holds two blocks of up to
+32 lines, one for each read bank.
 
 The descriptor beat carries, for bank ``k`` (0 or 1):
 
@@ -114,7 +118,8 @@ and bank 1's in ``fill_tdata[255:128]``. Word ``8 l + m`` is plane ``m`` of
 line ``l``: bit ``d`` is bit ``m`` of element ``d`` of the line. Plane 7 is the
 sign plane. A line's vector ID is its block's base ID plus ``l``, modulo 2^24.
 Lines at or beyond the line count are never scanned, and their words may hold
-anything.
+anything. A data beat addressed to a lane that has no open packet is
+discarded.
 
 4.2 Order of packets
 --------------------
@@ -124,29 +129,38 @@ be sent to the four lanes in any order and interleaved beat by beat, but every
 lane's packet of set ``s`` must be complete before any beat of set ``s + 1``
 is sent. A set starts scanning only when all four lanes hold it.
 
-The cluster does not check this rule. A controller that sends set ``s + 2`` to
-a lane before another lane has set ``s`` can find ``fill_tready`` low for
-good, because that lane has no free memory until set ``s`` starts.
+The cluster does not check this rule. It holds back a descriptor addressed to
+a lane that already has its packet of the open set, and every later beat waits
+behind the held descriptor. A controller that breaks the order therefore
+stalls the port for good, because the beats that would complete the open set
+are queued behind the held descriptor.
 
 4.3 End of scan
 ---------------
 
-The end-of-scan mark is a single beat with ``fill_tuser`` = 1,
-``fill_tdata[255]`` = 1 and ``fill_tlast`` = 1. ``fill_tdest`` is ignored.
-It closes the current set: a lane that has no packet of that set is given an
-empty one (both line counts 0). It then ends the search once every set has
-been scanned against every query. An end-of-scan mark with no set open closes
-nothing.
+The end-of-scan mark is a single beat with ``fill_tuser`` = 1 and
+``fill_tdata[255]`` = 1. ``fill_tdest`` and ``fill_tlast`` are ignored. A set
+is open from the cycle its first descriptor goes to a lane until every lane
+holds its packet. The mark closes the open set. A lane that is partway
+through its packet is padded with zero data beats up to the 256th, and a lane
+that has no packet of the set is given an empty one, a lone descriptor with
+both line counts 0. Lines below the line count whose words were padded are
+scanned as zero vectors. The set then starts like any other, and the search
+ends once every set has been scanned against every query. A mark with no set
+open closes nothing.
 
 4.4 Flow control
 ----------------
 
-``fill_tready`` is 0 while the core domain is in reset, in the first cycles
-after its release until every lane is ready, during result output, and from
-the end-of-scan mark until the results of that search have been sent. It is
-also 0 for a descriptor beat addressed to a lane whose two memory pairs both
-hold sets that are not finished. Once a lane's descriptor is taken, that
-lane's 256 data beats are never refused for want of memory.
+``fill_tready`` is 0 while the core domain is in reset and until every lane
+has reported that it is out of reset, a few cycles after release. It falls in
+the cycle after the end-of-scan mark is taken and stays 0 through result
+output, until the cluster returns to query load.
+
+A descriptor is held inside the cluster when its lane has no free memory pair
+(section 8.2) or already has its packet of the open set. The port then takes
+at most one more beat and holds ``fill_tready`` at 0 until the held descriptor
+can go. Data beats of an open packet are never held for want of memory.
 
 5 Result port
 =============
@@ -200,16 +214,22 @@ request that no node takes leaves on ``ring_out`` as it came, less the hops.
 
 The node answers a request with a reply of the same address and hop 0. A read
 reply carries the register's value in its data word, a write reply the value
-written. The kind is 3 (error) for an address that is not in the node's map or
-when the node's core domain is in reset. A write to a read-only register is
-ignored and answered with kind 2.
+written. The kind is 3 (error) for an address that is not in the node's map
+and around a core reset (section 7). An error reply carries the written value
+for a write and 0 for a read. A write to a read-only register is ignored and
+answered with kind 2.
 
 6.2 Rules
 ---------
 
 Only one request may be outstanding on the whole ring. The host sends the next
-request only after the reply to the previous one has left ``ring_out``. Words
-that arrive while a node is holding a request are lost with no reply.
+request only after the reply to the previous one has left ``ring_out``.
+
+A node drops every word that reaches it while it holds a request, passing
+words included, from the cycle after the request's data word until its
+reply's data word is sent. A header that is not followed by a word in the
+next cycle is dropped with no reply, and the next word after a gap is always
+taken as a header.
 
 6.3 Cluster registers (hop 0)
 -----------------------------
@@ -220,7 +240,7 @@ The cluster's register map is given in the following table.
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
 0x00     ID          RO    0x5A01   block identifier
-0x01     STATUS      RO    0x0000   [1:0] phase (0 load, 1 scan, 2 drain, 3 output), [6:2] queries loaded, [7] end-of-scan seen
+0x01     STATUS      RO    0x0000   [1:0] phase (0 load, 1 scan, 2 scan after the end-of-scan mark, 3 output), [6:2] queries loaded, [7] end-of-scan seen
 0x02     SETS        RO    0x0000   block sets started in this search
 0x03     SCRATCH     RW    0x0000   no function
 0x04     INSERTS     RO    0x0000   list insertions in this search, bits [15:0]
@@ -233,7 +253,7 @@ first query of the next batch is loaded.
 --------------------------------
 
 Every lane has the register map below. Addresses 0x06 and 0x07 are reserved for
-later revisions; in this revision they read 0 and ignore writes.
+later revisions. In this revision they read 0 and ignore writes.
 
 =======  ==========  ====  =======  ================================================
 Address  Name        Type  Reset    Content
@@ -254,44 +274,85 @@ the first pass of the next search is committed to the lane.
 7 Resets
 ========
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain of every
-level. Each is asserted asynchronously and released through two flip-flops of
-its domain at each level.
+7.1 Reset and release
+---------------------
 
-A core reset alone aborts the search. Queries, lists, thresholds, block sets
-and counters are lost, and memory contents are kept but never read before they
-are written again. While the core domain is in reset, ``fill_tready`` and
-``query_tready`` are 0 and ``result_tvalid`` is 0. The ring keeps running:
-every node whose core domain is in reset answers a request with an error reply,
-and a request that was outstanding when the reset began is answered once, with
-an error reply, unless its reply had already been sent. The ring side holds the
-reset indication until the core side acknowledges it after release, so even a
-reset shorter than a ``ring_clk`` period is seen.
-A request that reaches a node within 10 ``ring_clk`` cycles after ``rst_n`` is
-released may still get an error reply, and a later one is served.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, in the
+cluster and in every lane. Each is asserted asynchronously and released
+through a two-flop synchronizer of its domain at each level, so a domain
+leaves reset at the second rising edge of its clock after its pin rises. Every
+register takes its reset synchronously, and both clocks must run while either
+reset is asserted.
 
-A ring reset alone clears the words on the ring, and ``ring_out_valid`` is 0
-while it lasts. A request that was outstanding is lost with no reply, and the
-host sends it again. A register write that has reached the core side is done
-once and never repeated, and no reply is sent for a request made before the
-reset. Scanning goes on untouched.
+At power-up both resets must be asserted together for at least 6 ``ring_clk``
+cycles. The reset handshake of the ring nodes is held in flops without a
+reset, and it starts from a known state only if the two resets overlap
+(Sabik-VSE cluster specification, section 11.2).
 
-After either reset is released, a transfer may be offered in the first cycle.
-It is taken as soon as the port's ready signal is 1.
+While the core domain is in reset, ``fill_tready``, ``query_tready`` and
+``result_tvalid`` are 0. While the ring domain is in reset, ``ring_out_valid``
+is 0, and every word on ``ring_in`` is dropped, including words sampled at the
+first two ``ring_clk`` edges after ``ring_rst_n`` rises. After either reset, a
+stream transfer may be offered in the first cycle and is taken as soon as the
+port's ready signal is 1, and a ring request may be sent from the third
+``ring_clk`` edge after ``ring_rst_n`` rises.
+
+7.2 Reset of one domain
+-----------------------
+
+The outcome of a reset of one domain alone is given in the following table.
+No ring request is replayed or invented, and every request gets at most one
+reply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Core reset alone
+     - Ring reset alone
+   * - search
+     - Aborted. Queries, lists, thresholds, block sets and counters are lost.
+       The cluster returns to query load.
+     - Goes on untouched.
+   * - memory contents
+     - Kept, and never read before they are written again.
+     - Kept.
+   * - registers
+     - Back to their reset values, SCRATCH included.
+     - Unchanged, apart from a write that reached the core side.
+   * - ring words
+     - Keep moving through every node.
+     - Cleared.
+   * - request outstanding at the reset
+     - One reply. It has kind 2 if the node had done the access and its
+       reply reached the ring side before the reset did, and kind 3
+       otherwise.
+     - No reply, and the host sends it again. A write is done at most once.
+       It is done if it reached the core side before the reset did, and it
+       is never repeated.
+   * - new request
+     - Kind 3 while the core domain is in reset. Up to 10 ``ring_clk`` cycles
+       after ``rst_n`` rises it may still get kind 3, and a later request is
+       served.
+     - Held by the node until its handshake ends, within 10 ``ring_clk``
+       cycles after ``ring_rst_n`` rises, and then served. It is never
+       refused.
 
 8 Lane ports
 ============
 
-Every lane input and output is registered inside the lane. The cluster may use
-60% of the core period on each side of the boundary. Lane ports are listed in
-the following table.
+Every lane port on ``clk`` is registered inside the lane, and the cluster may
+use 60% of the core period on each side of the boundary. The ring ports on
+``ring_clk`` pass through the decode of the lane's ring node before their
+first register. Lane ports are listed in the following table.
 
 =====================  =====  ====  ================================================
 Port                   Width  Dir   Function
 =====================  =====  ====  ================================================
-``clk``, ``rst_n``     1      in    core clock and reset
+``clk``, ``rst_n``     1      in    core clock and reset, synchronized in the lane
 ``ring_clk``           1      in    ring clock
-``ring_rst_n``         1      in    ring reset
+``ring_rst_n``         1      in    ring reset, synchronized in the lane
 ``scan_en``            1      in    scan shift enable
 ``scan_in``            10     in    chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
 ``scan_out``           10     out
@@ -326,16 +387,26 @@ Port                   Width  Dir   Function
 ``ring_out_valid``     1      out
 =====================  =====  ====  ================================================
 
+The cluster passes ``rst_n`` and ``ring_rst_n`` to the lanes as they come from
+its pins. It opens the fill port only after it has seen ``ctl_ready`` from
+every lane.
+
 8.1 Passes
 ----------
 
 A pass scans one block set against one query. The passes of a search run in
 the order (set 0, query 0), (set 0, query 1), ..., (set 0, query N-1),
 (set 1, query 0), and so on. Pass ``p`` uses slot ``p mod 2``. The cluster
-loads a slot with four ``qload`` words; the word with ``qload_word`` = 3
-commits the slot and enables its pass. ``qload_query``, ``qload_pos``,
-``qload_thr``, ``qload_thr_valid`` and ``qload_newset`` are taken from that
-word. ``qload_newset`` is 1 for the first pass of each set, including pass 0.
+loads a slot with four ``qload`` words in order. Every word carries the
+query's current threshold from the table of the top-k unit, and the word with
+``qload_word`` = 3 commits the slot and enables its pass. ``qload_query``,
+``qload_pos``, ``qload_thr``, ``qload_thr_valid`` and ``qload_newset`` are
+taken from that word.
+
+``qload_newset`` is 1 for the first pass of each set, including pass 0. A
+commit with ``qload_newset`` = 1 switches the lane to its other memory pair,
+and the first one after reset or ``ctl_restart`` selects pair 0. A commit with
+``qload_newset`` = 0 scans the pair of the commit before it.
 
 The cluster loads the slot of pass ``p + 2`` only after all four lanes have
 sent the end-of-pass marker of pass ``p``, and commits a pass with
@@ -345,26 +416,44 @@ cycles after the set's last fill beat went to any lane.
 8.2 Fill
 --------
 
-After reset and after ``ctl_restart`` a lane has two free memory pairs. Sets
-fill them alternately, starting with pair 0. The cluster keeps a credit count
-for each lane, starts it at 2 and takes one for each descriptor it forwards;
-``fill_free`` returns one. A lane frees a pair when it has begun the next set
-and no context still reads the pair. ``ctl_restart`` frees both pairs without
-a pulse.
+Every descriptor beat moves filling to the other memory pair and restarts the
+write address at 0, and the data beats that follow are written at consecutive
+addresses. Sets therefore fill the pairs alternately, starting with pair 0
+after reset and after ``ctl_restart``, and an empty packet may be a descriptor
+alone.
+
+A pair returns to filling once a pass with ``qload_newset`` = 1 has been
+committed on the other pair and no committed pass still uses it. A pass stays
+committed until its end-of-pass marker is queued. The lane then sends one
+``fill_free`` pulse. It sends at most one a cycle, so when both pairs are
+freed together, pair 1's pulse follows a cycle later. ``ctl_restart`` frees
+both pairs without a pulse.
+
+The cluster keeps a credit count for each lane, starts it at 2 after reset
+and after ``ctl_restart``, takes one for each descriptor it forwards and
+returns one for each ``fill_free`` pulse.
 
 8.3 Scores
 ----------
 
-The lane keeps four credits toward the hub after reset. It sends a score word
-only while it holds a credit, and the hub returns one with ``score_credit``
-each time it takes a word from its queue for that lane. After the last score
-of a pass, the lane sends an end-of-pass marker for it, with the pass's slot
-and query. Scores and markers of one lane arrive in the order sent.
+The lane holds four credits toward the hub after reset, and ``ctl_restart``
+leaves them unchanged. It sends a word only while it holds a credit, and the
+hub returns one with ``score_credit`` each time it takes a word from its queue
+for that lane. After the last score of a pass, the lane sends an end-of-pass
+marker for it, with the pass's slot and query and with value and ID 0.
+Markers are sent in pass order, and each takes a place in the lane's score
+queue and a hub credit like a score. Scores and markers of one lane arrive in
+the order sent.
 
 8.4 Thresholds
 --------------
 
 A slot takes ``thr_value`` when ``thr_query`` equals its query and the value
-is greater than the slot's threshold, or the slot has none. The top-k unit
-broadcasts the threshold of a query whenever an insertion changes the 16th
-entry of a full list.
+is greater than the slot's threshold, or the slot has none. At a commit, a
+broadcast for the committed query in the same cycle is merged with
+``qload_thr`` by taking the larger, or the broadcast alone if
+``qload_thr_valid`` is 0. ``ctl_restart`` leaves both slots without a threshold.
+
+The top-k unit broadcasts the threshold of a query whenever an insertion
+leaves its list full, which is the insertion that fills the list and every
+later one.

@@ -67,9 +67,11 @@ The accumulator runs from the sign plane down::
     a(7)  = -p(7)
     a(m)  = 2 a(m+1) + p(m)        for m = 6 to 0
 
-After plane ``m`` the partial score is a(m) 2^m, and a(0) is the score. The
-largest score is 2^21 = 2,097,152 (every element -128 in both), and the
-smallest is -128 x 127 x 128 = -2,080,768.
+After plane ``m`` the partial score is a(m) 2^m, and a(0) is the score. A
+bank keeps the partial score itself rather than a(m), adding p(m) shifted left
+by ``m``, which gives the same values. The largest score is 2^21 = 2,097,152
+(every element -128 in both), and the smallest is -128 x 127 x 128 =
+-2,080,768.
 
 2.4 Remainder bound and drop test
 ---------------------------------
@@ -140,8 +142,10 @@ on to the next pass and the next block set without draining.
 The top-k unit keeps a threshold table with T and a valid bit for each of the
 16 queries. Each T sent to the lanes carries a query number, and a slot takes
 only a T that matches its query. The loader sends the current T of a query
-with its planes and P. A reloaded slot thus cannot test against the threshold
-of the query that held it before.
+with its planes and P, and the slot takes it from the word that commits it,
+merged with any broadcast of the same cycle (Sabik-VSE cluster interfaces,
+section 8.4). A reloaded slot thus cannot test against the threshold of the
+query that held it before.
 
 Loading a query clears the valid bit of its threshold. A new batch reuses the
 numbers 0 to 15, and this keeps a query from inheriting the threshold of an
@@ -163,23 +167,31 @@ A block set holds one block of up to 32 lines for each read bank of each
 lane, 256 lines at two banks. Each block carries its line count and base
 vector ID, and the scheduler admits only lines below the count, so a short
 last set is scanned without stale lines. A set starts only when all four lanes
-hold it. A memory pair returns to filling only when no context holds it and
-every query has finished with it, and until then the lane refuses its next
-descriptor.
+hold it.
+
+A lane scans one memory pair while the other fills. The first pass of a set
+switches the lane to the other pair, and a pair returns to filling once a pass
+of a newer set has been committed on the other pair and no committed pass
+still uses it. A pass stays committed until its end-of-pass marker, which
+follows the last line of the pass out of the pipeline, so no context still
+reads a freed pair. The cluster counts the free pairs of each lane and holds
+back a descriptor for a lane that has none (Sabik-VSE cluster interfaces,
+sections 4.4 and 8.2).
 
 The memory controller must complete every lane's packet of block set ``s``
 before it sends any beat of set ``s + 1`` (Sabik-VSE cluster interfaces,
-section 4.2). A lane frees a memory pair only after the next set has started.
-A controller that runs one lane ahead can leave that lane with no free memory
-while another lane still lacks set ``s``, and because no beat can be withdrawn
-under AXI4-Stream the cluster then waits for good. The cluster does not check
-the order.
+section 4.2). The cluster does not check the order, but it holds back a
+descriptor for a lane that already has its packet of the open set, and every
+later beat waits behind it. Because no beat can be withdrawn under
+AXI4-Stream, a controller that breaks the order leaves the rest of set ``s``
+queued behind the held descriptor, and the cluster waits for good.
 
 The fill port's end-of-scan mark (Sabik-VSE cluster interfaces, section 4.3)
-closes the last set. A lane that has no packet of that set is given an empty
-one with zero lines, and the set then starts like any other. The search ends
-when every set has been scanned against every query, and results are sent
-after the last score is inserted.
+closes the last set. A lane cut off inside its packet is padded with zero
+beats, and a lane that has no packet of that set is given an empty one, a
+lone descriptor with both line counts 0. The set then starts like any other.
+The search ends when every set has been scanned against every query, and
+results are sent after the last score is inserted.
 
 4 Units
 =======
@@ -231,8 +243,8 @@ corner of the L. The units of each level are listed in the following table.
    * - cluster
      - fill distributor
      - Routes each fill beat to the lane named by ``fill_tdest``, keeps the
-       fill credits of each lane, turns the end-of-scan mark into empty
-       packets.
+       fill credits of each lane, holds back descriptors that cannot go yet,
+       closes the last set at the end-of-scan mark.
    * - cluster
      - result writer
      - Saves changed lists and restores saved ones in the result buffer,
@@ -272,7 +284,8 @@ following table.
      - Rest of the weighted population count, p(m) registered.
    * - S4 accumulate
      - t+4
-     - a(m) = 2 a(m+1) + p(m), and R(m) from P.
+     - Partial score a(m) 2^m and bound a(m) 2^m + R(m) registered. R(m) is
+       formed from P in S2 and S3.
    * - S5 test
      - t+5
      - Drop test against the T of the context's slot.
@@ -283,30 +296,33 @@ following table.
 
 A finished line needs a score-port entry. The scheduler reserves one when it
 starts the read of the last plane of a line and releases it if the line drops,
-so no score is lost when the hub falls behind. A context that finds no free
-entry waits, and the bank serves another context meanwhile. Sixteen entries
-cover the 14 lines that the two banks of a lane can finish in one seven-cycle
-round.
+so no score is lost when the hub falls behind. An end-of-pass marker claims
+its entry first, and then the banks in order. A context that finds no free
+entry skips its issue cycle and tries again one round later, and the other
+contexts of the bank go on. Sixteen entries cover the 14 lines that the two
+banks of a lane can finish in one seven-cycle round.
 
 6 Threshold path
 ================
 
 A finished score must change the T seen by all four lanes within 8 cycles
-when no other lane competes. The planned path is given in the following
-table. It takes 6 cycles and leaves two for registers that the corner of the
-L may need.
+when no other lane competes. The path of the RTL is given in the following
+table. It takes the whole 8 cycles, so no register can be added on the way,
+at the corner of the L or elsewhere, without missing the limit.
 
-=====  =================  ==================================================
-Cycle  Place              Event
-=====  =================  ==================================================
-0      lane S5            last-plane test passed, score registered
-1      lane score port    score leaves the lane
-2      hub                pipeline register near the top-k unit
-3      top-k unit         insertion, list and T registered
-4      hub                T pipeline register
-5      lane               ``thr_`` input register
-6      lane S5            first drop test with the new T
-=====  =================  ==================================================
+=====  =====================  ==============================================
+Cycle  Place                  Event
+=====  =====================  ==============================================
+0      lane S5                last-plane test passed, result registered
+1      lane S6                score written into the score-port queue
+2      lane score port        output register, score leaves the lane
+3      hub                    arrival register
+4      top-k unit             input register
+5      top-k unit             insertion, list, table and broadcast registered
+6      lane                   ``thr_`` input register
+7      lane query store       threshold of the slot registered
+8      lane S5                first drop test with the new T
+=====  =====================  ==============================================
 
 7 Memories
 ==========
@@ -343,9 +359,9 @@ listed in the following table.
      - ``fakeram_256x64``
      - 16.72 x 42.0
      - 1
-     - Word 16 q + r is rank r of the saved list of query q, with score in
-       bits 23:0, vector ID in bits 47:24 and valid in bit 52. Other bits
-       are 0.
+     - Word 16 q + r is rank r of the saved list of query q, in the result
+       format (Sabik-VSE cluster interfaces, section 5) with the query and
+       rank fields 0. An empty entry is saved as 0.
 
 A lane's SRAMs form two memory pairs, pair ``k`` being SRAM ``k`` of each
 bank. A pair is either filled or scanned, never both, because the macros have
@@ -420,9 +436,9 @@ result            ``clk``       0.50 ns
 register ring     ``ring_clk``  2.0 ns
 ================  ============  ==============
 
-Every lane port is registered inside the lane, and the cluster may use 60% of
-the core period on each lane input and output (Sabik-VSE cluster interfaces,
-section 8).
+Every lane port on ``clk`` is registered inside the lane, and the cluster may
+use 60% of the core period on each lane input and output (Sabik-VSE cluster
+interfaces, section 8).
 
 Clock-domain crossings exist only inside the ring nodes. Every crossing path
 is constrained by ``set_max_delay 1.0`` with ``set_false_path -hold``. The
@@ -455,56 +471,51 @@ cannot meet a request on its way out.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain of every
 level. Each is asserted asynchronously and released through a two-flop
-synchronizer of its domain at each level. Registers take a synchronous reset
-from that synchronizer, because no ASAP7 scan flop has an asynchronous reset,
-and only control state is reset. No port accepts a transfer while the logic
-behind it is in reset.
+synchronizer of its domain at each level, and the lanes receive both pins
+unsynchronized from the cluster. Registers take a synchronous reset from that
+synchronizer, because no ASAP7 scan flop has an asynchronous reset, and only
+control state is reset. No port accepts a transfer while the logic behind it
+is in reset.
 
-The outcome of a reset of one domain alone is given in the following table,
-in the terms of Sabik-VSE cluster interfaces, section 7.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Item
-     - Core reset alone
-     - Ring reset alone
-   * - search
-     - Aborted. Queries, lists, thresholds, block sets and counters are lost.
-     - Goes on untouched.
-   * - SRAM contents
-     - Kept, and never read before they are written again.
-     - Kept.
-   * - stream ports
-     - ``fill_tready``, ``query_tready`` and ``result_tvalid`` are 0.
-     - Unchanged.
-   * - ring words
-     - Keep moving.
-     - Cleared, and ``ring_out_valid`` is 0 while the reset lasts.
-   * - new request to a node
-     - Error reply until the node's ring side has seen the release.
-     - Held by the node after release and served when the handshake ends.
-   * - request outstanding at the reset
-     - Answered once with an error reply, unless its reply was already sent.
-     - Lost with no reply. The host sends it again.
-   * - write that has reached the core side
-     - Lost with the registers.
-     - Done once and never repeated.
-
-After either reset is released, a transfer may be offered in the first cycle
-and is taken as soon as the port's ready signal is 1. How long a node may go
-on giving error replies after ``rst_n`` is released is bounded in Sabik-VSE
-cluster interfaces, section 7.
+A core reset alone aborts the search and returns the cluster to query load,
+while the ring keeps moving and answers requests for core registers with
+error replies until the core domain is back. A ring reset alone clears the
+ring and leaves the search untouched, and a request outstanding at the reset
+is lost. Neither replays or invents a ring request, and no node waits for a
+reply that cannot come. The outcome at each port, and the windows around each
+release, are given in Sabik-VSE cluster interfaces, section 7.
 
 11.2 Reset handshake
 --------------------
 
-Each domain's reset is held in a flag until the other domain acknowledges it.
-The flags, the acknowledgements and the toggles are flops that keep running
-through either reset, so a core reset shorter than one ``ring_clk`` period
-still leaves its flag set until the ring side has seen it. The handshake for a
-reset of domain A, seen by domain B, is given in the following table.
+Each ring node crosses two toggles, the ring side's request toggle and the
+core side's reply toggle. Each side also sends a reset flag and an
+acknowledgement of the other side's flag. All six cross through two-flop
+synchronizers. The flags, the acknowledgements, the toggles and the copies of
+the toggles that each side keeps have no reset, so that they work through
+either reset. The handshake follows these rules:
+
+* A side's synchronized reset sets a pending bit, and the pending bit raises
+  the side's flag only once the other side's acknowledgement is low. A reset
+  that comes while an earlier flag is still acknowledged therefore starts a
+  new handshake rather than merging into the old one.
+* A side acknowledges the other side's flag only while it is out of reset
+  itself.
+* A side clears its own toggle as soon as the other side has acknowledged
+  its flag, even while its reset lasts. After its release it keeps the flag
+  up for a settle time and then drops it. The core side waits 15 ``clk``
+  cycles, which span two ``ring_clk`` periods and the 1.0 ns crossing bound,
+  and the ring side waits 2 ``ring_clk`` cycles, which span the core side's
+  synchronizer several times over. The cleared toggle has therefore crossed
+  before the flag falls.
+* Each side copies the other side's toggle every cycle and ignores a change
+  while the sender's flag, or its own acknowledgement of that flag, is up. A
+  cleared toggle is therefore never taken as a request or a reply.
+* The ring side sends a held request to the core side only when its own flag
+  is down and the core side's acknowledgement of it has fallen.
+
+The handshake for a reset of domain A, seen by domain B, is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -515,39 +526,45 @@ reset of domain A, seen by domain B, is given in the following table.
      - Action
    * - 1
      - A
-     - The reset sets A's flag. A stops acting on toggles.
+     - The reset sets A's pending bit, and A raises its flag once B's
+       acknowledgement is low. A starts nothing from its reset on.
    * - 2
      - B
-     - On seeing the flag, B ends its part of any request, clears its own
-       toggles and then raises its acknowledgement.
+     - B sees the flag and, being out of reset, acknowledges it. B ignores
+       A's toggle from the flag on.
    * - 3
      - A
-     - On seeing the acknowledgement, A clears its own toggles, even while
-       its reset lasts. A drops its flag once its reset has been released.
+     - A sees the acknowledgement and clears its toggle. After its release
+       and the settle time, A drops its flag.
    * - 4
      - B
-     - On seeing the flag fall, B drops its acknowledgement and resumes.
+     - B sees the flag fall and drops its acknowledgement. B acts on A's
+       toggle again.
    * - 5
      - A
-     - On seeing the acknowledgement fall, A resumes.
+     - A sees the acknowledgement fall. The ring side may now send a held
+       request, and a new reset of A may raise the flag again.
 
-In step 2 of a core reset, the ring side answers an outstanding request once
-with an error reply, unless its reply was already sent, and answers every
-request with an error reply until step 4. In step 2 of a ring reset, the core
-side completes an access it has already taken and discards its reply, and
-takes no new one. A flag seen in the same cycle as a request toggle wins.
+During a core reset the ring side answers every request with an error reply
+from the moment it sees the core's flag until it drops its acknowledgement
+in step 4. A request it was waiting on gets exactly one reply. The reply is a
+normal one if the core's reply toggle arrived before the flag, and an error
+reply if the flag came first or in the same cycle.
 
-Each side clears its toggles at an earlier edge than the handshake signal it
-changes next, and compares toggles again only two of its own cycles after it
-resumes. A toggle and the flag or acknowledgement that covers it therefore
-cannot be seen in the wrong order, even though they cross separately. A new
-reset of A between steps 3 and 5 sets the flag again only after the
-acknowledgement has fallen, and no edge of the handshake is lost. No request is
-replayed or invented, and no node waits for a reply that cannot come.
+During a ring reset the node drops its held request and every word on the
+ring. The core side completes an access that it has already started, and the
+ring side, now idle, ignores the reply. A request toggle that reaches the
+core side with the ring's flag or after it starts no access. After its
+release the node takes requests at once and holds them until step 5.
 
-At power-up both resets must be asserted together for at least 16
-``ring_clk`` cycles. The handshake then runs in both directions before release
-and leaves every toggle at 0.
+At power-up every handshake flop holds an unknown value. Because an
+acknowledgement is forced low only by its own side's reset, each side's flag
+rises to a known value only while the other side is in reset, and it must
+reach the other side before that side is released. A flag rises within
+4 ``ring_clk`` cycles after both resets are asserted and crosses within one
+more, so the two resets must overlap for the time given in Sabik-VSE cluster
+interfaces, section 7. The handshake then runs in both directions after
+release and leaves every toggle at 0.
 
 12 Scan
 =======
@@ -559,13 +576,29 @@ therefore inverts at each flop. The scan shift simulation must expect the
 parity of each chain.
 
 Chains hold the flops of one clock domain each, at most 1,000 flops, and are
-stitched by placement. A lane has ten chains, nine on ``clk`` and one on
-``ring_clk`` (Sabik-VSE cluster interfaces, section 8), and they come out on
-lane ports. At the top, cluster chain ``9 i + c`` (``c`` from 0 to 8) runs
-through a segment of the top's own ``clk`` flops and then through chain ``c``
-of lane ``i``. Cluster chain 36 holds every ``ring_clk`` flop: the top's own,
-then chain 9 of lanes 0, 1, 2 and 3 in turn. Chains 37 to 39 hold only the
-top's ``clk`` flops. The 1,000-flop bound counts every part of a chain.
+stitched by placement. The two flops of each data synchronizer in a ring node
+stand next to each other on their chain. A lane has ten chains, nine on
+``clk`` and one on ``ring_clk`` (Sabik-VSE cluster interfaces, section 8), and
+they come out on lane ports. At the top, cluster chain ``9 i + c`` (``c`` from
+0 to 8) runs through a segment of the top's own ``clk`` flops and then through
+chain ``c`` of lane ``i``. Cluster chain 36 holds every ``ring_clk`` flop: the
+top's own, then chain 9 of lanes 0, 1, 2 and 3 in turn. Chains 37 to 39 hold
+only the top's ``clk`` flops. The 1,000-flop bound counts every part of a
+chain. Every ``scan_out`` port of both levels is driven by a buffer.
+
+The lengths of the chains in the placed netlists of the first placement run
+are given in the following table. The lane has 5,671 scan flops and the top
+6,426 of its own.
+
+==================  ============  ====================================
+Chains              Clock         Flops
+==================  ============  ====================================
+lane 0 to 8         ``clk``       623 or 624
+lane 9              ``ring_clk``  62
+cluster 0 to 35     ``clk``       99 to 102 of the top, 722 to 725 in all
+cluster 36          ``ring_clk``  79 of the top, 327 in all
+cluster 37 to 39    ``clk``       915 or 916, all of the top
+==================  ============  ====================================
 
 Clock gates are ``ICGx1`` cells behind the clock-gate wrapper, with SE on
 ``scan_en``, which keeps the gated clocks running in shift mode. ``scan_en`` is
@@ -579,17 +612,18 @@ distributed by a buffer tree at each level.
 
 The lane is a rectangle with width to height 1:1.6. Its utilization at the
 start, the standard-cell area of the scan netlist plus the SRAM area over the
-core area, is 46%. The outline is derived from the estimate as follows, and
-every figure is an estimate:
+core area, is 46%. The outline was first derived from the estimates:
 
 * 25,000 cells at an assumed average of 0.12 um^2 take 3,000 um^2.
 * The four SRAMs take 4 x 16.72 x 84.0 = 5,618 um^2.
 * The core is (3,000 + 5,618) / 0.46 = 18,735 um^2, about 108 x 173 um.
 
 Each SRAM column stacks two macros with 4 um of margin, 2 x 84.0 + 4 =
-172 um, which leaves 1 um of the estimated height. If the outline from the
-synthesized netlist comes out shorter than 172 um, the floorplan is redrawn
-before placement.
+172 um, and a core shorter than that would have meant a new floorplan. The
+floorplan derives the outline from the synthesized scan netlist in the same
+way. In the first placement run its cells took 3,453 um^2, and the core came
+out at 111.02 x 177.66 um, a die of 113.184 x 179.820 um with 1.08 um margins,
+at 45.99% utilization.
 
 The placement inside the lane is given in the following table.
 
@@ -601,10 +635,12 @@ The placement inside the lane is given in the following table.
      - Place
      - Orientation
    * - bank 0 SRAMs
-     - column at the west edge, SRAM 0 south, SRAM 1 north
+     - column at the west edge, SRAM 1 flush with the top of the core and
+       SRAM 0 below it
      - MY, pins facing east
    * - bank 1 SRAMs
-     - column at the east edge, SRAM 0 south, SRAM 1 north
+     - column at the east edge, SRAM 1 flush with the top of the core and
+       SRAM 0 below it
      - R0, pins facing west
    * - bank datapaths
      - strip along their column's pin edge
@@ -617,25 +653,42 @@ The placement inside the lane is given in the following table.
      -
 
 The south edge carries every lane pin, 709 in all (Sabik-VSE cluster
-interfaces, section 8). Along 108 um that is a pitch of 0.152 um, about three
-M5 tracks of 0.048 um per pin, and the pins lie on M5. Signals and supply use
-M1 to M6, and the M6 straps of the grid are the supply pins of the lane.
+interfaces, section 8), on M3. Spread over the die edge less 2 um at each
+corner, that is a pitch of 0.154 um, about four M3 tracks of 0.036 um per
+pin. From west to east the pins are grouped as follows: ``fill_data[0:127]``,
+the fill control, ``qload``, ``thr``, clocks and resets, ``score``, ``ctl``,
+ring, scan, and ``fill_data[128:255]``. Each half of the fill data thus stands
+below the bank that writes it. Signals and supply use M1 to M6, and the M6
+straps of the grid are the supply pins of the lane.
 
 13.2 Cluster
 ------------
 
 The cluster is an L, its bounding box with the northeast quarter cut out for
-the memory controller of the channel. The outline runs through the corners
-(0, 0), (360, 0), (360, 205), (180, 205), (180, 410) and (0, 410) um. The
-sizes follow from the lane estimate and are estimates:
+the memory controller of the channel. With the lane estimate above the box
+was about 360 x 410 um. The floorplan derives every size from the lane's
+outline, and with the lane of the first placement run it gives the figures
+below:
 
-* The width is three lanes, two 12 um channels and 6 um at each side,
-  3 x 108 + 2 x 12 + 2 x 6 = 360 um.
-* The height is 5 um below the south arm, 173 um of lane, a 49 um hub strip,
-  173 um of lane 0 and 10 um above it, 410 um.
-* The area is 110,700 um^2, of which the lanes take 74,736 um^2.
+* Lanes stand 119.88 um apart, six pitches of the M9 supply straps
+  (section 14), which leaves channels of 119.88 - 113.184 = 6.696 um.
+* The width is a margin of 6.048 um on each side, two lane pitches and one
+  lane, 2 x 6.048 + 2 x 119.88 + 113.184 = 365.04 um.
+* The hub is the least height of at least 49 um that puts lane 0 a whole
+  number of 5.4 um M6 strap pitches above the south arm,
+  5.4 x 43 - 179.82 = 52.38 um.
+* The height is 5.13 um below the south arm, a lane, the hub, lane 0 and
+  5.0 um above it, 422.15 um, rounded up to a whole number of row pairs
+  (0.54 um), 422.28 um.
+* The notch starts at half the box, rounded down to the site and row grids,
+  at x = 182.466 um and y = 211.14 um.
 
-The placement is given in the following table. Coordinates are in um.
+The die is the polygon through (0, 0), (365.04, 0), (365.04, 211.14),
+(182.466, 211.14), (182.466, 422.28) and (0, 422.28) um. Its area is
+115,600 um^2, of which the lanes take 81,411 um^2.
+
+The placement of the first placement run is given in the following table.
+Coordinates are the lower left corners of the lanes, in um.
 
 .. list-table::
    :header-rows: 1
@@ -645,29 +698,33 @@ The placement is given in the following table. Coordinates are in um.
      - Place
      - Orientation
    * - lanes 1, 2 and 3
-     - south arm, x = 6 to 114, 126 to 234 and 246 to 354, y = 5 to 178
+     - south arm, x = 6.048, 125.928 and 245.808, y = 5.13
      - MX, pins facing north
    * - lane 0
-     - northwest quarter, x = 66 to 174, y = 227 to 400
+     - northwest quarter, x = 65.988, y = 237.33, reaching x = 179.172
      - R0, pins facing south
-   * - hub
-     - y = 178 to 227 west of x = 180 and y = 178 to 205 east of it, with the
-       top-k unit and fill distributor at the inner corner
-     -
-   * - query buffer, result buffer, loader, result writer and ring node
-     - west strip, x = 0 to 60, y = 227 to 410
-     - SRAMs MY, pins facing east
+   * - query buffer and result buffer
+     - west edge, the query buffer at the top of the core and the result
+       buffer below it
+     - MY, pins facing east
+
+The hub strip runs from y = 184.95 to 237.33 um west of the notch and to
+211.14 um east of it. The top-k unit, the fill distributor and the other
+logic of the top are placed without regions, in the hub strip and the west
+strip beside lane 0.
 
 Plain channels between lanes are at most 12 um wide. The pins of the cluster
-are assigned to edges as the following table shows.
+are assigned to edges as the following table shows. Pins lie on M5 along the
+south edges and on M4 along the west edges.
 
-=======================================  ===========================  ====
-Edge                                     Ports                        Pins
-=======================================  ===========================  ====
-notch edges, near the inner corner       fill                         262
-west                                     query and result             199
-south                                    ring, clocks, resets, scan   119
-=======================================  ===========================  ====
+=========================  ===========================================  ====
+Edge                       Ports                                        Pins
+=========================  ===========================================  ====
+south edge of the notch    fill control and ``fill_tdata[127:0]``       134
+west edge of the notch     ``fill_tdata[255:128]``                      128
+west                       query and result                             199
+south                      ring, clocks, resets and scan                119
+=========================  ===========================================  ====
 
 The cluster routes signals on M1 to M7 and crosses the lanes on M7. Its grid
 uses M8 and M9 and reaches the M6 straps of the lanes through via stacks.
@@ -687,13 +744,17 @@ the vias of the accelerator's grid above the cluster.
 
 Current enters a lane only where the via stacks of the cluster land on its M6
 straps. Those landings are at most 20 um apart along every strap of each net,
-at the same offsets in every lane, R0 and MX alike. MX mirrors only y and the
-M6 straps run east to west, so the offsets along a strap are set by the M9
-stripes alone. The x origins of the lanes (6, 66, 126 and 246 um) differ by
-multiples of 60 um, and M9 stripes every 20 um for each net give all four
-lanes the same landings, with VDD at lane x = 10 + 20 k um and VSS at
-20 + 20 k um for k = 0 to 4. The IR run of the lane uses these landings as
-its sources rather than feeding every pin.
+at the same offsets in every lane, R0 and MX alike. The M9 straps of each net
+repeat every 19.98 um, and the lanes stand 119.88 um apart, six pitches, with
+lane 0 three pitches east of lane 1, so every lane meets the straps at the
+same offsets. In lane coordinates VDD lands at x = 4.995 + 19.98 k um
+(k = 0 to 5) and VSS at x = 14.985 + 19.98 k um (k = 0 to 4), and no strap
+stands on a lane's edge. MX mirrors only y and the M6 straps run east to
+west, so the offsets along a strap are set by the M9 straps alone. The M6
+pattern of the lane is symmetric about its middle, with 33 VDD and 32 VSS
+straps that map onto themselves under MX, so MX and R0 lanes land alike. The
+first placement run checked these landings in every lane. The IR run of the
+lane uses them as its sources rather than feeding every pin.
 
 15 Later changes
 ================
@@ -717,8 +778,7 @@ The base leaves room for them as the following table shows.
      - Base revision
      - Used by
    * - register addresses
-     - 0x06 and 0x07 of every lane read 0 and ignore writes, with a read-back
-       input for each
+     - 0x06 and 0x07 of every lane are decoded, read 0 and ignore writes
      - M and the flag
    * - drop-test timing
      - at least 100 ps of setup slack at SS on every path into the drop test
@@ -730,10 +790,14 @@ The base leaves room for them as the following table shows.
 16 Read banks
 =============
 
-The number of read banks per lane, ``READ_BANKS``, may be 1, 2 or 3 and is
-planned at 2. A lane has 2 x ``READ_BANKS`` SRAMs, and the throughput of
-section 8 scales with it. The value is settled after the first trial
-synthesis, and Sabik-VSE cluster interfaces is written for 2.
+The number of read banks per lane, ``READ_BANKS``, was planned at 2, with any
+value from 1 to 3 open after the first trial synthesis. It stays at 2. That
+synthesis gave the lane 16,828 cells and the cluster's own logic about 21,000
+at 2 banks. At 3 the lane would come nearer its estimate, but the top-k unit
+would need two insertions per cycle and the cluster would move further from
+its estimate. A lane has 2 x ``READ_BANKS`` SRAMs, and the throughput of
+section 8 scales with it. The lane RTL takes 1 or 2, and Sabik-VSE cluster
+interfaces is written for 2.
 
 A value of 3 needs a third SRAM column pair (a lane of about 133 x 212 um,
 estimate), a fill writer that steps across three banks because a 256-bit beat
