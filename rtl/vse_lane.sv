@@ -426,6 +426,8 @@ module vse_lane #(
     .finished_event (finished_event),
     .dropped_event  (dropped_event),
     .pass_event     (pass_event),
+    .spare_read6    (16'd0),
+    .spare_read7    (16'd0),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

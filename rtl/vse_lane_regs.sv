@@ -15,6 +15,10 @@ module vse_lane_regs #(
   input  logic [READ_BANKS-1:0] dropped_event,
   input  logic                  pass_event,
 
+  // read-back of later registers
+  input  logic [15:0]           spare_read6,
+  input  logic [15:0]           spare_read7,
+
   // register access
   input  logic                  reg_valid,
   input  logic                  reg_write,
@@ -82,7 +86,8 @@ module vse_lane_regs #(
 
   //---- Read ------------------------------------------------------------------
 
-  // Addresses 0x06 and 0x07 are held for later revisions and read as zero.
+  // Addresses 0x06 and 0x07 are held for later revisions, which drive their
+  // read-back inputs. This revision ties them to zero.
   always_comb begin
     reg_error = 1'b0;
     case (reg_addr)
@@ -92,8 +97,8 @@ module vse_lane_regs #(
       ADDR_DROPPED:  reg_rdata = dropped_q;
       ADDR_SCRATCH:  reg_rdata = scratch_q;
       ADDR_SCRATCH2: reg_rdata = scratch2_q;
-      8'h06:         reg_rdata = 16'd0;
-      8'h07:         reg_rdata = 16'd0;
+      8'h06:         reg_rdata = spare_read6;
+      8'h07:         reg_rdata = spare_read7;
       default: begin
         reg_rdata = 16'd0;
         reg_error = 1'b1;
