@@ -27,14 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vse_cluster_tb",
-    "files": ["tb/vse_bench_pkg.sv", "tb/vse_cluster_tb.sv"],
+    "files": [
+      "tb/vse_bench_in_if.sv",
+      "tb/vse_bench_out_if.sv",
+      "tb/vse_bench_pkg.sv",
+      "tb/vse_bench_tests_pkg.sv",
+      "tb/vse_cluster_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,13 +75,31 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vse_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/cluster_func.sdc"]},
-  "goal": {"figure": "bench_lines_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Quark: An Integer RISC-V Vector Processor for Sub-Byte Quantized DNN Inference"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lines_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Quark: An Integer RISC-V Vector Processor for Sub-Byte Quantized DNN Inference"
+    ]
+  }
 }

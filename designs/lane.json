@@ -53,7 +53,10 @@
       "rtl/vse_result_writer.sv",
       "rtl/vse_cluster_regs.sv",
       "rtl/vse_cluster.sv",
+      "tb/vse_bench_in_if.sv",
+      "tb/vse_bench_out_if.sv",
       "tb/vse_bench_pkg.sv",
+      "tb/vse_bench_tests_pkg.sv",
       "tb/vse_cluster_tb.sv"
     ],
     "inc": [],
@@ -73,7 +76,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vse_model.py",

@@ -233,6 +233,37 @@ class Search(unittest.TestCase):
         self.assertEqual(cluster.queries, [query])
         self.assertTrue(cluster.batch_done)
 
+    def test_stray_data_beat_is_discarded(self):
+        rng = random.Random(28)
+        queries = [vm.random_vector(rng)]
+        sets = [full_set(rng, 0)]
+        expected, _ = vm.run_search(queries, sets)
+        cluster = vm.Cluster()
+        for data, last, user in vm.query_beats(queries[0], True):
+            cluster.query_beat(data, last, user)
+        cluster.fill_beat(vm.PLANE_MASK, False, 2, False)
+        for beat in vm.set_beats(sets[0]):
+            cluster.fill_beat(*beat)
+        cluster.fill_beat(*vm.end_of_scan_beat())
+        self.assertEqual(cluster.results(), expected)
+
+    def test_end_of_scan_pads_open_packet(self):
+        rng = random.Random(29)
+        queries = [[-20] * vm.DIMS]
+        lines = [vm.random_vector(rng, 1, 127) for _ in range(20)]
+        cluster = vm.Cluster()
+        for data, last, user in vm.query_beats(queries[0], True):
+            cluster.query_beat(data, last, user)
+        packet = vm.lane_packet(1, [vm.Block(300, lines), vm.Block(400, [])])
+        for beat in packet[:1 + 12 * vm.PLANES]:
+            cluster.fill_beat(*beat)
+        cluster.fill_beat(*vm.end_of_scan_beat())
+        entries = [vm.decode_result(word) for word, _ in cluster.results()]
+        self.assertEqual([(e["score"], e["vector_id"]) for e in entries[:8]],
+                         [(0, 300 + l) for l in range(12, 20)])
+        self.assertTrue(all(entry["valid"] for entry in entries))
+        self.assertEqual(len(cluster.sets), 1)
+
     def test_interleaved_fill(self):
         rng = random.Random(26)
         queries = [vm.random_vector(rng) for _ in range(2)]

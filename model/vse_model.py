@@ -313,7 +313,7 @@ class Cluster:
         if self.end_of_scan:
             raise StreamError("fill beat after the end-of-scan mark")
         if user and (data >> 255) & 1:
-            self._close_set(padding_lanes=True)
+            self._close_set()
             self.end_of_scan = True
             return
         lane = dest & 3
@@ -328,7 +328,7 @@ class Cluster:
             self.packets[lane] = {"blocks": blocks, "beats": 0}
             return
         if lane not in self.packets:
-            raise StreamError("data beat for lane %d without a descriptor" % lane)
+            return
         packet = self.packets[lane]
         l, m = divmod(packet["beats"], PLANES)
         for k in range(BANKS):
@@ -338,11 +338,13 @@ class Cluster:
             self.open_set[lane] = packet["blocks"]
             del self.packets[lane]
             if len(self.open_set) == LANES:
-                self._close_set(padding_lanes=False)
+                self._close_set()
 
-    def _close_set(self, padding_lanes):
-        if self.packets:
-            raise StreamError("end-of-scan mark inside a lane packet")
+    def _close_set(self):
+        # A packet still open at the mark is padded with zero words.
+        for lane in sorted(self.packets):
+            while lane in self.packets:
+                self.fill_beat(0, False, lane, False)
         if not self.open_set:
             return
         empty = [{"base": 0, "count": 0, "planes": []} for _ in range(BANKS)]
