@@ -68,6 +68,38 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
 
+#---- Clock-domain crossings ----
+# Toggles and reset flags of the ring node cross through two-flop
+# synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_ack", "u_ring_node.core_flag", "u_ring_node.req_toggle", "u_ring_node.ring_ack", "u_ring_node.ring_flag", "u_ring_node.rsp_toggle"]
+reason = "request and reply toggles and the reset handshake of the ring node"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.capture", "u_ring_reset.settle"]
+reason = "ring reset pin, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.capture", "u_core_reset.settle"]
+reason = "core reset pin, asserted asynchronously and released through two flops"
+
+# Request and reply registers hold still while their toggle crosses, and
+# are read only once the toggle has come through its synchronizer.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.rsp_data", "u_ring_node.rsp_error"]
+reason = "reply held on the core side, read after the reply toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
+reason = "request held on the ring side, used after the request toggle is synchronized"
+
 #---- Scan ----
 [[inserted]]
 hold   = { scan_en = 0 }
