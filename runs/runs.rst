@@ -1,0 +1,23 @@
+==========
+Run record
+==========
+
+Every run that decided something is listed below, with its record. Timing is
+at SS with 5% OCV and the specification's uncertainty. Hold is at FF. Figures
+that pass through an SRAM rest on its typical-only view and are estimates.
+
+===  =============================  =========  ==========  ========  =========  ========  =====  ==============
+Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   DRC       Cells  Area (um2)
+===  =============================  =========  ==========  ========  =========  ========  =====  ==============
+01   lane, synthesis                n/a        n/a         n/a       n/a        n/a       16828  n/a
+01   cluster, synthesis (trial)     +4         n/a         n/a       n/a        n/a       21030  n/a
+02   lane, detailed placement       +103.3     0           n/a       n/a        n/a       20428  3736 cells
+02   cluster, detailed placement    +106.7     0           n/a       n/a        n/a       28491  4628 cells
+03   lane, GDS and sign-off         +72.7      0           +5.5      2 tracks   0 router  24270  20353 die
+===  =============================  =========  ==========  ========  =========  ========  =====  ==============
+
+Records:
+
+- Run 01, trial synthesis and read banks (01_trial_synthesis.rst)
+- Run 02, first placement of both levels (02_first_placement.rst)
+- Run 03, lane routed, first whole sign-off (03_lane_route_signoff.rst)
