@@ -283,13 +283,31 @@ module vse_cluster (
   logic [15:0] reg_rdata;
   logic        reg_error;
 
+  // Entry stage ahead of the cluster's node. Ring words are registered
+  // before their header is decoded, because Verilator does not re-evaluate
+  // logic that reads only pins driven through the testbench's interface.
+  logic [15:0] ring_entry_data;
+  logic        ring_entry_valid;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      ring_entry_valid <= 1'b0;
+    end else begin
+      ring_entry_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_entry_data <= ring_in_data;
+  end
+
   vse_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
     .clk            (clk),
     .core_rst_n     (core_reset_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_entry_data),
+    .ring_in_valid  (ring_entry_valid),
     .ring_out_data  (ring_hop_data[0]),
     .ring_out_valid (ring_hop_valid[0]),
     .reg_valid      (reg_valid),
@@ -301,17 +319,32 @@ module vse_cluster (
   );
 
   // Exit stage after lane 3
+  logic ring_exit_valid;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      ring_out_valid <= 1'b0;
+      ring_exit_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_hop_valid[4];
+      ring_exit_valid <= ring_hop_valid[4];
     end
   end
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= ring_hop_data[4];
   end
+
+  //---- Port gating ----
+  // Each ready or valid output is forced low from the moment its reset pin
+  // falls. The synchronizer output clears asynchronously, while the register
+  // behind the port only resets at the next clock edge.
+  logic query_ready;
+  logic fill_ready;
+  logic result_valid;
+
+  assign query_tready   = query_ready & core_reset_n;
+  assign fill_tready    = fill_ready & core_reset_n;
+  assign result_tvalid  = result_valid & core_reset_n;
+  assign ring_out_valid = ring_exit_valid & ring_reset_n;
 
   //---- Query loader ----
   logic        intake_enable;
@@ -334,7 +367,7 @@ module vse_cluster (
     .scan_en            (scan_en),
     .query_tdata        (query_tdata),
     .query_tvalid       (query_tvalid),
-    .query_tready       (query_tready),
+    .query_tready       (query_ready),
     .query_tuser        (query_tuser),
     .intake_enable      (intake_enable),
     .restart            (restart),
@@ -372,7 +405,7 @@ module vse_cluster (
     .scan_en         (scan_en),
     .fill_tdata      (fill_tdata),
     .fill_tvalid     (fill_tvalid),
-    .fill_tready     (fill_tready),
+    .fill_tready     (fill_ready),
     .fill_tdest      (fill_tdest),
     .fill_tuser      (fill_tuser),
     .lane_fill_valid (lane_fill_valid),
@@ -520,7 +553,7 @@ module vse_cluster (
     .bind_list          (bind_list),
     .bind_query         (bind_query),
     .result_tdata       (result_tdata),
-    .result_tvalid      (result_tvalid),
+    .result_tvalid      (result_valid),
     .result_tready      (result_tready),
     .result_tlast       (result_tlast)
   );

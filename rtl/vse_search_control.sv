@@ -69,6 +69,9 @@ module vse_search_control (
   logic       pass_ready;
   logic       search_over;
   logic       last_query;
+  logic       pass_loaded;
+  logic       list_ready;
+  logic       slot_ready;
 
   assign pass_newset = pass_query == 4'd0;
   assign last_query  = {1'b0, pass_query} == query_count - 5'd1;
@@ -109,12 +112,12 @@ module vse_search_control (
           end else if (pass_ready) begin
             state         <= PREPARE;
             prepare_start <= 1'b1;
+            load_start    <= 1'b1;
           end
         end
         PREPARE: begin
-          if (writer_done) begin
-            state      <= SLOT;
-            load_start <= 1'b1;
+          if ((list_ready || writer_done) && (slot_ready || load_done)) begin
+            state <= NEXT;
           end
         end
         SLOT: begin
@@ -141,6 +144,27 @@ module vse_search_control (
     end
   end
 
+  //---- Overlapped preparation ----
+  // The lane slot is loaded while the result writer restores the list, and
+  // the pass can start before its list is bound. Its first score leaves a
+  // lane at least 56 cycles after the commit, well after a save and a
+  // restore of 16 cycles each have bound the list.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != PREPARE) begin
+      list_ready <= 1'b0;
+      slot_ready <= 1'b0;
+    end else begin
+      if (writer_done) begin
+        list_ready <= 1'b1;
+      end
+      if (load_done) begin
+        slot_ready <= 1'b1;
+      end
+    end
+  end
+
+  assign pass_loaded = load_done && (state == SLOT || state == PREPARE);
+
   //---- Pass registers ----
   // A query already bound to a list keeps it. Otherwise the list that the
   // other slot used last is left alone and the remaining one is prepared.
@@ -161,7 +185,7 @@ module vse_search_control (
     if (!rst_n || state == LOAD) begin
       pass_slot  <= 1'b0;
       pass_query <= 4'd0;
-    end else if (state == SLOT && load_done) begin
+    end else if (pass_loaded) begin
       pass_slot  <= !pass_slot;
       pass_query <= last_query ? 4'd0 : pass_query + 4'd1;
     end
@@ -182,7 +206,7 @@ module vse_search_control (
           slot_busy[s] <= 1'b0;
         end
       end
-      if (state == SLOT && load_done) begin
+      if (pass_loaded) begin
         slot_busy[pass_slot] <= 1'b1;
         slot_list[pass_slot] <= pass_list;
       end
@@ -190,7 +214,7 @@ module vse_search_control (
   end
 
   //---- Block sets ----
-  assign set_start = state == SLOT && load_done && pass_newset;
+  assign set_start = pass_loaded && pass_newset;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -223,6 +247,6 @@ module vse_search_control (
     (pass_done & ~slot_busy) == 2'b00);
 
   a_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    state == SLOT && load_done |-> !slot_busy[pass_slot]);
+    pass_loaded |-> !slot_busy[pass_slot]);
 
 endmodule
