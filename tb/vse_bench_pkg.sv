@@ -273,4 +273,13 @@ package vse_bench_pkg;
     endfunction
   endclass
 
+  //---- Clocks ----
+  // ring_clk starts at an odd offset that differs from seed to seed, so the
+  // two clocks meet at many phases over the runs.
+  localparam real RING_HALF_NS = 2.5;
+
+  function automatic real ring_offset_ns(int seed);
+    return 0.137 + 0.29 * (seed % 13);
+  endfunction
+
 endpackage

@@ -18,7 +18,6 @@ package vse_bench_tests_pkg;
   localparam longint WAIT_LIMIT    = 60000;
   localparam int     RING_TIMEOUT  = 400;
   localparam int     RING_SETTLE   = 20;
-  localparam real    RING_HALF_NS  = 2.5;
 
   localparam int     KIND_READ     = 0;
   localparam int     KIND_WRITE    = 1;
@@ -84,20 +83,6 @@ package vse_bench_tests_pkg;
       end
     endtask
 
-    task core_clock();
-      forever begin
-        #(period_ns / 2.0);
-        vif.clk = ~vif.clk;
-      end
-    endtask
-
-    task ring_clock();
-      #(ring_offset_ns);
-      forever begin
-        #(RING_HALF_NS);
-        vif.ring_clk = ~vif.ring_clk;
-      end
-    endtask
 
     //---- Fill source ----
 
@@ -1544,13 +1529,11 @@ package vse_bench_tests_pkg;
       void'($value$plusargs("period_ns=%f", period_ns));
       if (period_ns <= 0.0)
         period_ns = 1.0;
-      ring_offset_ns = 0.137 + 0.29 * (seed % 13);
+      ring_offset_ns = vse_bench_pkg::ring_offset_ns(seed);
       data_rng  = new(longint'(seed));
       gap_rng   = new(longint'(seed) + 1000);
       ready_rng = new(longint'(seed) + 2000);
 
-      vif.clk               = 1'b0;
-      vif.ring_clk          = 1'b0;
       vif.rst_n             = 1'b0;
       vif.ring_rst_n        = 1'b0;
       vif.fill_tdata        = '0;
@@ -1599,8 +1582,6 @@ package vse_bench_tests_pkg;
 
       $display("test %s seed %0d period %.3f ns ring offset %.3f ns", test_name, seed, period_ns, ring_offset_ns);
       fork
-        core_clock();
-        ring_clock();
         watchdog();
         fill_source();
         query_source();

@@ -41,6 +41,45 @@ module vse_cluster_tb;
     .scan_out       (pins_out.scan_out)
   );
 
+  //---- Clocks ----
+  // The clocks toggle in module scope. Driven from a class task, they let the
+  // simulator settle gated clocks after the edge, so gated registers took
+  // their inputs' new values.
+  real clk_half_ns;
+  real ring_start_ns;
+  int  clock_seed;
+
+  initial begin
+    clk_half_ns = 1.0;
+    clock_seed  = 1;
+    void'($value$plusargs("period_ns=%f", clk_half_ns));
+    void'($value$plusargs("seed=%d", clock_seed));
+    if (clk_half_ns <= 0.0)
+      clk_half_ns = 1.0;
+    clk_half_ns      = clk_half_ns / 2.0;
+    ring_start_ns    = vse_bench_pkg::ring_offset_ns(clock_seed);
+    pins_in.clk      = 1'b0;
+    pins_in.ring_clk = 1'b0;
+  end
+
+  initial begin
+    #0.001;
+    forever begin
+      #(clk_half_ns);
+      pins_in.clk = ~pins_in.clk;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(ring_start_ns);
+    forever begin
+      #(vse_bench_pkg::RING_HALF_NS);
+      pins_in.ring_clk = ~pins_in.ring_clk;
+    end
+  end
+
+  //---- Session ----
   bench session;
 
   initial begin
