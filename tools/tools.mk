@@ -33,7 +33,8 @@ define layout
 	@echo "layout: $(1) $(notdir $(2))"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@env LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    LIBERTY="$(or $(6),$(LIBERTY_$(1)))" LEF_FILES="$(LEF_$(1))" DONT_USE="$(DONT_USE_LAYOUT)" \
+	    LIBERTY="$(or $(6),$(LIBERTY_$(1)))" LIBERTY_FAST="$(LIBERTY_$(1)_ff)" \
+	    LEF_FILES="$(LEF_$(1))" DONT_USE="$(DONT_USE_LAYOUT)" LAYOUT_HOOKS=tools/layout_hooks.tcl \
 	    STAGE_IN=$(3) STAGE_OUT=$(4) STAGE_REPORT=$(5) $(if $(7),TIMING_VIEW=$(7)) \
 	    laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) \
 	    > build/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
