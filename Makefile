@@ -41,6 +41,10 @@ CLUSTER_MACROS := fakeram7_64x256 fakeram_256x64
 LANE_VIEWS     := $(LANE)/views/vse_lane.lef $(LANE)/views/vse_lane_ss.lib $(LANE)/views/vse_lane_tt.lib \
                   $(LANE)/views/vse_lane_ff.lib
 
+GDS_lane        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_cluster     := $(GDS_lane) $(LANE)/6_final.gds
+LAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 LIBERTY_lane    := $(LIB_SS) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
 LIBERTY_lane_tt := $(LIB_TT) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
 LIBERTY_lane_ff := $(LIB_FF) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
@@ -63,7 +67,7 @@ $(CLUSTER)/1_synth.v: $(RTL) constraints/cluster_func.sdc constraints/common.sdc
 # $(1) level. Stages that differ between the levels have a script of the
 # level's own name.
 define level_stages
-$(1)_SHARED := flow/setup.tcl flow/$(1)_settings.tcl $(wildcard flow/$(1)_geometry.tcl)
+$(1)_SHARED := flow/setup.tcl flow/$(1)_settings.tcl $(wildcard flow/$(1)_geometry.tcl) tools/layout_hooks.tcl
 
 build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl $$($(1)_SHARED)
 	$$(call layout,$(1),flow/floorplan.tcl,$$<,$$@)
@@ -105,10 +109,22 @@ build/$(1)/5_1_global_route.odb: build/$(1)/4_2_repair.odb flow/global_route.tcl
 build/$(1)/5_2_route.odb: build/$(1)/5_1_global_route.odb flow/detail_route.tcl
 	$$(call layout,$(1),flow/detail_route.tcl,$$<,$$@)
 
+build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.odb flow/fill.tcl
+	$$(call layout,$(1),flow/fill.tcl,$$<,$$@)
+
+build/$(1)/6_final.odb: build/$(1)/5_3_fill.odb flow/final.tcl flow/report_procs.tcl
+	$$(call layout,$(1),flow/final.tcl,$$<,$$@,build/$(1)/reports/final_timing.txt)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/merge_gds.py $$(filter %.gds,$$(GDS_$(1)))
+	@echo "gds: $(1)"
+	klayout -zz -r flow/merge_gds.py -rd def=build/$(1)/6_final.def -rd out=$$@ \
+	    -rd tech=$(LAYOUT_TECH) -rd lefs="$$(abspath $$(LEF_$(1)))" -rd gds="$$(abspath $$(GDS_$(1)))" -rd allow_empty='^fakeram' \
+	    > build/$(1)/logs/6_final_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_final_gds.log; false; }
+
 # Stages that hand a netlist or a DEF on write them beside their checkpoint.
 build/$(1)/%.def build/$(1)/%.v: build/$(1)/%.odb ;
 
-build/$(1)/reports/placed_timing.txt: build/$(1)/3_3_detail.odb flow/report_placed.tcl
+build/$(1)/reports/placed_timing.txt: build/$(1)/3_3_detail.odb flow/report_placed.tcl flow/report_procs.tcl
 	$$(call layout,$(1),flow/report_placed.tcl,$$<,build/$(1)/logs/report_placed.done,$$@)
 
 build/$(1)/reports/check/legalized.def: build/$(1)/3_2_stitch.odb flow/check_placed.tcl
@@ -125,34 +141,53 @@ build/$(1)/reports/vt_mix.txt: build/$(1)/3_3_detail.odb scripts/vt_mix.py
 	python3 scripts/vt_mix.py build/$(1)/3_3_detail.def --max-slvt 25 > $$@ || { cat $$@; false; }
 	cat $$@
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check $(1)-tree $(1)-route $(1)-final
 $(1)-synth:     build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_6_scan_swap.odb
 $(1)-place:     build/$(1)/3_2_stitch.odb
 $(1)-detail:    build/$(1)/3_3_detail.odb
 $(1)-check:     build/$(1)/reports/floorplan_check.txt
-$(1):           build/$(1)/reports/placed_timing.txt build/$(1)/reports/vt_mix.txt doc/$(1)_placed.png
+$(1)-tree:      build/$(1)/4_2_repair.odb
+$(1)-route:     build/$(1)/5_2_route.odb
+$(1)-final:     build/$(1)/6_final.gds
+$(1):           build/$(1)/reports/placed_timing.txt build/$(1)/reports/vt_mix.txt doc/$(1)_placed.png \
+                build/$(1)/6_final.gds
 endef
 
 $(eval $(call level_stages,lane))
 $(eval $(call level_stages,cluster))
 
 #---- Lane views for the cluster ----
-$(LANE)/views/vse_lane.lef: $(LANE)/3_3_detail.odb flow/abstract.tcl
+# The outline and each corner's timing view come from the routed lane, one
+# corner a session.
+$(LANE)/views/vse_lane.lef: $(LANE)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_lef.done,$@,,lef)
 
-$(LANE)/views/vse_lane_ss.lib: $(LANE)/3_3_detail.odb flow/abstract.tcl
+$(LANE)/views/vse_lane_ss.lib: $(LANE)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_ss.done,$@,,ss)
 
-$(LANE)/views/vse_lane_tt.lib: $(LANE)/3_3_detail.odb flow/abstract.tcl
+$(LANE)/views/vse_lane_tt.lib: $(LANE)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_tt.done,$@,$(LIBERTY_lane_tt),tt)
 
-$(LANE)/views/vse_lane_ff.lib: $(LANE)/3_3_detail.odb flow/abstract.tcl
+$(LANE)/views/vse_lane_ff.lib: $(LANE)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(call layout,lane,flow/abstract.tcl,$<,$(LANE)/logs/view_ff.done,$@,$(LIBERTY_lane_ff),ff)
+
+#---- Supply sources for the drop analysis ----
+# The lane is fed where the cluster's M9 straps land on its M6 straps, which
+# the cluster's grid settings place. The cluster is fed at a regular array
+# of sites on its M9 straps, about 40 um apart for each net.
+.PHONY: power-sources
+power-sources: signoff/lane_power.toml signoff/cluster_power.toml
+
+signoff/lane_power.toml: $(LANE)/6_final.odb flow/cluster_settings.tcl scripts/lane_power_sources.py
+	python3 scripts/lane_power_sources.py --def $(LANE)/6_final.def --settings flow/cluster_settings.tcl --out $@
+
+signoff/cluster_power.toml: $(CLUSTER)/6_final.odb scripts/cluster_power_sources.py
+	python3 scripts/cluster_power_sources.py --def $(CLUSTER)/6_final.def --every 2 --pitch-y 43.2 --out $@
 
 #---- Equivalence ----
 $(LANE)/eq/report.json: $(LANE)/3_2_stitch.v $(RTL)

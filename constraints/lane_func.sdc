@@ -23,7 +23,6 @@ if {![info exists scan_enable_free]} {
     # Hold of the enable, counted from the same shift edge
     set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
-set_input_delay 0 -clock clk [get_ports scan_en]
 
 #---- Shared ----
 source constraints/common.sdc
@@ -45,6 +44,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside 0        [get_ports scan_en]
 set_input_delay  {*}$outside -max 600 $core_inputs
 set_input_delay  {*}$outside -min 0   $core_inputs
 set_input_delay  {*}$outside -max 600 $core_scan_in

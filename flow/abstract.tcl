@@ -1,11 +1,15 @@
 #==============================================================================
 # abstract.tcl
-# Outline and timing views of a placed partition for its parent
+# Outline and timing views of a routed partition for its parent
 #==============================================================================
 
+set clock_tree_built 1
 source flow/setup.tcl
 
-estimate_parasitics -placement
+# The view holds one corner's delays on the extracted wires of the final
+# stage, so that the fast view keeps the fast clock-to-output.
+read_spef [file rootname $::env(STAGE_IN)].spef
+read_constraints
 
 if {$timing_view_corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(STAGE_REPORT)

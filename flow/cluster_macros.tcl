@@ -37,7 +37,11 @@ dict for {index inst} $lanes {
     set orient [dict get $lane_orient $index]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    keep_out $inst $lane_halo $lane_halo $lane_halo $lane_halo
+    if {$orient eq "R0"} {
+        keep_out $inst $lane_halo $lane_halo_pin_side $lane_halo $lane_halo
+    } else {
+        keep_out $inst $lane_halo $lane_halo $lane_halo $lane_halo_pin_side
+    }
     puts [format "macros: lane %d at %.3f %.3f %s" $index $x $y $orient]
 }
 

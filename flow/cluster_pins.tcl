@@ -30,9 +30,9 @@ proc on_track {value} {
 }
 
 # Pins of a group stand in a row along an edge, one pitch apart, from a
-# start point. Each pin lies just inside the die, reaching the edge on the
-# side named, so that notch edges take pins as the outer edges do.
-proc place_row {names x y step_x step_y layer outside} {
+# start point. Each pin lies just inside the die, ending the given inset
+# short of the edge on the side named.
+proc place_row {names x y step_x step_y layer outside {inset 0}} {
     set long  0.084
     set short 0.024
     foreach name $names {
@@ -41,17 +41,17 @@ proc place_row {names x y step_x step_y layer outside} {
         set size [list $short $long]
         switch $outside {
             north {
-                set cy [expr {$y - $long / 2}]
+                set cy [expr {$y - $inset - $long / 2}]
             }
             south {
-                set cy [expr {$y + $long / 2}]
+                set cy [expr {$y + $inset + $long / 2}]
             }
             east {
-                set cx   [expr {$x - $long / 2}]
+                set cx   [expr {$x - $inset - $long / 2}]
                 set size [list $long $short]
             }
             west {
-                set cx   [expr {$x + $long / 2}]
+                set cx   [expr {$x + $inset + $long / 2}]
                 set size [list $long $short]
             }
         }
@@ -81,10 +81,10 @@ foreach {group members} $pin_groups {
     set span  [expr {[llength $names] * $pin_pitch}]
     switch $group {
         notch_south {
-            place_row $names [expr {$notch_x + $pin_corner_gap}] $notch_y $pin_pitch 0 $vertical north
+            place_row $names [expr {$notch_x + $pin_corner_gap}] $notch_y $pin_pitch 0 $vertical north $notch_pin_inset
         }
         notch_west {
-            place_row $names $notch_x [expr {$notch_y + $pin_corner_gap}] 0 $pin_pitch $horizontal east
+            place_row $names $notch_x [expr {$notch_y + $pin_corner_gap}] 0 $pin_pitch $horizontal east $notch_pin_inset
         }
         west_query {
             place_row $names 0 [expr {[macro_middle fakeram7_64x256] - $span / 2}] 0 $pin_pitch $horizontal west
@@ -93,7 +93,7 @@ foreach {group members} $pin_groups {
             place_row $names 0 [expr {[macro_middle fakeram_256x64] - $span / 2}] 0 $pin_pitch $horizontal west
         }
         south {
-            place_row $names $south_pin_start 0 $pin_pitch 0 $vertical south
+            place_row $names $south_pin_start 0 $south_pin_pitch 0 $vertical south
         }
         default {
             error "pins: no edge for group $group"

@@ -37,6 +37,10 @@ set sram_stack_gap    4.32
 set macro_halo_pin_side 2.16
 set macro_halo_other  1.08
 set lane_halo         1.08
+# Along a lane's pin edge some 700 nets turn into the hub, and global routes
+# overflowed there with cells placed up to the plain halo. The wider strip
+# is kept for their wires.
+set lane_halo_pin_side 3.24
 
 #---- Pins ----
 # Fill pins sit on both notch edges next to the inner corner, the streams
@@ -46,6 +50,10 @@ set pin_pitch         0.192
 set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge   M4
 set pin_corner_gap    2.0
+# The router takes the notch for a wide obstruction, so a pin that touches
+# the notch edge shorts to it, and M4 and M5 keep 72 nm from wide metal.
+# Notch pins end two track pitches inside the edge.
+set notch_pin_inset   0.096
 set pin_groups {
     notch_south {fill_tvalid fill_tready fill_tlast fill_tdest[0:1] fill_tuser fill_tdata[0:127]}
     notch_west  {fill_tdata[128:255]}
@@ -54,11 +62,16 @@ set pin_groups {
     south       {ring_clk ring_rst_n ring_in_valid ring_in_data[0:15] ring_out_valid ring_out_data[0:15]
                  clk rst_n scan_en scan_in[0:39] scan_out[0:39]}
 }
+# Every net of a south pin crosses the south arm on M7, the one layer free
+# over the lanes, so the row is spread over lanes 1 and 2.
 set south_pin_start   20.0
+set south_pin_pitch   1.92
 
 #---- Taps ----
 set tap_master    TAPCELL_ASAP7_75t_L
 set tap_distance  25
+# No rows within the lanes' pin-side halo, so no tap stands under it.
+set tap_halo_y    $lane_halo_pin_side
 # Row pieces narrower than this beside a macro get no tap, so none are kept.
 set row_min_width 14.0
 
@@ -93,3 +106,29 @@ set scan_out_buffer   BUFx2_ASAP7_75t_L
 set place_density     0.60
 set place_seed        1
 set setup_margin      0
+
+#---- Clock tree ----
+set memory_clock_pin  clk
+set register_pattern  SDFH*
+set tree_max_skew     30
+set tree_max_slew     60
+
+#---- Timing repair ----
+set setup_margin_tree   20
+set setup_margin_route  10
+set setup_margin_routed 0
+# Sign-off's own extraction read hold on the cluster's long clock nets up to
+# 14 ps worse than the flow's (1% of the ends by 10 ps or more).
+set hold_margin         15
+
+#---- Routing ----
+# Global routes overflowed by one track on some 20 edges along the lanes'
+# pin edges, each with free tracks, and timing-driven routes drew the late
+# nets through those edges. The reserve is halved, as the cluster uses 12%
+# of its tracks, and nets are routed by congestion alone.
+set route_adjustment    0.10
+set route_critical_nets 0
+# Decaps fill the wide gaps, which keeps the count of fill instances low.
+# Signals route from M2 up, so their M1 shapes meet no wire.
+set filler_masters      {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                         DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

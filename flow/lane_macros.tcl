@@ -32,15 +32,17 @@ if {[llength $srams] != 4} {
 }
 
 #---- Place the columns ----
-# SRAM 1 stands flush with the north edge of the core and SRAM 0 directly
-# below it, leaving the strip along the south edge to the port logic.
+# SRAM 1 stands flush with the north edge of the core and SRAM 0 below it,
+# leaving the strip along the south edge to the port logic. The gap between
+# them keeps SRAM 0's blockage clear of SRAM 1's lowest pin, which stands
+# 48 nm above its edge and cannot be reached when the two abut.
 foreach sram [lsort -index 2 $srams] {
     lassign $sram bank position name inst
     set master [$inst getMaster]
     set width  [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set top    [snap_down [expr {$core_uy - $height}] 0.048]
-    set y      [expr {$top - (1 - $position) * $height}]
+    set y      [expr {$top - (1 - $position) * ($height + $sram_stack_gap)}]
     if {[dict get $sram_bank_edge $bank] eq "west"} {
         set x $core_lx
     } else {

@@ -27,6 +27,7 @@ set sram_bank_edge        {0 west 1 east}
 set sram_bank_orient      {0 MY 1 R0}
 set macro_halo_pin_side   2.16
 set macro_halo_other      1.08
+set sram_stack_gap        0.48
 
 #---- Pins ----
 # Every pin is on the south edge, in these groups from west to east.
@@ -80,3 +81,26 @@ set free_density_max  0.60
 set setup_margin      0
 set density_watch     {{^g_bank\[\d\]\.u_bank\.(drop|bound_q)} {^u_ring_node\.}}
 set density_window    10.0
+
+#---- Clock tree ----
+set memory_clock_pin  clk
+set register_pattern  SDFH*
+set tree_max_skew     30
+set tree_max_slew     60
+
+#---- Timing repair ----
+set setup_margin_tree   20
+set setup_margin_route  10
+set setup_margin_routed 0
+# Sign-off's own extraction read the lane's hold up to 5 ps worse than the
+# flow's, and flat timing of the cluster takes 4 to 6 ps more inside a
+# block.
+set hold_margin         9
+
+#---- Routing ----
+set route_adjustment    0.20
+set route_critical_nets 10
+# Decaps fill the wide gaps, which keeps the count of fill instances low.
+# Signals route from M2 up, so their M1 shapes meet no wire.
+set filler_masters      {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                         DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

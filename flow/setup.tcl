@@ -7,10 +7,23 @@ set level    $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 source flow/${level}_settings.tcl
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 #---- Libraries ----
-foreach liberty $::env(LIBERTY) {
-    read_liberty $liberty
+# Stages from the clock tree on repair setup at the slow corner and hold at
+# the fast one in the same session, so they read both.
+if {[info exists both_corners]} {
+    define_corners ss ff
+    foreach liberty $::env(LIBERTY) {
+        read_liberty -corner ss $liberty
+    }
+    foreach liberty $::env(LIBERTY_FAST) {
+        read_liberty -corner ff $liberty
+    }
+} else {
+    foreach liberty $::env(LIBERTY) {
+        read_liberty $liberty
+    }
 }
 set_dont_use $::env(DONT_USE)
 
@@ -35,7 +48,32 @@ set scan_enable_free 1
 if {[info exists ::env(TIMING_VIEW)]} {
     set timing_view_corner $::env(TIMING_VIEW)
 }
+
 read_sdc $func_sdc
+
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, which the SDC finds as it is read. Stages there set
+# clock_tree_built and read the SDC again once their wires have parasitics,
+# as sign-off reads it after extraction.
+proc read_constraints {} {
+    global func_sdc
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+}
+if {[info exists clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+
+# Timing reads the extracted wires from a SPEF file written beside the stage's
+# checkpoint.
+proc time_extracted {} {
+    global platform
+    set spef [file rootname $::env(STAGE_OUT)].timing.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef  $spef
+    read_constraints
+}
 
 #---- Wires ----
 # Clock wires are estimated on M5, where the tree will run, in place of the
@@ -50,6 +88,10 @@ if {[info exists grid_layer_rc]} {
         set_layer_rc -layer $layer -resistance $resistance
     }
 }
+
+# Repair on placed and globally routed wires aims at what the routed design
+# gives.
+forecast_extraction $platform/rcx_patterns.rules
 
 # Layer ranges need the tracks, which the floorplan stage makes.
 if {[llength [$block getTrackGrids]]} {

@@ -334,9 +334,10 @@ def check_cluster_pins(checks, design, settings):
     box, inner = cluster_outline(design)
     nx, ny = inner[0] if inner else (box[2], box[3])
     reach = 40 * dbu
+    inset = round(float(settings.get('notch_pin_inset', 0)) * dbu)
     sides = {
-        'notch_south': lambda b: b[3] == ny and nx <= b[0] <= nx + reach,
-        'notch_west': lambda b: b[2] == nx and ny <= b[1] <= ny + reach,
+        'notch_south': lambda b: b[3] == ny - inset and nx <= b[0] <= nx + reach,
+        'notch_west': lambda b: b[2] == nx - inset and ny <= b[1] <= ny + reach,
         'west_query': lambda b: b[0] == box[0],
         'west_result': lambda b: b[0] == box[0],
         'south': lambda b: b[1] == box[1],

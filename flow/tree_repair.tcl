@@ -1,0 +1,31 @@
+#==============================================================================
+# tree_repair.tcl
+# Setup and hold repair behind the clock tree
+#==============================================================================
+
+set both_corners    1
+set clock_tree_built 1
+source flow/setup.tcl
+
+estimate_parasitics -placement
+read_constraints
+
+#---- Electrical repair ----
+repair_design
+
+#---- Setup at SS ----
+repair_timing -setup -setup_margin $setup_margin_tree
+
+#---- Hold at FF ----
+repair_hold $hold_margin
+
+#---- Legalize ----
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(STAGE_OUT)
