@@ -3,7 +3,7 @@
 # Sign-off configuration of the cluster top
 #==============================================================================
 
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
 design  = "design.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the lane partition
 #==============================================================================
 
-include = "signoff/lane.limits.toml"
+include = ["signoff/lane.limits.toml", "signoff/lane_power.toml"]
 design  = "designs/lane.json"
 
 [files]
