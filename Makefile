@@ -204,6 +204,16 @@ doc/%_placed.png: build/%/3_3_detail.odb flow/picture.tcl
 	    > build/$*/logs/picture.log 2>&1
 	test -s $@
 
+# The routed levels, small enough for the README
+ROUTED_WIDTH_lane    := 300
+ROUTED_WIDTH_cluster := 600
+
+doc/%_routed.png: build/%/6_final.odb flow/picture.tcl
+	env LEF_FILES="$(LEF_$*)" PICTURE_DEF=build/$*/6_final.def PICTURE_WIDTH=$(ROUTED_WIDTH_$*) PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	    > build/$*/logs/picture_routed.log 2>&1
+	test -s $@
+
 #---- Continuous integration ----
 # The lane through global placement with its checks, then the proof of
 # that netlist against the RTL.
