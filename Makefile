@@ -235,17 +235,35 @@ check-floorplan-test: $(LANE)/reports/check/legalized.def
 #---- Checks of the RTL and the early sign-off ----
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-test rtl-signoff early-signoff
+.PHONY: ci model-test rtl-signoff rtl-signoff-lane rtl-signoff-cluster early-signoff
 model-test:
 	python3 -m unittest discover -s model
 
-rtl-signoff:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/lane_rtl
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cluster_rtl
+rtl-signoff: rtl-signoff-lane rtl-signoff-cluster
+
+rtl-signoff-lane rtl-signoff-cluster: rtl-signoff-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/$*_rtl
 
 early-signoff: early
 	signoff run signoff/lane.toml --early $(LANE)/3_2_stitch.def --out $(SIGNOFF_OUT)/lane_early
 	signoff run signoff/cluster.toml --early $(CLUSTER)/1_synth.v --out $(SIGNOFF_OUT)/cluster_early
 
 # The test command of the repository
-ci: model-test rtl-signoff ci-flow check-floorplan-test early-signoff
+ci: model-test
+	$(MAKE) -j 2 rtl-signoff
+	$(MAKE) ci-flow check-floorplan-test early-signoff
+
+#---- Whole sign-off ----
+# Every level to GDS, the sign-off command on each, then the project's own
+# checks on the final netlists. Every step runs, and the target fails at the
+# end if any of them failed.
+.PHONY: signoff
+signoff: $(LANE)/6_final.gds $(CLUSTER)/6_final.gds
+	status=0; \
+	signoff run signoff/lane.toml -j 6 --out $(SIGNOFF_OUT)/lane || status=1; \
+	signoff run signoff/cluster.toml -j 6 --out $(SIGNOFF_OUT)/cluster || status=1; \
+	$(MAKE) scan-shift reset-check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	python3 scripts/vt_mix.py $(LANE)/6_final.def --max-slvt 25 || status=1; \
+	python3 scripts/vt_mix.py $(CLUSTER)/6_final.def --max-slvt 25 || status=1; \
+	exit $$status
