@@ -25,6 +25,15 @@ sdc  = ["constraints/lane_shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The cluster's memories, for the bench that tests the lane where it stands
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 #---- Boundary budgets ----
 # The cluster may use 60% of the core period on each side of a lane pin.
 [[timing.port]]
