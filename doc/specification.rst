@@ -402,7 +402,9 @@ following table.
      - ``+test=drop``, ``FIGURE drop_fill_lines_per_cycle``
 
 A set starts only when all four lanes hold it, so the fill order adds no
-start-up skew to the window of the first row.
+start-up skew to the window of the first row. The testbench fails the second
+row below 7.0 lines per cycle and the third below 3.5, which leaves room for
+the warm-up of passes and lists that the measurement window includes.
 
 9 Clocks and modes
 ==================

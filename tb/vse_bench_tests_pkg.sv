@@ -29,7 +29,12 @@ package vse_bench_tests_pkg;
   localparam int     LANE_ID       = 'h5A10;
   localparam int     CLUSTER_REGS  = 5;
   localparam int     LANE_REGS     = 8;
+  localparam int     REG_SETS_C    = 'h02;
   localparam int     REG_SCRATCH_C = 'h03;
+  localparam int     REG_INSERTS_C = 'h04;
+  localparam int     REG_PASSES    = 'h01;
+  localparam int     REG_FINISHED  = 'h02;
+  localparam int     REG_DROPPED   = 'h03;
   localparam int     REG_SCRATCH   = 'h04;
   localparam int     REG_SCRATCH2  = 'h05;
 
@@ -863,6 +868,8 @@ package vse_bench_tests_pkg;
       longint   cold_time;
       longint   fill_one;
       longint   fill_three;
+      real      resident_rate;
+      real      fill_rate;
 
       make_queries(queries, 2);
       warm = random_set('h00_0000, 32, 127);
@@ -884,13 +891,21 @@ package vse_bench_tests_pkg;
       drop_search("drop warm resident", queries, sets, 1'b1, warm_time);
       sets = {warm, cold[0]};
       drop_search("drop cold resident", queries, sets, 1'b1, cold_time);
-      $display("FIGURE drop_lines_per_cycle %.3f", rate(SET_LINES * MAX_QUERIES, cold_time - warm_time));
+      resident_rate = rate(SET_LINES * MAX_QUERIES, cold_time - warm_time);
+      $display("FIGURE drop_lines_per_cycle %.3f", resident_rate);
 
       sets = {warm, cold[0]};
       drop_search("drop fill one", queries, sets, 1'b0, fill_one);
       sets = {warm, cold[0], cold[1], cold[2]};
       drop_search("drop fill three", queries, sets, 1'b0, fill_three);
-      $display("FIGURE drop_fill_lines_per_cycle %.3f", rate(2 * SET_LINES * MAX_QUERIES, fill_three - fill_one));
+      fill_rate = rate(2 * SET_LINES * MAX_QUERIES, fill_three - fill_one);
+      $display("FIGURE drop_fill_lines_per_cycle %.3f", fill_rate);
+
+      // Limits a little below the peak of 8 and the fill bound of 4.0
+      if (resident_rate < 7.0)
+        fail($sformatf("drop_lines_per_cycle %.3f below 7.0", resident_rate));
+      if (fill_rate < 3.5)
+        fail($sformatf("drop_fill_lines_per_cycle %.3f below 3.5", fill_rate));
     endtask
 
     // The no-drop figure must not depend on the order of fill packets.
@@ -1112,7 +1127,8 @@ package vse_bench_tests_pkg;
       run_search(second, sets, 1'b0, 1'b0, 1'b0);
     endtask
 
-    // One query over three sets, so its list stays in place.
+    // One query over three sets, so its list stays in place. The counters
+    // of the first search are read again once the next batch is loaded.
     task test_onequery();
       reference first  = new_search("one query", 1);
       reference second = new_search("one query again", 1);
@@ -1122,10 +1138,58 @@ package vse_bench_tests_pkg;
       for (int s = 0; s < 3; s++)
         sets.push_back(mixed_set('h40_0000 + SET_LINES * s));
       run_search(first, sets, 1'b0, 1'b0, 1'b0);
+      check_search_counters(sets, 1);
 
       make_query(second, 0, 1);
+      clear_marks();
+      push_queries(second, 1'b1);
+      wait_mark(MARK_BATCH);
+      repeat (20) @(posedge vif.clk);
+      ring_read_expect(0, REG_SETS_C, 16'h0000);
+      ring_read_expect(0, REG_INSERTS_C, 16'h0000);
+      for (int j = 0; j < LANES; j++)
+        ring_read_expect(j + 1, REG_PASSES, 16'h0003);
+
       sets = {mixed_set('h41_0000)};
-      run_search(second, sets, 1'b1, 1'b1, 1'b0);
+      start_search(second, sets);
+      push_sets(sets, 1'b1, 1'b1, 1'b0);
+      push_end();
+      wait_search(second);
+      check_search_counters(sets, 1);
+    endtask
+
+    // Counters after a search. Every scanned line either passes plane 0 or
+    // drops, so each lane's two counts add up to its lines times the
+    // queries, whatever the order of drops.
+    task check_search_counters(block_set sets [$], int queries);
+      logic [15:0] finished;
+      logic [15:0] dropped;
+      logic [15:0] inserts;
+      int          lines;
+      int          total_lines    = 0;
+      int          finished_total = 0;
+      int          least;
+
+      ring_read_expect(0, REG_SETS_C, 16'(sets.size()));
+      for (int j = 0; j < LANES; j++) begin
+        lines = 0;
+        foreach (sets[s])
+          for (int k = 0; k < BANKS; k++)
+            lines += sets[s].count(j, k);
+        total_lines += lines;
+        ring_read_expect(j + 1, REG_PASSES, 16'((sets.size() * queries) % 256));
+        ring_read(j + 1, REG_FINISHED, finished);
+        ring_read(j + 1, REG_DROPPED, dropped);
+        if (16'(finished + dropped) !== 16'(lines * queries))
+          fail($sformatf("lane %0d counts %0d finished and %0d dropped lines, expected %0d in all",
+                         j, finished, dropped, lines * queries));
+        finished_total += int'(finished);
+      end
+
+      least = queries * ((total_lines < LIST_SIZE) ? total_lines : LIST_SIZE);
+      ring_read(0, REG_INSERTS_C, inserts);
+      if (int'(inserts) < least || int'(inserts) > finished_total)
+        fail($sformatf("INSERTS reads %0d, expected %0d to %0d", inserts, least, finished_total));
     endtask
 
     //---- Tests: resets ----
@@ -1163,6 +1227,28 @@ package vse_bench_tests_pkg;
 
     task wait_core_settled();
       repeat (RING_SETTLE) @(posedge vif.ring_clk);
+    endtask
+
+    // A read of a node's ID outstanding when a short core reset starts,
+    // delay ring_clk cycles after its data word. The write and read before
+    // it leave the node's reply toggle as the last reset left it, and its
+    // reply register holding a value other than the ID.
+    task core_reset_during_read(int hop, int delay);
+      int          address = (hop == 0) ? REG_SCRATCH_C : REG_SCRATCH;
+      logic [15:0] value   = 16'(data_rng.range(1, 16'hFFFF));
+
+      ring_write(hop, address, value);
+      ring_read_expect(hop, address, value);
+      ring_send(KIND_READ, hop, 0, 16'h0000);
+      repeat (delay) @(posedge vif.ring_clk);
+      #1.0;
+      core_reset_assert();
+      repeat (3) @(posedge vif.clk);
+      #(period_ns * 0.5);
+      core_reset_release();
+      ring_either(KIND_READ, hop, 0, 16'h0000, $sformatf("read of node %0d outstanding at a core reset", hop));
+      ring_quiet(30);
+      wait_core_settled();
     endtask
 
     task test_core_reset();
@@ -1268,15 +1354,30 @@ package vse_bench_tests_pkg;
       core_reset_assert();
       start_search(search, sets);
       push_queries(search, 1'b1);
-      push_sets(sets, 1'b1, 1'b1, 1'b0);
-      push_end();
       #3.0;
       core_reset_release();
       ring_either(KIND_WRITE, pending_hop, REG_SCRATCH2, 16'h0F0F, "write outstanding at the short core reset");
       ring_quiet(30);
       wait_core_settled();
       ring_check_scratch();
+
+      // No line of the aborted search may reach a counter after the reset.
+      // The sets follow the check, so that no pass is committed before it.
+      ring_read_expect(0, REG_SETS_C, 16'h0000);
+      ring_read_expect(0, REG_INSERTS_C, 16'h0000);
+      for (int hop = 1; hop < NODES; hop++)
+        for (int address = REG_PASSES; address <= REG_DROPPED; address++)
+          ring_read_expect(hop, address, 16'h0000);
+      push_sets(sets, 1'b1, 1'b1, 1'b0);
+      push_end();
       wait_search(search);
+
+      // 4: short resets around the cycle in which each node passes an
+      // outstanding read to its core side
+      for (int hop = 0; hop < NODES; hop++)
+        for (int delay = hop; delay < hop + 3; delay++)
+          core_reset_during_read(hop, delay);
+      ring_check_scratch();
 
       // a last search with fresh registers
       for (int hop = 0; hop < NODES; hop++)
@@ -1410,6 +1511,15 @@ package vse_bench_tests_pkg;
           ring_expect_error(KIND_WRITE, hop, address, 16'h5555);
         end
       ring_check_scratch();
+
+      // writes to unmapped addresses one bit away from a scratch register
+      for (int hop = 0; hop < NODES; hop++)
+        for (int i = 0; i < 6; i++) begin
+          int target  = (hop == 0) ? REG_SCRATCH_C : (i == 5) ? REG_SCRATCH2 : REG_SCRATCH;
+          int address = target ^ (1 << ((hop == 0) ? i + 2 : (i == 5) ? 7 : i + 3));
+          ring_expect_error(KIND_WRITE, hop, address, 16'(data_rng.range(1, 16'hFFFF)));
+          ring_read_expect(hop, target, scratch[hop][scratch_slot(hop, target)]);
+        end
 
       // requests past the last node, and replies, pass unchanged but for the hop
       for (int hop = NODES; hop < 8; hop++)
