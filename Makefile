@@ -1,7 +1,10 @@
 #==============================================================================
 # Makefile
-# Lane and cluster from RTL through placement
+# Lane and cluster from RTL to GDS and sign-off
 #==============================================================================
+
+# The installed flow's kit, unless the environment names another
+export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include checks.mk
