@@ -15,8 +15,9 @@ lost score or a hang, and a moderate one misses a target or leaves a budget
 unmeasured. Every fix now stands in Sabik-VSE cluster specification or
 Sabik-VSE cluster interfaces.
 
-The findings, their fixes and the tests or runs planned to cover them are
-listed in the following table.
+The findings, their fixes and the tests or runs that cover them are listed
+in the following table. The status is that of the testbench and checks at
+the latest landing.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ listed in the following table.
      - ``+test=burst`` with empty lists, equal or rising scores in every lane
        and 100 cycles of backpressure, exact lists. Assertion that the score
        port is never written when full.
-     - planned
+     - passes (``+test=burst``, assertions on)
    * - DR-02
      - An SRAM has no reset. A list restored from result-buffer words never
        written since reset, or since its query was replaced, can carry a
@@ -52,7 +53,7 @@ listed in the following table.
      - Four-state simulation from reset with SRAM contents unknown, against
        the model. ``+test=random`` with searches back to back. Assertion that
        no unsaved list is restored.
-     - planned
+     - passes (four-state reset check on the RTL, ``+test=random``)
    * - DR-03
      - The fill writer swapped SRAM roles at its own block boundary, while
        lines of the old block were still in flight (up to 55 cycles) or other
@@ -63,7 +64,7 @@ listed in the following table.
        holds it and every query has finished with it.
      - ``+test=fillorder`` with three sets back to back, exact lists.
        Assertion that an SRAM is never written while a context holds it.
-     - planned
+     - passes (``+test=fillorder``, assertions on)
    * - DR-04
      - A slot reloaded with query q + 2 kept the threshold of query q. With
        T(q) = 600,000 and T(q + 2) = 200,000, a line of q + 2 that would score
@@ -75,7 +76,7 @@ listed in the following table.
      - ``+test=scales`` with alternating queries of very different score
        scales over two sets, exact lists. Assertion that each drop test uses
        the T of its own query.
-     - planned
+     - passes (``+test=scales``, assertions on)
    * - DR-05
      - Eight lines per cycle could not be sustained. Fill brings a quarter of
        a line per cycle, and a save and restore of 32 result-buffer cycles
@@ -88,7 +89,7 @@ listed in the following table.
      - ``+test=drop`` after a warm-up set, near 8 with fill idle and near 4
        with fill running, with the result-buffer cycles per query switch
        counted.
-     - planned
+     - passes (8.50 and 3.96 lines per cycle)
    * - DR-06
      - Block sets had no line count. With 300 vectors the last set holds 44
        real lines, the other lanes rescanned stale lines under new IDs, and
@@ -99,7 +100,7 @@ listed in the following table.
        valid = 0.
      - ``+test=short`` with 10, 257 and 300 vectors, including a query for
        which zero padding would win.
-     - planned
+     - passes (``+test=short``)
    * - DR-07
      - A reset of one domain alone replayed the last ring request, because
        the core's last-seen toggle reset to 0 while the ring's request toggle
@@ -112,7 +113,7 @@ listed in the following table.
      - ``+test=core_reset`` and ``+test=ring_reset``, each reset alone in
        mid-traffic after an odd and an even number of writes, then a ring
        read and a fill beat in the first cycle after release.
-     - planned
+     - passes (both reset runs)
    * - DR-08
      - With the margin of the first ECO above zero, the list depends on lane
        timing. With scores of 960 and 950 near a threshold of 900 and a
@@ -123,7 +124,7 @@ listed in the following table.
        properties for a margin above zero and exact lists at zero.
      - ECO testbench at margins 0, 16 and 255 with random lane stalls, and
        the two-line case in both orders.
-     - planned
+     - open, the first ECO is not built yet
    * - DR-09
      - With the fill sent lane by lane, lane 3 started 768 cycles after
        lane 0, and two sets gave 0.914 lines per cycle against the limit of
@@ -132,7 +133,7 @@ listed in the following table.
      - A set starts only when all four lanes hold it.
      - ``+test=fillorder`` with lane-by-lane and interleaved orders giving
        the same figure. ``+test=workload`` at 0.97 or more.
-     - planned
+     - passes (0.992, and 0.985 in both orders)
    * - DR-10
      - Three read banks did not fit. A 256-bit beat holds two of three words,
        the lane has two SRAM columns, and one insertion per cycle caps twelve
@@ -142,7 +143,7 @@ listed in the following table.
        a three-column lane and two insertions per cycle, drawn and reviewed
        first.
      - Trial synthesis and floorplan check at ``READ_BANKS`` = 2.
-     - planned
+     - closed, read banks stay at 2
    * - DR-11
      - The IR run of the lane fed every M6 pin, although current enters only
        where the M9 stacks land. With landings 50 um apart a lane loses about
@@ -152,7 +153,7 @@ listed in the following table.
        and MX lanes.
      - Lane IR run fed at the landings against the all-pin run, and the
        drop of the cluster plus that of the lane at or below 3%.
-     - planned
+     - open, the lane's drop at the landings is not yet measured
    * - SR-1
      - A new batch reuses the numbers 0 to 15. The threshold table still held
        a valid T from the earlier query with the same number, and the new
@@ -161,7 +162,7 @@ listed in the following table.
      - Loading a query clears the valid bit of its threshold.
      - ``+test=scales`` with a second batch scoring far below the first.
        Assertion that each drop test uses the T of its own query.
-     - planned
+     - passes (``+test=scales``)
    * - SR-2
      - The memory controller filled one lane two sets ahead while another
        lane still lacked set s. The first lane refused the beat, which
@@ -171,7 +172,7 @@ listed in the following table.
        s + 1 is sent. The rule binds the controller and is not checked.
      - The rule in the specification, and ``+test=fillorder`` sending each
        set as early as the rule allows.
-     - planned
+     - rule stated, ``+test=fillorder`` passes
    * - SR-3
      - With one query, consecutive passes belong to that query. The second
        pass started an empty list for it while the first was still held, and
@@ -181,7 +182,7 @@ listed in the following table.
        in place with no save or restore.
      - ``+test=onequery`` with one query over many sets and a batch of two,
        exact lists. Assertion that no unsaved list is restored.
-     - planned
+     - passes (``+test=onequery``)
    * - SR-4
      - A reset of one domain could still repeat a write or hang a node. The
        reset flag and the toggle crossed separately and could be seen in the
@@ -189,11 +190,13 @@ listed in the following table.
        was missed.
      - serious
      - Each reset is held in a flag, by flops that run through it, until the
-       other side acknowledges it. Toggles are cleared before the next
-       handshake signal and compared only two cycles after resuming.
+       other side acknowledges it. A side clears its toggle only after that
+       acknowledgement and keeps its flag up for a settle time afterwards,
+       and a toggle change is ignored while a flag or its acknowledgement is
+       up.
      - ``+test=core_reset`` and ``+test=ring_reset``, including a core reset
        shorter than one ``ring_clk`` period.
-     - planned
+     - passes (both reset runs, 3 ns core reset)
    * - SR-5
      - A last set that does not reach all four lanes never started, and
        nothing told the cluster that the scan had ended, so no results were
@@ -202,7 +205,7 @@ listed in the following table.
      - The end-of-scan mark closes the last set and gives lanes without a
        packet of it an empty one. Results follow the last insertion.
      - ``+test=short`` with 10, 257 and 300 vectors, each ended by the mark.
-     - planned
+     - passes (``+test=short``)
    * - SR-6
      - The ring cannot stall. A reply on its way out met a request at a node
        that was already holding one, and one of them was lost.
@@ -211,7 +214,7 @@ listed in the following table.
        reads, and the next request sent only after the previous reply.
      - ``+test=ring`` with reads and writes at every node, an unmapped
        address, a write to a read-only register and a request no node takes.
-     - planned
+     - rule stated, ``+test=ring`` passes
 
 The reviews also recomputed the score and drop-test widths, the remainder
 bound, the seven-cycle loop at SS with the derated SRAM, the threshold path,
