@@ -100,6 +100,25 @@ scheme = "qualified"
 from   = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
 reason = "request held on the ring side, used after the request toggle is synchronized"
 
+# The lanes take the raw reset pins and release them through their own
+# two-flop synchronizers, which the lane's sign-off checks.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_lane*.rst_n", "u_lane*.ring_rst_n"]
+reason = "reset pins of the hardened lanes, synchronized inside each lane"
+
+#---- Structure ----
+[[allow]]
+what   = "constant_output"
+names  = ["result_tdata[57]", "result_tdata[58]", "result_tdata[59]", "result_tdata[60]", "result_tdata[61]", "result_tdata[62]", "result_tdata[63]"]
+reason = "reserved bits of the result word, 0 by the interface"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_tlast", "query_tlast"]
+reason = "beat counts end packets and queries; the interface leaves TLAST unused on both inputs"
+
 #---- Scan ----
 [[inserted]]
 hold   = { scan_en = 0 }
