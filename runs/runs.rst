@@ -14,6 +14,8 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 02   lane, detailed placement       +103.3     0           n/a       n/a        n/a       20428  3736 cells
 02   cluster, detailed placement    +106.7     0           n/a       n/a        n/a       28491  4628 cells
 03   lane, GDS and sign-off         +72.7      0           +5.5      2 tracks   0 router  24270  20353 die
+04   lane, GDS and sign-off         +73.9      0           +7.9      0          0         25142  20353 die
+04   cluster, GDS and sign-off      +78.7      0           +6.7      0          6271      33073  154149 box
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -21,3 +23,4 @@ Records:
 - Run 01, trial synthesis and read banks (01_trial_synthesis.rst)
 - Run 02, first placement of both levels (02_first_placement.rst)
 - Run 03, lane routed, first whole sign-off (03_lane_route_signoff.rst)
+- Run 04, both levels to GDS, whole sign-off of each (04_both_levels_signoff.rst)
