@@ -270,3 +270,7 @@ signoff: $(LANE)/6_final.gds $(CLUSTER)/6_final.gds
 	python3 scripts/vt_mix.py $(LANE)/6_final.def --max-slvt 25 || status=1; \
 	python3 scripts/vt_mix.py $(CLUSTER)/6_final.def --max-slvt 25 || status=1; \
 	exit $$status
+
+#---- Flat timing ----
+# Read after the level definitions above, which it uses
+-include flat.mk

@@ -1,0 +1,1 @@
+s/^create_clock -name clk      -period 1000 /create_clock -name clk      -period 850  /
