@@ -122,6 +122,6 @@ reason = "beat counts end packets and queries; the interface leaves TLAST unused
 #---- Scan ----
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
