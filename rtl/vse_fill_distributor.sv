@@ -50,6 +50,7 @@ module vse_fill_distributor (
   // register too, so the input register is only loaded when it will be free.
   logic         in_valid;
   logic [255:0] in_data;
+  logic [1:0]   in_dest;
   logic [3:0]   in_lane;
   logic         in_user;
   logic         in_clock;
@@ -78,10 +79,13 @@ module vse_fill_distributor (
   always_ff @(posedge in_clock) begin
     in_data <= fill_tdata;
     in_user <= fill_tuser;
-    for (int lane = 0; lane < 4; lane++) begin
-      in_lane[lane] <= fill_tdest == 2'(lane);
-    end
+    in_dest <= fill_tdest;
   end
+
+  // The destination is decoded behind the register, as the ring words are.
+  // A decode ahead of it leaves netlist logic that reads only testbench-driven
+  // pins, and Verilator may evaluate such logic only at time 0.
+  assign in_lane = 4'b0001 << in_dest;
 
   //---- Beat decode ----
   // A held descriptor goes first, and the registered beat waits behind it.

@@ -9,8 +9,11 @@ module vse_reset_sync (
   output logic rst_n_out
 );
 
-  logic capture;
-  logic settle;
+  // Both flops start cleared in simulation, as the reset pin holds them from
+  // power-up. A pin that is already low at time 0 gives the clear no edge.
+  // Synthesis drops the start values.
+  logic capture = 1'b0;
+  logic settle  = 1'b0;
 
   // These two flops carry the only asynchronous clear in the design and are
   // kept off the scan chains.
