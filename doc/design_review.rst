@@ -53,7 +53,7 @@ the latest landing.
      - Four-state simulation from reset with SRAM contents unknown, against
        the model. ``+test=random`` with searches back to back. Assertion that
        no unsaved list is restored.
-     - passes (four-state reset check on the RTL, ``+test=random``)
+     - passes (four-state reset check on the RTL and the final netlists, ``+test=random``)
    * - DR-03
      - The fill writer swapped SRAM roles at its own block boundary, while
        lines of the old block were still in flight (up to 55 cycles) or other

@@ -16,6 +16,7 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 03   lane, GDS and sign-off         +72.7      0           +5.5      2 tracks   0 router  24270  20353 die
 04   lane, GDS and sign-off         +73.9      0           +7.9      0          0         25142  20353 die
 04   cluster, GDS and sign-off      +78.7      0           +6.7      0          6271      33073  154149 box
+05   both levels flat, final        +69.1      0           +9.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -24,3 +25,4 @@ Records:
 - Run 02, first placement of both levels (02_first_placement.rst)
 - Run 03, lane routed, first whole sign-off (03_lane_route_signoff.rst)
 - Run 04, both levels to GDS, whole sign-off of each (04_both_levels_signoff.rst)
+- Run 05, gate-level bench and flat timing (05_gate_level_and_flat.rst)
