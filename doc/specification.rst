@@ -582,10 +582,12 @@ stitched by placement. The two flops of each data synchronizer in a ring node
 stand next to each other on their chain. A lane has ten chains, nine on
 ``clk`` and one on ``ring_clk`` (Sabik-VSE cluster interfaces, section 8), and
 they come out on lane ports. At the top, cluster chain ``9 i + c`` (``c`` from
-0 to 8) runs through a segment of the top's own ``clk`` flops and then through
-chain ``c`` of lane ``i``. Cluster chain 36 holds every ``ring_clk`` flop: the
-top's own, then chain 9 of lanes 0, 1, 2 and 3 in turn. Chains 37 to 39 hold
-only the top's ``clk`` flops. The 1,000-flop bound counts every part of a
+0 to 8) runs from its scan input through chain ``c`` of lane ``i`` and then
+through a segment of the top's own ``clk`` flops. Cluster chain 36 holds every
+``ring_clk`` flop: chain 9 of lanes 0, 1, 2 and 3 in turn, then the top's own.
+The lanes' scan inputs thus stay wired as the RTL wires them, and only the
+top's scan outputs are rewired when the chains are inserted. Chains 37 to 39
+hold only the top's ``clk`` flops. The 1,000-flop bound counts every part of a
 chain. Every ``scan_out`` port of both levels is driven by a buffer.
 
 The lengths of the chains in the placed netlists of the first placement run
@@ -729,7 +731,9 @@ south                      ring, clocks, resets and scan                119
 =========================  ===========================================  ====
 
 The cluster routes signals on M1 to M7 and crosses the lanes on M7. Its grid
-uses M8 and M9 and reaches the M6 straps of the lanes through via stacks.
+adds M7 straps under each M9 strap and M8 straps across them; the M7 straps
+reach the M6 straps of the lanes. M7 straps are 0.544 um wide, under the
+deck's 640 nm limit for M7, so no via stack lands an M9 strap's width on M7.
 
 14 Power
 ========
@@ -744,8 +748,9 @@ The cluster is fed at supply sites on M9 rather than over every stripe. The
 sites form a 40 um square array for each net on the M9 stripes, standing for
 the vias of the accelerator's grid above the cluster.
 
-Current enters a lane only where the via stacks of the cluster land on its M6
-straps. Those landings are at most 20 um apart along every strap of each net,
+Current enters a lane only where the cluster's M7 straps, which run under
+its M9 straps, cross the lane's M6 straps. Those landings are at most 20 um
+apart along every strap of each net,
 at the same offsets in every lane, R0 and MX alike. The M9 straps of each net
 repeat every 19.98 um, and the lanes stand 119.88 um apart, six pitches, with
 lane 0 three pitches east of lane 1, so every lane meets the straps at the

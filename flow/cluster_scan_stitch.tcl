@@ -1,6 +1,6 @@
 #==============================================================================
 # cluster_scan_stitch.tcl
-# Cluster segments stitched ahead of the lanes' chains
+# Cluster segments stitched behind the lanes' chains
 #==============================================================================
 
 source flow/setup.tcl
@@ -33,23 +33,24 @@ proc port_point {block name} {
 }
 
 #---- Segment sizes ----
-# Cluster chain 9i+k passes a segment of the cluster's clk flops and then
-# lane i's chain k. Chains 37 to 39 take what the segments leave, and the
-# segments grow past their set size only if those chains would pass the
-# length limit.
+# Cluster chain 9i+k passes lane i's chain k and then a segment of the
+# cluster's clk flops, so the lanes' scan inputs stay on the cluster's scan
+# ports, as the RTL wires them, and only scan outputs are rewired. Chains 37
+# to 39 take what the segments leave, and the segments grow past their set
+# size only if those chains would pass the length limit.
 set core_units [dict get $units clk]
 set core_flops [flop_count $core_units]
 set segment [expr {min($scan_segment_most, $core_flops / 39)}]
 set segment [expr {max($segment, int(ceil(($core_flops - 3.0 * $scan_max_length) / 36)))}]
-puts "scan: $core_flops cluster flops on clk, segments of $segment ahead of the lanes"
+puts "scan: $core_flops cluster flops on clk, segments of $segment behind the lanes"
 
 #---- Segments by lane ----
 # Each lane takes the flops nearest its scan pins, cut into nine groups by
-# x, each walked from its cluster scan input.
+# x, each walked from the lane's scan output.
 set chains {}
 set free $core_units
 for {set lane 0} {$lane < 4} {incr lane} {
-    lassign [pin_point [lane_pin $block $lane "scan_in\[0\]"]] px py
+    lassign [pin_point [lane_pin $block $lane "scan_out\[0\]"]] px py
     set ranked [lsort -integer -index 3 [lmap unit $free {
         list {*}$unit [expr {abs([lindex $unit 0] - $px) + abs([lindex $unit 1] - $py)}]
     }]]
@@ -69,35 +70,39 @@ for {set lane 0} {$lane < 4} {incr lane} {
     for {set k 0} {$k < 9} {incr k} {
         set chain [expr {9 * $lane + $k}]
         set share [lrange $taken [expr {$k * [llength $taken] / 9}] [expr {($k + 1) * [llength $taken] / 9 - 1}]]
-        dict set chains $chain [walk_from {*}[port_point $block "scan_in\[$chain\]"] $share]
+        dict set chains $chain [walk_from {*}[pin_point [lane_pin $block $lane "scan_out\[$k\]"]] $share]
     }
 }
 foreach chain {37 38 39} stripe [stripes $free 3] {
     dict set chains $chain $stripe
 }
-dict set chains 36 [walk_from {*}[port_point $block "scan_in\[36\]"] [dict get $units ring_clk]]
+# Chain 36 passes chain 9 of lanes 0 to 3, as the RTL links them, and then
+# the cluster's ring_clk flops.
+dict set chains 36 [walk_from {*}[pin_point [lane_pin $block 3 "scan_out\[9\]"]] [dict get $units ring_clk]]
 
 #---- Stitch ----
+# A lane's scan output is taken off its cluster port onto a net of its own,
+# which starts the segment; the segment's last flop drives the port.
+proc lane_out_net {block lane pin} {
+    set iterm [lane_pin $block $lane $pin]
+    $iterm disconnect
+    set net [odb::dbNet_create $block "u_lane${lane}_[string map {[ _ ] {}} $pin]_link"]
+    $iterm connect $net
+    return $net
+}
+
 set report [open $::env(STAGE_REPORT) w]
 set buffer_master [$library findMaster $scan_out_buffer]
 foreach chain [lsort -integer [dict keys $chains]] {
-    set start [port_net $block "scan_in\[$chain\]"]
     if {$chain < 36} {
-        set into [lane_pin $block [expr {$chain / 9}] "scan_in\[[expr {$chain % 9}]\]"]
+        set start [lane_out_net $block [expr {$chain / 9}] "scan_out\[[expr {$chain % 9}]\]"]
     } elseif {$chain == 36} {
-        set into [lane_pin $block 0 "scan_in\[9\]"]
+        set start [lane_out_net $block 3 "scan_out\[9\]"]
     } else {
-        set into ""
-    }
-    if {$into ne ""} {
-        $into disconnect
+        set start [port_net $block "scan_in\[$chain\]"]
     }
     lassign [thread_chain $block $start [dict get $chains $chain] $report $chain] last length
-    if {$into ne ""} {
-        $into connect $last
-    } else {
-        drive_scan_out $block $chain $last $buffer_master
-    }
+    drive_scan_out $block $chain $last $buffer_master
     puts "scan: chain $chain holds $length cluster flops"
 }
 close $report

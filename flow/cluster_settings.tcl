@@ -77,7 +77,7 @@ set row_min_width 14.0
 
 #---- Power grid ----
 # M6 straps share the lanes' phase so that the M8 straps can run midway
-# between M6 straps everywhere, clear of the M9 to M6 via stacks. M9
+# between M6 straps everywhere, clear of the M6 to M7 vias. M9
 # straps repeat every sixth of the lane pitch, so each lane meets them at
 # the same offsets, and none stands on a lane's edge.
 set grid_rail_width    0.018
@@ -86,12 +86,17 @@ set grid_m5_pitch      5.4
 set grid_m5_offset     1.2
 set grid_m6_width      0.288
 set grid_m6_pitch      5.4
+# M7 straps of the kit's widest single-cut width run under each M9 strap,
+# so that no via stack lands M9's width on M7 (M7.W.2, 640 nm at most).
+set grid_m7_width      0.544
 set grid_m8_width      1.0
 set grid_m8_pitch      21.6
 set grid_m9_width      1.6
 set grid_m9_pitch      19.98
 set grid_m9_offset     4.995
 set grid_cut_pitch     0.114
+# The router's default V6 arrays stand 34 nm apart, and the deck wants 45.
+set grid_v6_cut_pitch  {0.34 0.08}
 set grid_layer_rc      {M8 8.4e-3 M9 8.9e-3}
 
 #---- Scan ----

@@ -540,13 +540,18 @@ def check_cluster_chains(checks, design, masters, settings, lane_lengths):
         else:
             wanted_lanes = []
             wanted_root = {'clk'}
+        # A chain passes its lane chains first, from the cluster's scan
+        # input, so that the lanes' scan inputs stay where the RTL wires
+        # them, and then its segment of cluster flops.
         passed = [(int(lane_pattern.search(lane).group(1)), index) for lane, index, _ in lanes]
-        segment = lanes[0][2] if lanes else len(order)
+        lanes_first = all(position == 0 for _, _, position in lanes)
+        segment = len(order)
         length = len(order) + sum(lane_lengths.get(index, 0) for _, index in passed)
-        ok = (passed == wanted_lanes and scan_ends == [f'scan_out[{chain}]'] and roots <= wanted_root
+        ok = (passed == wanted_lanes and lanes_first and scan_ends == [f'scan_out[{chain}]'] and roots <= wanted_root
               and length <= limit and (not wanted_lanes or segment <= 1.05 * segment_most))
         checks.judge(f'chain {chain}', ok,
-                     f'{segment} cluster flops on {" ".join(sorted(roots)) or "no clock"}, then lanes {passed}, '
+                     f'lanes {passed}{"" if lanes_first else " (not first)"}, then {segment} cluster flops on '
+                     f'{" ".join(sorted(roots)) or "no clock"}, '
                      f'{length} flops in all, ends at {" ".join(scan_ends) or "no scan output"}')
         check_synchronizers(checks, order, chain, settings)
         on_chain.update(order)
