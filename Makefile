@@ -190,7 +190,7 @@ signoff/lane_power.toml: $(LANE)/6_final.odb flow/cluster_settings.tcl scripts/l
 	python3 scripts/lane_power_sources.py --def $(LANE)/6_final.def --settings flow/cluster_settings.tcl --out $@
 
 signoff/cluster_power.toml: $(CLUSTER)/6_final.odb scripts/cluster_power_sources.py
-	python3 scripts/cluster_power_sources.py --def $(CLUSTER)/6_final.def --every 2 --pitch-y 43.2 --out $@
+	python3 scripts/cluster_power_sources.py --def $(CLUSTER)/6_final.def --every 2 --pitch-y 43.2 --pad 16 --out $@
 
 #---- Equivalence ----
 $(LANE)/eq/report.json: $(LANE)/3_2_stitch.v $(RTL)

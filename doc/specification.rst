@@ -735,6 +735,27 @@ adds M7 straps under each M9 strap and M8 straps across them; the M7 straps
 reach the M6 straps of the lanes. M7 straps are 0.544 um wide, under the
 deck's 640 nm limit for M7, so no via stack lands an M9 strap's width on M7.
 
+13.3 Outlines at RTL freeze
+---------------------------
+
+The RTL is frozen (see the README, section 1), and the outlines below follow
+from the netlists synthesized from it. They are the goals for the die of
+each level.
+
+Lane. The scan netlist's standard cells take 3,453.0 um^2 and the four SRAMs
+5,617.9 um^2. At 46% utilization the core needs
+(3,453.0 + 5,617.9) / 0.46 = 19,719 um^2, which at 1:1.6 is 111.02 um wide.
+Rounded up to the site (0.054 um) and row (0.27 um) grids, the core is
+111.024 x 177.660 um (1:1.600, 19,724.5 um^2, 45.99%). With margins of
+1.08 um on every side the die is 113.184 x 179.820 um, 20,352.7 um^2.
+
+Cluster. The L of section 13.2, derived from that lane: the bounding box is
+365.04 x 422.28 um (154,149.1 um^2) with the northeast quarter from
+x = 182.466 um and y = 211.14 um cut out (182.574 x 211.14 um), so the die
+is the polygon through (0, 0), (365.04, 0), (365.04, 211.14),
+(182.466, 211.14), (182.466, 422.28) and (0, 422.28) um, 115,600.4 um^2.
+The four lanes take 81,411.0 um^2 of it.
+
 14 Power
 ========
 
@@ -745,23 +766,39 @@ Every SRAM is counted at 5 mW (estimate), 20 mW per lane and 90 mW for the
 cluster.
 
 The cluster is fed at supply sites on M9 rather than over every stripe. The
-sites form a 40 um square array for each net on the M9 stripes, standing for
-the vias of the accelerator's grid above the cluster.
+sites are the micro-bumps of the accelerator's die above the cluster, in an
+array for each net: VDD bumps on every second VDD strap (39.96 um apart) in
+rows 43.2 um apart, and each VSS bump on the VSS strap next east of a VDD
+bump's strap, half a row pitch higher, so the nets interleave. A bump's pad
+is 16 um across and joins the M9 strap under it over that length, so each
+site is given to the drop analysis as points along 16 um of the strap.
 
-Current enters a lane only where the cluster's M7 straps, which run under
-its M9 straps, cross the lane's M6 straps. Those landings are at most 20 um
-apart along every strap of each net,
-at the same offsets in every lane, R0 and MX alike. The M9 straps of each net
-repeat every 19.98 um, and the lanes stand 119.88 um apart, six pitches, with
-lane 0 three pitches east of lane 1, so every lane meets the straps at the
-same offsets. In lane coordinates VDD lands at x = 4.995 + 19.98 k um
-(k = 0 to 5) and VSS at x = 14.985 + 19.98 k um (k = 0 to 4), and no strap
-stands on a lane's edge. MX mirrors only y and the M6 straps run east to
-west, so the offsets along a strap are set by the M9 straps alone. The M6
-pattern of the lane is symmetric about its middle, with 33 VDD and 32 VSS
-straps that map onto themselves under MX, so MX and R0 lanes land alike. The
-first placement run checked these landings in every lane. The IR run of the
-lane uses them as its sources rather than feeding every pin.
+The M8 and M9 straps carry only supply: M9 straps are 4 um wide and M8
+straps 2 um, the widest the technology allows on M8. At the sign-off
+resistance of 0.4 ohm a square, narrower M9 straps fed at points dropped
+3.6% on VDD in run 06.
+
+Current enters a lane only where the cluster's M7 straps cross the lane's M6
+straps of the same net. The M7 straps, 0.544 um wide, alternate between the
+nets every 4.995 um, a quarter of the M9 pitch, on the phase of the M9 VDD
+straps, so the landings of each net are 9.99 um apart along every strap, at
+the same offsets in every lane, R0 and MX alike. The lanes stand 119.88 um
+apart, twelve M7 pitches, with lane 0 six pitches east of lane 1, so every
+lane meets the straps at the same offsets. In lane coordinates VDD lands at
+x = 4.995 + 9.99 k um (k = 0 to 10) and VSS at x = 9.99 + 9.99 k um (k = 0
+to 10). The M7 VSS strap at x = 0 stands on the lane's west edge, outside
+its M6 straps (1.08 to 112.104 um), and lands nowhere. MX mirrors only y and
+the M6 straps run east to west, so the offsets along a strap are set by the
+M7 straps alone. The M6 pattern of the lane is symmetric about its middle,
+with 33 VDD and 32 VSS straps that map onto themselves under MX, so MX and R0
+lanes land alike. The IR run of the lane uses these landings as its sources
+rather than feeding every pin.
+
+The sign-off drop analysis at the cluster level takes each lane's current
+into the middle of each of its M6 pin straps, not along them as the lane's
+cells draw it. Its figure at a lane therefore includes drop along the lane's
+own straps, which the lane's run also counts; the cluster's figure at the
+lanes is on the safe side.
 
 15 Later changes
 ================

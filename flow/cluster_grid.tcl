@@ -36,10 +36,13 @@ lassign [dict get $geometry lanes 1] lane_x lane_y
 set m6_offset [expr {fmod($lane_y + $lowest - $core_ly, $grid_m6_pitch)}]
 set m8_offset [expr {fmod($m6_offset + $grid_m6_pitch / 4, $grid_m6_pitch)}]
 set m9_offset [expr {fmod($lane_x + $grid_m9_offset - $core_lx, $grid_m9_pitch)}]
-set m7_offset [expr {$m9_offset + ($grid_m9_width - $grid_m7_width) / 2}]
+# Stripe offsets place a strap's centre line, so the M7 VDD straps include
+# those under the M9 VDD straps.
+set m7_offset [expr {fmod($m9_offset, $grid_m7_pitch)}]
 puts [format "grid: M6 VDD from %.3f, M8 VDD from %.3f above the core; M9 VDD from %.3f right of it" $m6_offset $m8_offset $m9_offset]
-puts [format "grid: M9 lands on each lane at x %.3f + k * %.2f (VDD) and %.3f + k * %.2f (VSS)" \
-    $grid_m9_offset $grid_m9_pitch [expr {fmod($grid_m9_offset + $grid_m9_pitch / 2, $grid_m9_pitch)}] $grid_m9_pitch]
+puts [format "grid: M7 lands on each lane at x %.3f + k * %.2f (VDD) and %.3f + k * %.2f (VSS)" \
+    [expr {fmod($grid_m9_offset, $grid_m7_pitch)}] $grid_m7_pitch \
+    [expr {fmod($grid_m9_offset + $grid_m7_pitch / 2, $grid_m7_pitch)}] $grid_m7_pitch]
 
 #---- Standard cell grid ----
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -49,8 +52,8 @@ add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing [expr {$grid_
     -pitch $grid_m5_pitch -offset $grid_m5_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -spacing [expr {$grid_m6_pitch / 2 - $grid_m6_width}] \
     -pitch $grid_m6_pitch -offset $m6_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing [expr {$grid_m9_pitch / 2 - $grid_m7_width}] \
-    -pitch $grid_m9_pitch -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing [expr {$grid_m7_pitch / 2 - $grid_m7_width}] \
+    -pitch $grid_m7_pitch -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing [expr {$grid_m8_pitch / 2 - $grid_m8_width}] \
     -pitch $grid_m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing [expr {$grid_m9_pitch / 2 - $grid_m9_width}] \
@@ -63,8 +66,8 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $grid_cut_pitch $gri
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $grid_cut_pitch $grid_cut_pitch]
 
 #---- Lanes ----
-# Current enters a lane only where an M7 strap, under an M9 strap of the
-# same net, crosses one of its M6 straps.
+# Current enters a lane only where an M7 strap crosses one of its M6 straps
+# of the same net.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $grid_v6_cut_pitch
 

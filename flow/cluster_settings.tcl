@@ -86,17 +86,28 @@ set grid_m5_pitch      5.4
 set grid_m5_offset     1.2
 set grid_m6_width      0.288
 set grid_m6_pitch      5.4
-# M7 straps of the kit's widest single-cut width run under each M9 strap,
-# so that no via stack lands M9's width on M7 (M7.W.2, 640 nm at most).
+# M7 straps, 0.544 um wide so that no M9-wide landing stands on M7 (M7.W.2,
+# 640 nm at most), alternate between the nets every quarter of the M9 pitch,
+# on the M9 VDD straps' phase. They are the lanes' landings: each net every
+# 9.99 um. At half that density, drop analysis of run 06 found up to 12 mV
+# along the lanes' M6 straps between landings, and the west strip beside the
+# SRAMs fed from 20 um east.
 set grid_m7_width      0.544
-set grid_m8_width      1.0
-set grid_m8_pitch      21.6
-set grid_m9_width      1.6
+set grid_m7_pitch      9.99
+# M8 and M9 carry only supply. At 0.4 ohm a square, 1.6 um M9 straps fed at
+# points dropped 3.6% (VDD) in run 06. M9 straps of 4 um cut the resistance
+# along them by 2.5. M8 takes its LEF's widest strap, 2 um, and alternates
+# between the nets every 5.4 um, which halves the path from the M9 straps
+# without a bump across to the M7 straps.
+set grid_m8_width      2.0
+set grid_m8_pitch      10.8
+set grid_m9_width      4.0
 set grid_m9_pitch      19.98
 set grid_m9_offset     4.995
 set grid_cut_pitch     0.114
-# The router's default V6 arrays stand 34 nm apart, and the deck wants 45.
-set grid_v6_cut_pitch  {0.34 0.08}
+# The router's default V6 arrays stand 34 nm apart, and the deck wants 45:
+# cuts 0.17 um apart along M6 and 0.08 um across, twelve to a crossing.
+set grid_v6_cut_pitch  {0.17 0.08}
 set grid_layer_rc      {M8 8.4e-3 M9 8.9e-3}
 
 #---- Scan ----
