@@ -150,10 +150,13 @@ the latest landing.
        0.8% more, and with edge feeds about 3.6%, while both levels pass.
      - moderate
      - Landings at most 20 um apart for each net, at the same offsets in R0
-       and MX lanes.
+       and MX lanes; the cluster's M7 straps now land every 9.99 um.
      - Lane IR run fed at the landings against the all-pin run, and the
        drop of the cluster plus that of the lane at or below 3%.
-     - open, the lane's drop at the landings is not yet measured
+     - closed in run 06: the lane drops 0.34% (VDD) and 0.33% (VSS) fed at
+       the landings, against 0.22% fed over every M6 pin (a run of the
+       lane's configuration without its sources); with the cluster's 1.53%
+       the rails drop 1.87% at most (estimates)
    * - SR-1
      - A new batch reuses the numbers 0 to 15. The threshold table still held
        a valid T from the earlier query with the same number, and the new

@@ -17,6 +17,9 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 04   lane, GDS and sign-off         +73.9      0           +7.9      0          0         25142  20353 die
 04   cluster, GDS and sign-off      +78.7      0           +6.7      0          6271      33073  154149 box
 05   both levels flat, final        +69.1      0           +9.1      n/a        n/a       n/a    n/a
+06   lane, whole sign-off PASS      +73.9      0           +7.9      0          0         25142  20353 die
+06   cluster, whole sign-off PASS   +61.2      0           +12.9     0          0         33363  154149 box
+06   both levels flat, final        +62.1      0           +9.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -26,3 +29,5 @@ Records:
 - Run 03, lane routed, first whole sign-off (03_lane_route_signoff.rst)
 - Run 04, both levels to GDS, whole sign-off of each (04_both_levels_signoff.rst)
 - Run 05, gate-level bench and flat timing (05_gate_level_and_flat.rst)
+- Run 06, chains behind the lanes, grid and drop, both levels signed off,
+  RTL freeze (06_signoff_pass.rst)
