@@ -731,9 +731,10 @@ south                      ring, clocks, resets and scan                119
 =========================  ===========================================  ====
 
 The cluster routes signals on M1 to M7 and crosses the lanes on M7. Its grid
-adds M7 straps under each M9 strap and M8 straps across them; the M7 straps
-reach the M6 straps of the lanes. M7 straps are 0.544 um wide, under the
-deck's 640 nm limit for M7, so no via stack lands an M9 strap's width on M7.
+runs from M5 and M6 straps up through M7 straps, which reach the M6 straps
+of the lanes, to M8 and M9 straps that carry only supply (section 14). M7
+straps are 0.544 um wide, under the deck's 640 nm limit for M7, so no via
+stack lands an M9 strap's width on M7.
 
 13.3 Outlines at RTL freeze
 ---------------------------

@@ -934,6 +934,32 @@ package vse_bench_tests_pkg;
         fail($sformatf("fillorder: %.3f and %.3f lines per cycle differ by more than 2%%", figure[0], figure[1]));
     endtask
 
+    // A memory pair goes back to filling only once no pass reads it. Set 1
+    // fills pair 1, and its last pass reads it after a pass that drops every
+    // line at the sign plane, so the pass of set 2 that supersedes pair 1
+    // commits while that last pass is still early. Set 3 waits for pair 1
+    // with data that differs in every plane.
+    task test_reuse();
+      int       queries = 7;
+      reference search  = new_search("pair reuse", queries);
+      block_set sets [$];
+      byte      value [4] = '{100, -100, 0, 99};
+
+      for (int q = 0; q < queries; q++)
+        for (int d = 0; d < DIMS; d++)
+          search.query[q][d] = (q == queries - 2) ? 8'sd1 : -8'sd1;
+      for (int n = 0; n < 4; n++) begin
+        block_set s = new();
+        s.number('h08_0000 + 'h1000 * n);
+        for (int j = 0; j < LANES; j++)
+          for (int k = 0; k < BANKS; k++)
+            for (int l = 0; l < BLOCK_LINES; l++)
+              s.fill_line(j, k, l, value[n]);
+        sets.push_back(s);
+      end
+      run_search(search, sets, 1'b0, 1'b0, 1'b0);
+    endtask
+
     //---- Tests: lists ----
 
     function block_set mixed_set(int unsigned first_id);
@@ -1713,6 +1739,7 @@ package vse_bench_tests_pkg;
         "scales":     test_scales();
         "onequery":   test_onequery();
         "fillorder":  test_fillorder();
+        "reuse":      test_reuse();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "ring":       test_ring();

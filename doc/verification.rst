@@ -1,0 +1,247 @@
+===========================
+Sabik-VSE cluster testbench
+===========================
+
+1 Testbench
+===========
+
+The testbench ``vse_cluster_tb`` drives every port of the cluster and checks
+it against the specification and a reference computed inside the testbench.
+``clk`` runs at 1.0 ns and ``ring_clk`` at 5.0 ns, and the start of
+``ring_clk`` is offset by an amount that depends on the seed, so the two
+clocks meet at different phases from run to run. ``scan_en`` is held at 0.
+Each run starts with both resets asserted together for 8 ``ring_clk``
+cycles.
+
+The stream agents send queries and block sets on the query and fill ports,
+with gaps and with the ignored fields (``TLAST``, ``TUSER`` on inner beats,
+reserved descriptor bits) set at random in the random runs. The result sink
+drives ``result_tready`` with a set duty cycle or with long holds. The ring
+host sends one request at a time and waits for its reply, as Sabik-VSE
+cluster interfaces, section 6.2 requires.
+
+For every search the testbench computes the exact list of the 16 best lines
+of each query, ranked by score and then by the lower vector ID, from the
+vectors and queries it sends. Every result beat is compared with that list,
+entries with valid = 0 and ``result_tlast`` included (Sabik-VSE cluster
+interfaces, section 5).
+
+The following checks are made in every run:
+
+* ``fill_tready``, ``query_tready`` and ``result_tvalid`` are 0 at every
+  ``clk`` edge at which ``rst_n`` is low, and known once it is high.
+* ``fill_tready`` stays 0 after the end-of-scan mark and ``query_tready``
+  after the end of the batch, until the results have been sent.
+* A result beat does not change while ``result_tready`` is 0.
+* ``ring_out_valid`` is 0 at every ``ring_clk`` edge at which ``ring_rst_n``
+  is low, every ring packet has two words, and every request gets exactly one
+  reply with the expected kind, address and data.
+* In every lane, ``ctl_ready`` is 0 from the second ``clk`` edge at which
+  ``rst_n`` is low (Sabik-VSE cluster interfaces, sections 7.1 and 8). This
+  check is bound to the lane module, so it is absent where the cluster is
+  simulated as one flattened netlist.
+* The design's own assertions stay enabled.
+
+A run ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL`` with
+its reason and stops the run.
+
+2 Runs
+======
+
+Each run is selected with ``+test=NAME``, and the random run also takes
+``+seed=N``. The runs are listed in the following table with the number of
+``clk`` cycles each one simulates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 30 10
+
+   * - Run
+     - Stimulus
+     - Checks beyond the common ones
+     - Cycles
+   * - ``workload``
+     - 16 queries over three block sets in which no line drops before plane
+       0, with fill running during the scan
+     - ``FIGURE lines_per_cycle`` at least 0.97
+     - 14,014
+   * - ``drop``
+     - A resident warm set, then sets in which every line drops after its
+       sign plane, resident and with fill running
+     - ``FIGURE drop_lines_per_cycle`` at least 7.0 and
+       ``FIGURE drop_fill_lines_per_cycle`` at least 3.5
+     - 24,552
+   * - ``random``
+     - Two overlapping searches of 1 to 16 queries and 1 to 3 sets, with
+       random line counts (above 32 too), wrapping vector IDs, lanes left to
+       the end-of-scan mark, stream gaps and a 60% ready duty cycle
+     - lists only
+     - 11,739 (seed 1), 10,410 (seed 2)
+   * - ``burst``
+     - Empty lists at the start, rising and equal scores in every lane, and
+       ``result_tready`` held low for 100 cycles
+     - lists only
+     - 11,840
+   * - ``short``
+     - Searches of 257, 300, 10 and no vectors, a packet cut short by the
+       end-of-scan mark, and data beats with no open packet
+     - lists only
+     - 6,888
+   * - ``scales``
+     - Queries of very different scales sharing slots, and a low query that
+       takes the number of a high one in the next batch
+     - lists only
+     - 5,533
+   * - ``onequery``
+     - One query over three sets, then a second batch
+     - counters after the search, SETS and INSERTS cleared by the next batch
+     - 7,767
+   * - ``fillorder``
+     - The same search filled lane by lane in random order and beat by beat
+     - the two figures within 2%
+     - 15,122
+   * - ``core_reset``
+     - Core resets alone in mid-scan, in mid-fill and for 3 ns between two
+       ``ring_clk`` edges, with odd and even request counts, a request
+       outstanding and requests during the reset, and short resets around
+       the cycle in which each node passes a read to its core side
+     - replies of Sabik-VSE cluster interfaces, section 7.2, registers and
+       counters back to their reset values, the next search exact
+     - 33,157
+   * - ``ring_reset``
+     - Ring resets alone during a search, with a write outstanding at three
+       nodes, and requests offered at the first ``ring_clk`` edges after
+       release
+     - early words dropped, a write done at most once, the search exact
+     - 14,014
+   * - ``ring``
+     - Every register of every node, unmapped addresses, hops past the last
+       node, replies on the ring, a header without a data word, and a small
+       search
+     - register map and reset values, error replies, counters
+     - 25,212
+   * - ``reuse``
+     - Seven queries over four sets. The second-to-last pass of set 1 drops
+       every line at the sign plane, so the first pass of set 2 commits
+       early in the last pass of set 1, and set 3 then waits for the pair
+       that set 1 occupies
+     - lists only. A pair refilled while a pass still reads it changes the
+       list of the last query
+     - 6,424
+
+3 Mutants
+=========
+
+The sign-off mutants check injects one fault at a time into the RTL and runs
+every run against it. The mutants in the table below survived it before the
+``reuse`` run and the lane check were added. Each was applied again by hand
+to a copy of the RTL, and all 13 runs were repeated on it. A mutant named for
+one instance was applied through a copy of its module used by that instance
+alone, and mutant 1 was applied to both banks of lane 1. A lane mutant was
+applied to all four lanes. Mutants 6, 12 and 100 were also run on a copy with
+every assertion of the design taken out, as a netlist of the mutated design
+has none. Where a mutant is called equivalent below, the reason is an
+argument from the RTL, not a proof, and every run passes on it.
+
+The outcome for each mutant is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 50
+
+   * - No.
+     - Level
+     - Change
+     - Outcome
+   * - 6
+     - lane
+     - Pair 1 is released without waiting for ``pair_in_use[1]``
+     - Killed by ``reuse``. With assertions, the lane's assertion that a
+       pair is never written while a context reads it fails at 4,420 ns.
+       Without them the list of query 6 is wrong: ``BENCH FAIL pair reuse:
+       beat 96: got score 12800 id 081040 ..., expected score 12800 id
+       081000``.
+   * - 11
+     - lane
+     - Bit 2 (reply toggle) of the ring side's synchronizer inverted
+     - Survives, equivalent. The ring side compares the synchronized reply
+       toggle only with its own copy of the same signal, taken every cycle,
+       so a constant inversion changes no comparison.
+   * - 12
+     - lane
+     - The second flop of the lane's core reset synchronizer has no
+       asynchronous clear
+     - Killed by ``core_reset`` through the lane check: ``BENCH FAIL
+       vse_cluster_tb.dut.u_lane0.u_bench_lane_check: ctl_ready 1 at the
+       second clk edge with rst_n low (2280.5 ns)``.
+   * - 17
+     - lane
+     - Reset value of ``issue_q[6]`` set to 1 in bank 0
+     - Survives, equivalent. ``issue_q[6]`` is used only together with
+       ``valid_q[6]``, which resets to 0, and otherwise sets only the plane
+       number of an empty context, which is set to 7 when a line is
+       admitted.
+   * - 95
+     - lane
+     - ``ring_pending`` does not hold itself
+     - Survives, equivalent at a 1.0 ns ``clk``. The pending bit matters
+       only if the synchronized ring reset ends while the core side still
+       acknowledges the previous flag. That acknowledgement reaches the ring
+       side at most two ``ring_clk`` edges after the flag falls, and the
+       ring reset synchronizer alone keeps the reset for two edges after the
+       pin rises, so the flag is raised in both designs. Where it would not
+       be, no toggle is in flight, and only a held request is served a few
+       cycles earlier, inside the window of Sabik-VSE cluster interfaces,
+       section 7.2.
+   * - 104
+     - lane
+     - The reply toggle also changes on an access in the first cycle of a
+       core reset
+     - Survives, equivalent. The toggle then changes in the cycle in which
+       the core's reset flag rises. Both cross in one synchronizer and reach
+       the ring side at the same edge, where the error reply takes
+       precedence, and the handshake clears the toggle afterwards.
+   * - 109
+     - lane
+     - ``processed`` ignores ``valid_q[6]`` in bank 0
+     - Survives, equivalent. ``issue_q`` is set only together with
+       ``valid_q`` and both reset together, so ``valid_q[6]`` is 1 whenever
+       ``issue_q[6]`` is.
+   * - 1
+     - cluster
+     - The slot 0 line register of lane 1, bank 0 loads without an issue
+     - Survives, equivalent. The accumulator takes a product only on an
+       issue and the drop test only on an issue, so the product of a cycle
+       without one is never used. Only the switching activity changes.
+   * - 9
+     - cluster
+     - ``rst_n`` does not clear the valid bits of the top-k lists
+     - Survives, equivalent. A list that is not restored is cleared when it
+       is bound to a query, and after a core reset every list is bound
+       before its first insertion, because the binding state resets.
+   * - 99
+     - cluster
+     - Lane 2's ring side drops its flag without the settle time
+     - Survives. The flag then falls in the same cycle in which the request
+       toggle is cleared. Both cross in one synchronizer, and the core's
+       acknowledgement, still high for one more cycle, keeps the cleared
+       toggle from starting an access. The settle time guards against skew
+       between synchronizer bits, which the RTL does not model, so the
+       testbench cannot drive the case. This is a listed weakness.
+   * - 100
+     - cluster
+     - ``issue_q`` of lane 0, bank 1 is not reset
+     - Survives at the ports. After a reset the stray issue bits pass
+       through contexts whose valid bits are cleared, so no line is dropped
+       or finished, and a fill write still takes precedence over the stray
+       read. The scheduler's assertion that every drop test reads the
+       threshold of its own query fails in ``core_reset`` at 11,245 ns.
+       Without assertions every run passes. This is a listed weakness.
+   * - 106
+     - cluster
+     - The fill port stays closed for one more cycle after a held
+       descriptor leaves
+     - Survives, timing only. The specification does not fix the latency
+       from a returned memory pair to the reopened port. The lost cycle per
+       held descriptor lowers ``drop_fill_lines_per_cycle`` from 3.961 to
+       3.957, far above its limit. This is a listed weakness.
