@@ -57,7 +57,6 @@
       "tb/vse_bench_out_if.sv",
       "tb/vse_bench_pkg.sv",
       "tb/vse_bench_tests_pkg.sv",
-      "tb/vse_bench_lane_check.sv",
       "tb/vse_cluster_tb.sv"
     ],
     "inc": [],
@@ -76,8 +75,7 @@
       "+test=fillorder",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring",
-      "+test=reuse"
+      "+test=ring"
     ],
     "timescale": "1ns/1ps"
   },

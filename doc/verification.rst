@@ -36,10 +36,6 @@ The following checks are made in every run:
 * ``ring_out_valid`` is 0 at every ``ring_clk`` edge at which ``ring_rst_n``
   is low, every ring packet has two words, and every request gets exactly one
   reply with the expected kind, address and data.
-* In every lane, ``ctl_ready`` is 0 from the second ``clk`` edge at which
-  ``rst_n`` is low (Sabik-VSE cluster interfaces, sections 7.1 and 8). This
-  check is bound to the lane module, so it is absent where the cluster is
-  simulated as one flattened netlist.
 * The design's own assertions stay enabled.
 
 A run ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL`` with
@@ -89,9 +85,13 @@ Each run is selected with ``+test=NAME``, and the random run also takes
      - 6,888
    * - ``scales``
      - Queries of very different scales sharing slots, and a low query that
-       takes the number of a high one in the next batch
-     - lists only
-     - 5,533
+       takes the number of a high one in the next batch. Then seven queries
+       over four sets: the second-to-last pass of set 1 drops every line at
+       the sign plane, so the first pass of set 2 commits early in the last
+       pass of set 1, and set 3 then waits for the pair that set 1 occupies
+     - lists only. A pair refilled while a pass still reads it changes the
+       list of the last query
+     - 11,623
    * - ``onequery``
      - One query over three sets, then a second batch
      - counters after the search, SETS and INSERTS cleared by the next batch
@@ -120,28 +120,20 @@ Each run is selected with ``+test=NAME``, and the random run also takes
        search
      - register map and reset values, error replies, counters
      - 25,212
-   * - ``reuse``
-     - Seven queries over four sets. The second-to-last pass of set 1 drops
-       every line at the sign plane, so the first pass of set 2 commits
-       early in the last pass of set 1, and set 3 then waits for the pair
-       that set 1 occupies
-     - lists only. A pair refilled while a pass still reads it changes the
-       list of the last query
-     - 6,424
 
 3 Mutants
 =========
 
 The sign-off mutants check injects one fault at a time into the RTL and runs
 every run against it. The mutants in the table below survived it before the
-``reuse`` run and the lane check were added. Each was applied again by hand
-to a copy of the RTL, and all 13 runs were repeated on it. A mutant named for
-one instance was applied through a copy of its module used by that instance
-alone, and mutant 1 was applied to both banks of lane 1. A lane mutant was
-applied to all four lanes. Mutants 6, 12 and 100 were also run on a copy with
-every assertion of the design taken out, as a netlist of the mutated design
-has none. Where a mutant is called equivalent below, the reason is an
-argument from the RTL, not a proof, and every run passes on it.
+pair-reuse search was added to the ``scales`` run. Each was applied again by
+hand to a copy of the RTL, and every run was repeated on it. A mutant named
+for one instance was applied through a copy of its module used by that
+instance alone, and mutant 1 was applied to both banks of lane 1. A lane
+mutant was applied to all four lanes. Mutants 6, 12 and 100 were also run on
+a copy with every assertion of the design taken out, as a netlist of the
+mutated design has none. Where a mutant is called equivalent below, the
+reason is an argument from the RTL, not a proof, and every run passes on it.
 
 The outcome for each mutant is given in the following table.
 
@@ -156,11 +148,10 @@ The outcome for each mutant is given in the following table.
    * - 6
      - lane
      - Pair 1 is released without waiting for ``pair_in_use[1]``
-     - Killed by ``reuse``. With assertions, the lane's assertion that a
-       pair is never written while a context reads it fails at 4,420 ns.
-       Without them the list of query 6 is wrong: ``BENCH FAIL pair reuse:
-       beat 96: got score 12800 id 081040 ..., expected score 12800 id
-       081000``.
+     - Killed by ``scales``. With assertions, the lane's assertion that a
+       pair is never written while a context reads it fails. Without them
+       the list of query 6 is wrong: ``BENCH FAIL pair reuse: beat 96: got
+       score 12800 id 081040 ..., expected score 12800 id 081000``.
    * - 11
      - lane
      - Bit 2 (reply toggle) of the ring side's synchronizer inverted
@@ -171,9 +162,12 @@ The outcome for each mutant is given in the following table.
      - lane
      - The second flop of the lane's core reset synchronizer has no
        asynchronous clear
-     - Killed by ``core_reset`` through the lane check: ``BENCH FAIL
-       vse_cluster_tb.dut.u_lane0.u_bench_lane_check: ctl_ready 1 at the
-       second clk edge with rst_n low (2280.5 ns)``.
+     - Survives. The lane's internal reset then starts one ``clk`` edge
+       late, and its ``ctl_ready`` can still be 1 at the second edge of a
+       core reset, which a check bound to the lane caught. The sign-off
+       command does not allow a testbench to reach inside the design, so
+       the check was taken out, and no run sees the late edge at the
+       cluster's ports. This is a listed weakness.
    * - 17
      - lane
      - Reset value of ``issue_q[6]`` set to 1 in bank 0

@@ -1736,10 +1736,12 @@ package vse_bench_tests_pkg;
         "random":     test_random();
         "burst":      test_burst();
         "short":      test_short();
-        "scales":     test_scales();
+        "scales": begin
+          test_scales();
+          test_reuse();
+        end
         "onequery":   test_onequery();
         "fillorder":  test_fillorder();
-        "reuse":      test_reuse();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "ring":       test_ring();
