@@ -90,7 +90,7 @@ deck violations             0                 0
 static drop, VDD / VSS      0.34% / 0.33%     1.17% / 1.53%
 power, workload at TT       38.9 mW           180.5 mW (lanes included)
 line / branch coverage      100% / 99.4%      100% / 99.8%
-mutants killed              86.7%             93.3%
+mutants killed              90.0%             93.3%
 ==========================  ================  ======================
 
 Flat timing across the hierarchy (``make flat-timing``, every lane copy with
@@ -131,7 +131,25 @@ The deck ran on a sample of the windows (lane 44 of 216, cluster 319 of
 1591), as the command draws them; the markers it found (15,235 and 136,067)
 lie in rules that the stock blocks break too and are not judged.
 
-5 RTL freeze
+5 Testbench additions
+=====================
+
+The whole runs above left 12 mutants alive (7 in the lane, 5 at the
+cluster). Each was applied by hand to a copy of the RTL and studied
+(Sabik-VSE cluster testbench, section 3). A pair-reuse search now ends the
+``scales`` run and kills the lane mutant that releases memory pair 1 early.
+A reset check bound inside the lanes killed a second one, but the sign-off
+command's design check refused it (``bench/inside: 1 places where the bench
+reaches inside the design``), as it did a thirteenth run (``bench/runs: 13
+runs (at most 12)``), so both went and the search joined an existing run.
+Seven survivors are argued to be equivalent and four stand as listed
+weaknesses. Both levels' whole runs were repeated on the final testbench
+(out folders lane and cluster) and pass, ``SIGNOFF PASS lane: 28 passed``
+and ``SIGNOFF PASS cluster: 30 passed``, the record check of each now
+comparing its figures with ``runs/signoff.csv``. Mutants killed: lane 27 of
+30 (90.0%, was 86.7%), cluster 28 of 30 (93.3%).
+
+6 RTL freeze
 ============
 
 The RTL is frozen at commit 4b813f5, the last change to ``rtl/``, which
