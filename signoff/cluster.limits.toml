@@ -80,6 +80,12 @@ name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# bounding box of the L that holds the four frozen lanes: 365.04 x 422.28 um, northeast quarter cut out
+[[goal]]
+figure = "die_area_um2"
+min    = 153800
+max    = 154500
+
 # sustained scan rate with nothing dropped, from the testbench's workload run
 [[goal]]
 figure = "bench_lines_per_cycle"

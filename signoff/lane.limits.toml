@@ -36,3 +36,9 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.150]
+
+# die of the frozen netlist: 113.184 x 179.820 um, aspect 1:1.6 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 20300
+max    = 20400
