@@ -252,8 +252,10 @@ first query of the next batch is loaded.
 6.4 Lane registers (hops 1 to 4)
 --------------------------------
 
-Every lane has the register map below. Addresses 0x06 and 0x07 are reserved for
-later revisions. In this revision they read 0 and ignore writes.
+Every lane has the register map below. Addresses 0x06 and 0x07 are reserved
+in the base revision, where they read 0 and ignore writes. The eco revision
+gives them the margin and the all-dropped flag (Sabik-VSE cluster
+specification, sections 15.2 and 15.3).
 
 =======  ==========  ====  =======  ================================================
 Address  Name        Type  Reset    Content
@@ -264,9 +266,14 @@ Address  Name        Type  Reset    Content
 0x03     DROPPED     RO    0x0000   lines dropped, bits [15:0]
 0x04     SCRATCH     RW    0x0000   no function
 0x05     SCRATCH2    RW    0x0000   no function
-0x06     (reserved)  RO    0x0000
-0x07     (reserved)  RO    0x0000
+0x06     MARGIN      RW    0x0000   eco revision: [7:0] drop-test margin M for planes 5 to 0, [15:8] read 0; base: reads 0
+0x07     FLAG        RC    0x0000   eco revision: [0] a block ended with every line dropped after its sign plane, [15:1] read 0; base: reads 0
 =======  ==========  ====  =======  ================================================
+
+Type RC means that any write clears the register, whatever the data, and the
+write reply carries the value written. A write to MARGIN applies from the
+planes whose weight stage follows the write, so it should be made between
+searches. Both registers take the core reset like the others.
 
 The counters wrap. They keep their values after a search and are cleared when
 the first pass of the next search is committed to the lane.

@@ -804,14 +804,18 @@ lanes is on the safe side.
 15 Later changes
 ================
 
-Two changes to the lane will follow the base revision as ECOs. The first adds
-an 8-bit margin register M, reset to 0, to the threshold side of the drop test
-from the third plane on (planes 5 to 0). T + M stays within 24 bits. The
-second adds a sticky flag to the ring node, set when a block ends with every
-line dropped after its sign plane and cleared by a ring write. Each change
-adds or moves at most 1% of the instances of a level, keeps the SRAM placement,
-pins, outline, power grid and clock tree, and joins its new flops to existing
-clock leaf nets and scan chains.
+15.1 Room in the base
+---------------------
+
+Two changes to the lane follow the base revision as ECOs, and the revision
+that holds both is called the eco revision. The first adds an 8-bit margin
+register M, reset to 0, to the threshold side of the drop test from the third
+plane on (planes 5 to 0). The second adds a sticky flag to the lane's ring
+node, set when a block ends with every line dropped after its sign plane and
+cleared by a ring write. Each change adds or moves at most 1% of the
+instances of a level, keeps the SRAM placement, pins, outline, power grid and
+clock tree, and joins its new flops to existing clock leaf nets and scan
+chains.
 
 The base leaves room for them as the following table shows.
 
@@ -831,6 +835,75 @@ The base leaves room for them as the following table shows.
    * - placement density
      - below 60% around the drop test and the ring node
      - both changes
+
+15.2 Margin (ECO 1)
+-------------------
+
+M is bits [7:0] of the lane register MARGIN at address 0x06 (Sabik-VSE
+cluster interfaces, section 6.4). With B(m) the bound of a line after plane m
+(section 2), the drop test of the eco revision is as follows.
+
+============  =====================================
+Plane m       The line is dropped when
+============  =====================================
+7 and 6       B(m) < T
+5 to 0        B(m) < T + M
+============  =====================================
+
+As in the base, a line is never dropped while its slot holds no valid T. T and
+B(m) lie within 2^22 in magnitude, so T + M and B(m) - M need no more than
+the 24 bits of the datapath, and no sum wraps. With M = 0 the eco revision
+scans, drops and reports exactly as the base does.
+
+The margin enters the bound in the weight stage (S3) of each plane, as B(m) -
+M against T, so the test stage and the bound loop keep their timing and no
+stage is added. A plane reads the M that the register holds in the cycle of
+its S3 stage. A ring write to MARGIN that is done in core cycle w therefore
+applies to every plane whose S3 stage falls in cycle w + 1 or later, and a
+line in flight may test its earlier planes against the old M and its later
+planes against the new one. The host should write MARGIN between searches.
+
+A line that the margin drops may belong to the exact top k. The approximate
+list then differs from the exact one, but every score it returns is exact,
+and every vector missing from it has a score below T_final + M, where
+T_final is the k-th best score of the approximate list at the end of the
+search and M is the largest value that MARGIN held during the search.
+
+15.3 All-dropped flag (ECO 2)
+-----------------------------
+
+The flag is bit 0 of the lane register FLAG at address 0x07. A block ends for
+this purpose when a pass ends, that is when the lane's end-of-pass marker for
+that pass is sent (section 3.3). At that moment the flag is set if, in at
+least one read bank, the pass admitted at least one line and every line that
+the bank admitted for the pass was dropped by the test after its sign plane
+(plane 7). The cases that the rule settles are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - block scanned against several queries
+     - Each pass is judged alone. The flag is set by any one pass that meets
+       the rule.
+   * - block of fewer than 32 lines
+     - Only the lines below the line count are admitted and judged.
+   * - block of no lines
+     - Sets nothing.
+   * - line dropped at plane 6 or later, or finished
+     - The bank's block of that pass sets nothing.
+   * - slot without a valid T
+     - No line drops, so the pass sets nothing.
+   * - pass cut by a core reset or by the end of the search
+     - The pass never ends and sets nothing.
+   * - ring write to FLAG
+     - Clears the flag, whatever the data.
+   * - setting event and clearing write in the same core cycle
+     - The flag is 1 afterwards. The event is not lost.
+   * - core reset
+     - Clears the flag. A ring reset alone leaves it unchanged.
 
 16 Read banks
 =============
