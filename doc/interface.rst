@@ -157,6 +157,11 @@ has reported that it is out of reset, a few cycles after release. It falls in
 the cycle after the end-of-scan mark is taken and stays 0 through result
 output, until the cluster returns to query load.
 
+While no descriptor is held and the cluster is not in result output,
+``fill_tready`` is 1 in every cycle, so the port accepts one beat per cycle,
+descriptors and data beats alike. A set's four packets of 257 beats each thus
+take 1,028 cycles when the controller offers a beat in every cycle.
+
 A descriptor is held inside the cluster when its lane has no free memory pair
 (section 8.2) or already has its packet of the open set. The port then takes
 at most one more beat and holds ``fill_tready`` at 0 until the held descriptor
