@@ -379,6 +379,9 @@ cycle, and each line is scanned once per loaded query. With fill running the
 rate is therefore at most 0.25 lines per cycle times the number of queries
 loaded. A line counts once for each query it is scanned against, whether it
 finishes or drops. Each rate is taken from the first plane read to the last.
+The testbench sees no read, so it takes each rate over a window between two
+port events, chosen so that a figure can fall below the rate but never
+exceed it.
 
 The targets and the testbench runs that measure them are listed in the
 following table.
@@ -402,9 +405,20 @@ following table.
      - ``+test=drop``, ``FIGURE drop_fill_lines_per_cycle``
 
 A set starts only when all four lanes hold it, so the fill order adds no
-start-up skew to the window of the first row. The testbench fails the second
-row below 7.0 lines per cycle and the third below 3.5, which leaves room for
-the warm-up of passes and lists that the measurement window includes.
+start-up skew to the window of the first row.
+
+The drop run sends a warm set of 16 lines, which fills every list, and then
+three sets that drop every line, all back to back. The window of the second
+row runs from the last beat of the third of these sets, before which none of
+its lines is read, to the first result beat. It also holds the start of the
+set and the drain of its last lines. Because the 4,096 reads of the set need
+at least 512 cycles, the figure lies below the rate of the banks by at most
+43 of the 555 cycles measured (7.7%). The third row counts two sets over the
+cycles from the last beat of the first of the three sets to the last beat of
+the third, two whole periods of the steady state, so no start or drain enters
+it. That window holds every beat of the two sets it counts, so the figure
+cannot exceed the bound of the port either. The testbench fails the second
+row outside 7.0 to 8.0 lines per cycle and the third outside 3.5 to 4.0.
 
 9 Clocks and modes
 ==================

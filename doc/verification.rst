@@ -62,11 +62,13 @@ Each run is selected with ``+test=NAME``, and the random run also takes
      - ``FIGURE lines_per_cycle`` at least 0.97
      - 14,014
    * - ``drop``
-     - A resident warm set, then sets in which every line drops after its
-       sign plane, resident and with fill running
-     - ``FIGURE drop_lines_per_cycle`` at least 7.0 and
-       ``FIGURE drop_fill_lines_per_cycle`` at least 3.5
-     - 24,552
+     - A warm set of two lines a block, then three sets in which every line
+       drops after its sign plane, all filled back to back
+     - ``FIGURE drop_lines_per_cycle`` 7.0 to 8.0,
+       ``FIGURE drop_fill_lines_per_cycle`` 3.5 to 4.0, FINISHED and
+       DROPPED of every lane, and ``fill_tready`` 1 in every cycle of the
+       first two sets (``FIGURE fill_beats_per_cycle`` 1.000)
+     - 5,927
    * - ``random``
      - Two overlapping searches of 1 to 16 queries and 1 to 3 sets, with
        random line counts (above 32 too), wrapping vector IDs, lanes left to
@@ -235,7 +237,11 @@ The outcome for each mutant is given in the following table.
      - cluster
      - The fill port stays closed for one more cycle after a held
        descriptor leaves
-     - Survives, timing only. The specification does not fix the latency
-       from a returned memory pair to the reopened port. The lost cycle per
-       held descriptor lowers ``drop_fill_lines_per_cycle`` from 3.961 to
-       3.957, far above its limit. This is a listed weakness.
+     - Survives. The port is then closed in a cycle in which no
+       descriptor is held, which Sabik-VSE cluster interfaces, section 4.4
+       does not allow, but the ports do not show when a held descriptor
+       leaves, because the return of a memory pair is not visible there.
+       The check of ``fill_tready`` in ``drop`` covers only the first two
+       sets of a search, which are never held. The lost cycle per held
+       descriptor lowers ``drop_fill_lines_per_cycle`` from 3.923 to 3.920,
+       far above its limit. This is a listed weakness.

@@ -13,6 +13,7 @@ package vse_bench_tests_pkg;
 
   localparam int     MARK_BATCH    = 1;
   localparam int     MARK_END      = 2;
+  localparam int     MARK_OPEN     = 3;
   localparam int     MARK_SET      = 8;
   localparam int     MARKS         = 256;
   localparam longint WAIT_LIMIT    = 60000;
@@ -116,6 +117,8 @@ package vse_bench_tests_pkg;
         end
 
         taken = vif.fill_tvalid && (vof.fill_tready === 1'b1) && (vif.rst_n === 1'b1);
+        if (accept_close != 0)
+          judge_acceptance(taken);
         if (taken) begin
           if (fill_queue.size() == 0)
             fail("fill beat taken with nothing offered");
@@ -202,6 +205,53 @@ package vse_bench_tests_pkg;
         end
       end
     endtask
+
+    //---- Fill acceptance ----
+    // The window runs from the offer of the beat marked MARK_OPEN until the
+    // beat marked accept_close is taken. A test places it over the first two
+    // sets of a search, for which every lane has a free memory pair, and the
+    // source offers a beat in every cycle, so the port must take one in every
+    // cycle.
+
+    int      accept_close;
+    bit      accept_open;
+    longint  accept_cycles;
+    longint  accept_beats;
+    longint  accept_stalls;
+    longint  accept_first_stall;
+
+    function void open_acceptance(int position, int close_mark);
+      fill_queue[position].mark = 8'(MARK_OPEN);
+      accept_close       = close_mark;
+      accept_open        = 1'b0;
+      accept_cycles      = 0;
+      accept_beats       = 0;
+      accept_stalls      = 0;
+      accept_first_stall = -1;
+    endfunction
+
+    function void judge_acceptance(bit taken);
+      if (!accept_open && vif.fill_tvalid === 1'b1 && fill_queue.size() > 0 && fill_queue[0].mark == MARK_OPEN)
+        accept_open = 1'b1;
+      if (!accept_open)
+        return;
+
+      accept_cycles++;
+      if (vif.fill_tvalid !== 1'b1)
+        fail("fill source left a cycle without a beat in the acceptance window");
+      if (!taken) begin
+        accept_stalls++;
+        if (accept_first_stall < 0)
+          accept_first_stall = vif.cycle;
+        return;
+      end
+
+      accept_beats++;
+      if (fill_queue.size() > 0 && fill_queue[0].mark == accept_close) begin
+        accept_open  = 1'b0;
+        accept_close = 0;
+      end
+    endfunction
 
     // Drop every offered beat at a core reset. Called between clock edges.
     task flush_sources();
@@ -734,15 +784,6 @@ package vse_bench_tests_pkg;
                search.first_valid, search.last_beat);
     endtask
 
-    task wait_fill_idle();
-      longint start = vif.cycle;
-      while (fill_queue.size() > 0 || vif.fill_tvalid) begin
-        @(posedge vif.clk);
-        if (vif.cycle - start > WAIT_LIMIT)
-          fail($sformatf("fill stream stalled with %0d beats left", fill_queue.size()));
-      end
-    endtask
-
     task wait_mark(int mark);
       longint start = vif.cycle;
       while (mark_cycle[mark] < 0) begin
@@ -834,78 +875,82 @@ package vse_bench_tests_pkg;
         fail($sformatf("lines_per_cycle %.3f below 0.97 (%0d cycles)", figure, window));
     endtask
 
-    // Time from the batch end to the first result, sets given beforehand.
-    task drop_search(string label, reference queries, block_set sets [$], bit resident,
-                               output longint elapsed);
-      reference search = new_search(label, queries.queries);
-      search.copy_queries(queries);
-      clear_marks();
-      start_search(search, sets);
-      if (resident) begin
-        push_sets(sets, 1'b0, 1'b0, 1'b0);
-        wait_fill_idle();
-        push_queries(search, 1'b1);
-        wait_mark(MARK_BATCH);
-        push_end();
-      end else begin
-        push_queries(search, 1'b1);
-        wait_mark(MARK_BATCH);
-        push_sets(sets, 1'b0, 1'b0, 1'b0);
-        push_end();
-      end
-      wait_search(search);
-      elapsed = search.first_valid - mark_cycle[MARK_BATCH];
-    endtask
-
-    // Every line of the measured sets drops after its sign plane.
+    // Every line of the three cold sets drops after its sign plane, because
+    // the warm set ahead of them, two lines a block, fills every list with
+    // higher scores. Both rate windows are bounded by port events alone: no
+    // line of a set is read before the last beat of the set is taken, and the
+    // last line of the search is read before the first result beat.
     task test_drop();
-      reference queries = new_search("drop queries", MAX_QUERIES);
-      reference warm_only;
+      reference search    = new_search("drop", MAX_QUERIES);
+      reference warm_only = new_search("drop warm", MAX_QUERIES);
       block_set warm;
-      block_set cold [3];
       block_set sets [$];
-      longint   warm_time;
-      longint   cold_time;
-      longint   fill_one;
-      longint   fill_three;
-      real      resident_rate;
+      int       cold_drops;
+      longint   peak_window;
+      longint   fill_window;
+      real      peak_rate;
       real      fill_rate;
+      real      accept_rate;
 
-      make_queries(queries, 2);
+      make_queries(search, 2);
       warm = random_set('h00_0000, 32, 127);
+      for (int j = 0; j < LANES; j++)
+        warm.field[j] = '{2, 2};
+      sets = {warm};
       for (int i = 0; i < 3; i++)
-        cold[i] = random_set('h00_1000 + SET_LINES * i, -128, -1);
+        sets.push_back(random_set('h00_1000 + SET_LINES * i, -128, -1));
 
-      warm_only = new_search("warm", MAX_QUERIES);
-      warm_only.copy_queries(queries);
+      warm_only.copy_queries(search);
       warm_only.add_set(warm);
-      for (int i = 0; i < 3; i++)
+      for (int i = 1; i < sets.size(); i++)
         for (int j = 0; j < LANES; j++)
           for (int k = 0; k < BANKS; k++)
             for (int l = 0; l < BLOCK_LINES; l++)
               for (int q = 0; q < MAX_QUERIES; q++)
-                if (warm_only.bound_after_sign(cold[i], j, k, l, q) >= warm_only.threshold(q))
+                if (warm_only.bound_after_sign(sets[i], j, k, l, q) >= warm_only.threshold(q))
                   fail("drop: bench data keeps a line past its sign plane");
 
-      sets = {warm};
-      drop_search("drop warm resident", queries, sets, 1'b1, warm_time);
-      sets = {warm, cold[0]};
-      drop_search("drop cold resident", queries, sets, 1'b1, cold_time);
-      resident_rate = rate(SET_LINES * MAX_QUERIES, cold_time - warm_time);
-      $display("FIGURE drop_lines_per_cycle %.3f", resident_rate);
+      // Warm set and first cold set fill the two free pairs of every lane.
+      clear_marks();
+      start_search(search, sets);
+      push_queries(search, 1'b1);
+      push_sets(sets, 1'b0, 1'b0, 1'b0);
+      open_acceptance(0, MARK_SET + 1);
+      push_end();
+      wait_search(search);
 
-      sets = {warm, cold[0]};
-      drop_search("drop fill one", queries, sets, 1'b0, fill_one);
-      sets = {warm, cold[0], cold[1], cold[2]};
-      drop_search("drop fill three", queries, sets, 1'b0, fill_three);
-      fill_rate = rate(2 * SET_LINES * MAX_QUERIES, fill_three - fill_one);
+      // Each lane finishes its warm lines and drops every cold line.
+      cold_drops = 3 * BANKS * BLOCK_LINES * MAX_QUERIES;
+      for (int j = 0; j < LANES; j++) begin
+        ring_read_expect(j + 1, REG_FINISHED, 16'((warm.count(j, 0) + warm.count(j, 1)) * MAX_QUERIES));
+        ring_read_expect(j + 1, REG_DROPPED, 16'(cold_drops));
+      end
+
+      // Peak: the last cold set, resident, read with the fill port idle
+      peak_window = search.first_valid - mark_cycle[MARK_SET + 3];
+      peak_rate   = rate(SET_LINES * MAX_QUERIES, peak_window);
+
+      // Fill running: the second and third cold sets between last beats
+      fill_window = mark_cycle[MARK_SET + 3] - mark_cycle[MARK_SET + 1];
+      fill_rate   = rate(2 * SET_LINES * MAX_QUERIES, fill_window);
+
+      accept_rate = rate(accept_beats, accept_cycles);
+      $display("FIGURE drop_window_cycles %0d", peak_window);
+      $display("FIGURE drop_lines_per_cycle %.3f", peak_rate);
       $display("FIGURE drop_fill_lines_per_cycle %.3f", fill_rate);
+      $display("FIGURE fill_beats_per_cycle %.3f", accept_rate);
 
-      // Limits a little below the peak of 8 and the fill bound of 4.0
-      if (resident_rate < 7.0)
-        fail($sformatf("drop_lines_per_cycle %.3f below 7.0", resident_rate));
-      if (fill_rate < 3.5)
-        fail($sformatf("drop_fill_lines_per_cycle %.3f below 3.5", fill_rate));
+      // Upper limits: one plane read per bank and cycle, one beat per cycle
+      if (peak_rate < 7.0 || peak_rate > 8.0)
+        fail($sformatf("drop_lines_per_cycle %.3f outside 7.0 to 8.0 (%0d cycles)", peak_rate, peak_window));
+      if (fill_rate < 3.5 || fill_rate > 4.0)
+        fail($sformatf("drop_fill_lines_per_cycle %.3f outside 3.5 to 4.0 (%0d cycles)", fill_rate, fill_window));
+      if (accept_close != 0 || accept_beats != 2 * LANES * (DATA_BEATS + 1))
+        fail($sformatf("fill acceptance window ended after %0d of %0d beats", accept_beats,
+                       2 * LANES * (DATA_BEATS + 1)));
+      if (accept_stalls != 0)
+        fail($sformatf("fill_tready 0 in %0d of %0d cycles with a beat offered and a free pair in every lane, first at cycle %0d",
+                       accept_stalls, accept_cycles, accept_first_stall));
     endtask
 
     // The no-drop figure must not depend on the order of fill packets.
@@ -1711,6 +1756,8 @@ package vse_bench_tests_pkg;
       ring_header       = '0;
       core_fall         = 0.0;
       core_rise         = 0.0;
+      accept_close      = 0;
+      accept_open       = 1'b0;
       for (int hop = 0; hop < NODES; hop++)
         ring_count[hop] = 0;
       clear_scratch();
