@@ -16,6 +16,7 @@ detailed_route {*}$routing -verbose 1
 
 #---- Repair ----
 time_extracted
+reserve_room
 repair_routed $setup_margin_routed $hold_margin $extraction $routing
 
 write_db $::env(STAGE_OUT)

@@ -97,6 +97,17 @@ set setup_margin_routed 0
 # block.
 set hold_margin         9
 
+# The registers of the drop test and the threshold, and the register bank,
+# which the later changes touch, are repaired against a larger uncertainty,
+# so that they keep the specification's 100 ps of setup room. The extra
+# 10 ps cover the difference between the flow's extraction and sign-off's.
+set room_registers {
+    {^g_bank\[\d\]\.u_bank\.(drop|bound_q|bound_base_q)}
+    {^u_query_store\.threshold}
+    {^u_regs\.}
+}
+set room_setup_uncertainty 140
+
 #---- Routing ----
 set route_adjustment    0.20
 set route_critical_nets 10

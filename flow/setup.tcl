@@ -64,6 +64,32 @@ if {[info exists clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 
+# Repair sees the room registers with the larger uncertainty. Uncertainty
+# on a clock pin takes the place of the clock's own, and it stays through a
+# later read of the constraints.
+proc reserve_room {} {
+    global room_registers room_setup_uncertainty
+    if {![info exists room_registers]} {
+        return
+    }
+    set clock_pins {}
+    foreach register [all_registers -edge_triggered -cells] {
+        set name [get_full_name $register]
+        foreach pattern $room_registers {
+            if {[regexp $pattern $name]} {
+                foreach pin [get_pins -of_objects $register] {
+                    if {[get_property $pin lib_pin_name] eq "CLK"} {
+                        lappend clock_pins $pin
+                    }
+                }
+                break
+            }
+        }
+    }
+    set_clock_uncertainty -setup $room_setup_uncertainty $clock_pins
+    puts "room: [llength $clock_pins] registers repaired against $room_setup_uncertainty ps"
+}
+
 # Timing reads the extracted wires from a SPEF file written beside the stage's
 # checkpoint.
 proc time_extracted {} {

@@ -9,6 +9,7 @@ source flow/setup.tcl
 
 estimate_parasitics -placement
 read_constraints
+reserve_room
 
 #---- Electrical repair ----
 repair_design
