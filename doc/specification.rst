@@ -919,6 +919,72 @@ the bank admitted for the pass was dropped by the test after its sign plane
    * - core reset
      - Clears the flag. A ring reset alone leaves it unchanged.
 
+15.4 ECO plan
+-------------
+
+Both changes are made on the routed lane, ECO 1 on the base and ECO 2 on the
+result of ECO 1, by a script that synthesizes the patched RTL, copies the
+fan-in cones of the registers whose next state changed into the database,
+and reuses every net of the start database that is functionally equal to a
+net of the new netlist. The new logic sits as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Change
+     - New registers
+     - Logic and place
+   * - ECO 1
+     - M, 8 flops in the register bank (``u_regs``), in the ring-node area
+       at the lane's south edge
+     - An 8-bit decode and write of M, the read-back of 0x06 merged after
+       the base's read multiplexer, and in each bank a subtractor of M
+       from the weight-stage sum ahead of ``bound_base_q``, beside that
+       register
+   * - ECO 2
+     - per bank, a pass-admitted and a line-survived flop for each slot (4),
+       an event flop in the read scheduler, and the flag in the register
+       bank
+     - The survival test at stage 6, the check at the end-of-pass marker,
+       and the read-back of 0x07 merged like that of 0x06
+
+The sum ahead of ``bound_base_q`` and the read word of the base registers are
+kept as nets in the RTL of the eco revision, so that synthesis builds the
+base's adder and multiplexer unchanged and the change adds only what follows
+them. Without that ECO 1 would copy the whole adder and multiplexer, 312
+cells in trial synthesis.
+
+The cells that each change adds and removes per lane, by trial synthesis of
+the patched RTL against the base netlist, are given in the following table.
+The limit of 1% is taken of the placed instances of the level in the base
+sign-off run (25,142 in a lane, 33,363 in the cluster), so a change may add
+or move 251 instances in a lane and 333 in the cluster. The cluster's own
+netlist does not change: it takes the new lane views.
+
+=======  =====  =====  =======  =====================================
+Change   Flops  Logic  Removed  Added as a share of the lane
+=======  =====  =====  =======  =====================================
+ECO 1    8      181    32       189, 0.75%
+ECO 2    10     40     2        50, 0.20%
+=======  =====  =====  =======  =====================================
+
+The layout places new cells in free row space next to the cells they
+connect to, with every existing cell locked, so that no instance of the start
+database moves and none is resized. Hold buffers that the new paths need
+count as added cells. Each new flop's clock pin joins the clock leaf net
+that drives the nearest flop of the same clock, so no clock buffer is added,
+and the flop joins the scan chain of that nearest flop right after it. The
+lane's chains grow from 623 or 624 flops to at most 634, and the cluster's
+chains through them to at most 735, within the limit of 1,000.
+
+Only the registers of the table's second column and ``bound_base_q`` get new
+fan-in paths in ECO 1, and the test stage, its threshold and the bound loop
+keep their timing. The base lane keeps at least 176 ps of setup slack at SS
+into ``bound_base_q`` (run 07), and the subtractor takes about 107 ps in trial
+synthesis, so about 70 ps should remain. The paths into M, the flag and the
+tracking flops start with more than 290 ps.
+
 16 Read banks
 =============
 
