@@ -1,0 +1,93 @@
+#==============================================================================
+# closure.mk
+# Closure figures of the final lane and cluster
+#==============================================================================
+
+# This file is read after the Makefile's kit and design variables and must
+# not set the default goal.
+CLOSURE_GOAL := $(.DEFAULT_GOAL)
+
+# The analyses read the final databases that the flow wrote last and never
+# start the flow themselves.
+CLOSURE         := build/closure
+CLOSURE_THREADS ?= 4
+
+#---- ECO room ----
+# $(1) constraints, $(2) work folder, $(3) further options
+eco_room = python3 scripts/eco_room.py --top vse_lane --netlist $(LANE)/6_final.v --spef $(LANE)/6_final.spef \
+    --sdc $(1) --liberty $(LIBERTY_lane) --def $(LANE)/6_final.def --lef $(LEF_lane) \
+    --threads $(CLOSURE_THREADS) --work $(2) $(3) > $(2).rpt
+
+.PHONY: eco-room eco-room-test
+
+eco-room:
+	@mkdir -p $(CLOSURE)
+	$(call eco_room,constraints/lane_func.sdc,$(CLOSURE)/eco_room) || { cat $(CLOSURE)/eco_room.rpt; false; }
+	cat $(CLOSURE)/eco_room.rpt
+
+# The check must fail on a core clock 150 ps shorter, at the drop test
+# that passes at 1 GHz, and on a density limit below the measured one.
+ECO_ROOM_TEST := $(CLOSURE)/eco_room_test
+
+eco-room-test:
+	@mkdir -p $(ECO_ROOM_TEST)
+	sed -f tests/cases/flat_short_period.sed constraints/lane_func.sdc > $(ECO_ROOM_TEST)/lane_short.sdc
+	grep -q 'period 850 ' $(ECO_ROOM_TEST)/lane_short.sdc
+	! $(call eco_room,$(ECO_ROOM_TEST)/lane_short.sdc,$(ECO_ROOM_TEST)/short_period)
+	grep '^FAIL  setup slack .* at g_bank\[0\]\.u_bank\.drop' $(ECO_ROOM_TEST)/short_period.rpt
+	! $(call eco_room,constraints/lane_func.sdc,$(ECO_ROOM_TEST)/dense,--max-density 45)
+	grep '^FAIL  density .* near ring node' $(ECO_ROOM_TEST)/dense.rpt
+
+#---- Cells by class ----
+# placed_cells of each level's last whole sign-off shows which classes
+# that figure counts.
+.PHONY: cell-classes
+
+cell_classes = python3 scripts/cell_classes.py --top $(2) --def build/$(1)/6_final.def --netlist build/$(1)/6_final.v \
+    --synth build/$(1)/1_synth.v --lef $(LEF_$(1)) --signoff-report $(SIGNOFF_OUT)/$(1)/report.json \
+    > $(CLOSURE)/cell_classes_$(1).rpt || { cat $(CLOSURE)/cell_classes_$(1).rpt; false; }
+
+cell-classes:
+	@mkdir -p $(CLOSURE)
+	$(call cell_classes,lane,vse_lane)
+	$(call cell_classes,cluster,vse_cluster)
+	cat $(CLOSURE)/cell_classes_lane.rpt $(CLOSURE)/cell_classes_cluster.rpt
+
+#---- Worst paths ----
+# Setup at the slow corner and hold at the fast one in functional mode, one
+# corner a session, on the flow's own extraction unless another is given.
+.PHONY: path-tables
+
+PATHS_COUNT              := 10
+PATHS_LIBERTY_lane_ss    := $(LIBERTY_lane)
+PATHS_LIBERTY_lane_ff    := $(LIBERTY_lane_ff)
+PATHS_LIBERTY_cluster_ss := $(LIBERTY_cluster)
+PATHS_LIBERTY_cluster_ff := $(LIBERTY_cluster_ff)
+PATHS_SPEF_lane_ss       ?= $(LANE)/6_final.spef
+PATHS_SPEF_lane_ff       ?= $(LANE)/6_final.spef
+PATHS_SPEF_cluster_ss    ?= $(CLUSTER)/6_final.spef
+PATHS_SPEF_cluster_ff    ?= $(CLUSTER)/6_final.spef
+
+# Fill data into a lane SRAM, the thinnest hold margin of the last sign-off
+PATHS_FOCUS_lane_ff ?= g_bank[0].u_bank.g_sram[0].u_sram.u_macro/wd_in[69]
+
+# $(1) level, $(2) top, $(3) corner, $(4) check
+path_table = echo "paths: $(1) $(3)"; \
+    env PATHS_TOP=$(2) PATHS_CHECK=$(4) PATHS_COUNT=$(PATHS_COUNT) PATHS_CORNER=$(3) \
+    PATHS_LIBERTY="$(PATHS_LIBERTY_$(1)_$(3))" PATHS_NETLIST=build/$(1)/6_final.v \
+    PATHS_SPEF=$(PATHS_SPEF_$(1)_$(3)) PATHS_SDC=constraints/$(1)_func.sdc PATHS_FOCUS="$(PATHS_FOCUS_$(1)_$(3))" \
+    PATHS_REPORT=$(CLOSURE)/paths_$(1)_$(3).rpt \
+    sta -no_init -no_splash -threads $(CLOSURE_THREADS) -exit scripts/path_table.tcl \
+    > $(CLOSURE)/paths_$(1)_$(3).log 2>&1 || status=1; \
+    cat $(CLOSURE)/paths_$(1)_$(3).rpt
+
+path-tables:
+	@mkdir -p $(CLOSURE)
+	@status=0; \
+	$(call path_table,lane,vse_lane,ss,max); \
+	$(call path_table,lane,vse_lane,ff,min); \
+	$(call path_table,cluster,vse_cluster,ss,max); \
+	$(call path_table,cluster,vse_cluster,ff,min); \
+	exit $$status
+
+.DEFAULT_GOAL := $(CLOSURE_GOAL)
