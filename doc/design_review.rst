@@ -223,3 +223,223 @@ The reviews also recomputed the score and drop-test widths, the remainder
 bound, the seven-cycle loop at SS with the derated SRAM, the threshold path,
 the lane and cluster outlines, the lane pin pitch and the cell estimates, and
 found that they fit.
+
+2 Review of the signed-off base
+===============================
+
+The base as signed off in run 06 was reviewed against the specification.
+Findings RV-1 to RV-4 are listed in the following table, with the run or test
+that closes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - RV-1
+     - The drop rate read 8.498 lines per cycle, above the bound of 8 (eight
+       banks, one plane each per cycle). It was the difference of two
+       searches' times, and the overlap of one set's tail with the next
+       set's start counted as time saved.
+     - moderate
+     - One search with three cold sets. The peak window runs from the last
+       beat of the third set to the first result beat, so it can only read
+       low; its error is stated in the specification (section 8). The run
+       fails outside 7.0 to 8.0 and 3.5 to 4.0.
+     - ``+test=drop``: 7.380 and 3.923 lines per cycle
+     - fixed
+   * - RV-2
+     - The room for the ECOs was measured at placement in run 02, not on the
+       routed base. On the routed base of run 06 the paths into ``bound_q``
+       kept 70.6 ps and into the second threshold slot 98.5 ps, short of
+       the 100 ps reserved.
+     - moderate
+     - Repair treats the registers of the drop test, the threshold and the
+       register bank with 140 ps of uncertainty, so they keep their room.
+       The room row now also gives 150 ps into ``bound_base_q``, where the
+       margin enters.
+     - ``make eco-room`` on the final lane (``scripts/eco_room.py``, seen to
+       fail on an 850 ps clock and a 45% density limit): at least 162 ps,
+       176 ps into ``bound_base_q``, density at most 52.7% (run 07)
+     - fixed
+   * - RV-3
+     - The fill port's acceptance rate was not specified, and a mutant that
+       loses one fill cycle survived.
+     - moderate
+     - Sabik-VSE cluster interfaces, section 4.4, states one beat per cycle
+       while nothing is held. The bench measures it over the first two sets
+       of ``+test=drop`` and fails on any cycle without ready.
+     - ``FIGURE fill_beats_per_cycle`` 1.000; mutants 28 of 30. The mutant
+       that closes the port one cycle longer after a held descriptor leaves
+       still survives, because no port shows when a held descriptor leaves.
+     - open, listed
+   * - RV-4
+     - The size stood off the estimate (133,931 placed cells against about
+       115,000, the top's 33,363 against 15,000) with no planned size that
+       explains it.
+     - minor
+     - The specification's planned size (section 16) now breaks each level
+       down by class and unit, from ``scripts/cell_classes.py``.
+     - run 07 record, cells by class
+     - fixed
+
+3 Review of the ECO plan
+========================
+
+The plan of the two ECOs (Sabik-VSE cluster specification, section 15) was
+reviewed by a reviewer who had no part in it and read only the requirements
+and the specification. The findings are listed in the following table. A
+high finding would make the change wrong or miss a limit, a medium one leaves
+an ambiguity or a gap in the tests, and a low one is wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - EV-01
+     - A new flop joined to the nearest leaf "of the same clock" could land
+       behind a clock gate, so the flag or a slot's record would be clocked
+       only while that gate is open.
+     - high
+     - A new flop joins only a leaf with no clock gate between it and the
+       root, as its RTL clocks it.
+     - ECO script's join report; equiv and bench on the final netlists
+     - fixed in plan
+   * - EV-02
+     - Joining the chain right after the nearest flop could split a
+       synchronizer or aim at a reset synchronizer flop that is on no
+       chain.
+     - high
+     - The nearest flop on a chain is taken, and after a synchronizer's
+       first stage the new flop goes after the second.
+     - ``make scan-shift`` on the changed netlists; crossings
+     - fixed in plan
+   * - EV-03
+     - The chain figures counted one change: 18 new flops on one chain give
+       642 in a lane and 743 in the cluster.
+     - low
+     - Figures corrected, both within 1,000.
+     - ``make scan-shift``
+     - fixed
+   * - EV-04
+     - The room was reserved into the drop test, but the margin enters at
+       ``bound_base_q``, where a rebuilt base could keep only 100 ps against
+       a 107 ps subtractor.
+     - medium
+     - The room row gives 150 ps into ``bound_base_q``, and the room check
+       holds the base to it.
+     - ``make eco-room``: 176 ps
+     - fixed
+   * - EV-05
+     - A plain named net does not stop synthesis from merging the base sum
+       into a three-operand adder, which would copy 312 cells.
+     - medium
+     - The nets carry a keep attribute, and the ECO script fails over the
+       limit.
+     - ECO 1 patch report
+     - fixed
+   * - EV-06
+     - "Added or moved" and "instance" were undefined, and the trial count
+       holds no buffer on M's long wires.
+     - medium
+     - An instance is a placed cell as sign-off counts it; removed cells do
+       not count; buffers and hold buffers count as added.
+     - frozen check and goal in ``signoff/lane_eco.toml``
+     - fixed
+   * - EV-07
+     - The cluster's count was not stated; taken flat ECO 1 adds 756.
+     - medium
+     - The cluster counts lanes as instances and adds none of its own; the
+       flat share (0.56%) is given.
+     - frozen check in ``signoff/cluster_eco.toml``
+     - fixed
+   * - EV-08
+     - The loss bound did not say which lane's MARGIN; lanes can differ.
+     - medium
+     - The largest value any lane's MARGIN held.
+     - eco bench, property check of missing vectors
+     - fixed
+   * - EV-09
+     - Whether M is signed was not stated (0x80 as -128 keeps a line that 128
+       drops).
+     - medium
+     - M is unsigned, 0 to 255.
+     - eco bench with M above 127
+     - fixed
+   * - EV-10
+     - The loss bound failed for ties: with M = 0 a 17th line equal to the
+       16th score is missing and not below T_final.
+     - low
+     - Equal scores left out by the list's order are allowed.
+     - eco bench, property check
+     - fixed
+   * - EV-11
+     - The cycle of a MARGIN write is not visible at the ports, so a write
+       during a search cannot be checked against a model exactly.
+     - medium
+     - Such a test checks exact scores and the loss bound only.
+     - eco bench, write during a scan
+     - fixed
+   * - EV-12
+     - The same-cycle set and clear cannot be seen at the ports, and "a
+       block ends" said "sent" where the interface says "queued".
+     - medium
+     - "Queued" in both; an assertion in the register bank checks that an
+       event is never lost to a clearing write, in every run.
+     - assertion in ``vse_lane_regs`` of the eco revision
+     - fixed
+   * - EV-13
+     - When a slot's records clear was not stated, so a pass cut by a reset
+       could leave a stale record.
+     - medium
+     - They clear when a pass is committed to the slot, before its marker
+       can read them.
+     - eco bench, core reset in mid-traffic
+     - fixed
+   * - EV-14
+     - An event between the host's read of FLAG and its clearing write is
+       lost.
+     - medium
+     - Stated, with the rule that software clears FLAG between searches or
+       reads it again after clearing. The interface keeps a write reply
+       equal to the data written.
+     - none from the ports
+     - documented
+   * - EV-15
+     - "Pass cut by the end of the search" cannot happen: a search ends only
+       after every marker.
+     - low
+     - Removed.
+     -
+     - fixed
+   * - EV-16
+     - "With M = 0 the eco revision behaves exactly as the base" is false for
+       0x06 and 0x07.
+     - low
+     - Narrowed to results and counters.
+     - every base run on the eco RTL
+     - fixed
+   * - EV-17
+     - No limit on new sinks per clock leaf, so one leaf could take all 18.
+     - medium
+     - At most two new flops a leaf; sign-off's clock and hold checks run on
+       the changed lane.
+     - ECO script's join report; lane eco sign-off, clocks and slack
+     - fixed in plan
+
+The review also recomputed the ranges of T + M and B(m) - M (within 24 bits),
+the bound loop and the threshold path (unchanged), the budget arithmetic, the
+base chain lengths, the flag's cases for short, empty and repeated blocks and
+for two passes in flight, and the clock domains of the new flops, and found
+that they fit.

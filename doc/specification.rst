@@ -844,7 +844,9 @@ The base leaves room for them as the following table shows.
      - 0x06 and 0x07 of every lane are decoded, read 0 and ignore writes
      - M and the flag
    * - drop-test timing
-     - at least 100 ps of setup slack at SS on every path into the drop test
+     - at least 100 ps of setup slack at SS on every path into the drop-test
+       and threshold registers and the register bank, and at least 150 ps
+       into ``bound_base_q``, where the margin enters
      - the margin term
    * - placement density
      - below 60% around the drop test and the ring node
@@ -854,7 +856,8 @@ The base leaves room for them as the following table shows.
 -------------------
 
 M is bits [7:0] of the lane register MARGIN at address 0x06 (Sabik-VSE
-cluster interfaces, section 6.4). With B(m) the bound of a line after plane m
+cluster interfaces, section 6.4), unsigned, from 0 to 255. Every lane has its
+own MARGIN. With B(m) the bound of a line after plane m
 (section 2), the drop test of the eco revision is as follows.
 
 ============  =====================================
@@ -866,8 +869,9 @@ Plane m       The line is dropped when
 
 As in the base, a line is never dropped while its slot holds no valid T. T and
 B(m) lie within 2^22 in magnitude, so T + M and B(m) - M need no more than
-the 24 bits of the datapath, and no sum wraps. With M = 0 the eco revision
-scans, drops and reports exactly as the base does.
+the 24 bits of the datapath, and no sum wraps. With M = 0 in every lane the
+eco revision scans and drops exactly as the base does and returns the same
+results and counters. Only addresses 0x06 and 0x07 read differently.
 
 The margin enters the bound in the weight stage (S3) of each plane, as B(m) -
 M against T, so the test stage and the bound loop keep their timing and no
@@ -876,19 +880,24 @@ its S3 stage. A ring write to MARGIN that is done in core cycle w therefore
 applies to every plane whose S3 stage falls in cycle w + 1 or later, and a
 line in flight may test its earlier planes against the old M and its later
 planes against the new one. The host should write MARGIN between searches.
+The cycle in which a write is done is not visible at the ports, because the
+ring is asynchronous to the core clock, so a test of a write during a search
+checks only the exact scores and the bound below.
 
 A line that the margin drops may belong to the exact top k. The approximate
 list then differs from the exact one, but every score it returns is exact,
-and every vector missing from it has a score below T_final + M, where
-T_final is the k-th best score of the approximate list at the end of the
-search and M is the largest value that MARGIN held during the search.
+and every vector missing from it has a score below T_final + M, or equal to
+T_final and left out by the order of equal scores (section 2). T_final is
+the k-th best score of the approximate list at the end of the search, and M
+is the largest value that the MARGIN of any lane held during the search.
 
 15.3 All-dropped flag (ECO 2)
 -----------------------------
 
 The flag is bit 0 of the lane register FLAG at address 0x07. A block ends for
 this purpose when a pass ends, that is when the lane's end-of-pass marker for
-that pass is sent (section 3.3). At that moment the flag is set if, in at
+that pass is queued in its score port (Sabik-VSE cluster interfaces, section
+8.2). At that moment the flag is set if, in at
 least one read bank, the pass admitted at least one line and every line that
 the bank admitted for the pass was dropped by the test after its sign plane
 (plane 7). The cases that the rule settles are listed in the following table.
@@ -910,14 +919,27 @@ the bank admitted for the pass was dropped by the test after its sign plane
      - The bank's block of that pass sets nothing.
    * - slot without a valid T
      - No line drops, so the pass sets nothing.
-   * - pass cut by a core reset or by the end of the search
-     - The pass never ends and sets nothing.
+   * - pass cut by a core reset
+     - The pass never ends and sets nothing. What a slot recorded of it is
+       cleared when the next pass is committed to the slot.
    * - ring write to FLAG
      - Clears the flag, whatever the data.
    * - setting event and clearing write in the same core cycle
      - The flag is 1 afterwards. The event is not lost.
    * - core reset
      - Clears the flag. A ring reset alone leaves it unchanged.
+
+The lane records, for each read bank and slot, whether the slot's pass has
+admitted a line and whether any of its lines survived the test after plane
+7, and clears both when a pass is committed to the slot. A pass's lines have
+all left the pipeline before its marker, and a slot takes a new pass only
+after that marker, so the records of two passes never mix.
+
+An event that comes between the host's read of FLAG and its clearing write is
+cleared with it. Software that must see every event clears FLAG only between
+searches, or reads it again after clearing it. The rule that an event wins
+over a clearing write in the same core cycle cannot be seen from the ports,
+and an assertion in the register bank checks it in every testbench run.
 
 15.4 ECO plan
 -------------
@@ -949,18 +971,24 @@ net of the new netlist. The new logic sits as the following table shows.
      - The survival test at stage 6, the check at the end-of-pass marker,
        and the read-back of 0x07 merged like that of 0x06
 
-The sum ahead of ``bound_base_q`` and the read word of the base registers are
-kept as nets in the RTL of the eco revision, so that synthesis builds the
-base's adder and multiplexer unchanged and the change adds only what follows
-them. Without that ECO 1 would copy the whole adder and multiplexer, 312
-cells in trial synthesis.
+The sum ahead of ``bound_base_q`` and the read word of the base registers
+carry a keep attribute in the RTL of the eco revision, so that synthesis
+builds the base's adder and multiplexer unchanged and the change adds only
+what follows them. Without that ECO 1 would copy the whole adder and
+multiplexer, 312 cells in trial synthesis. The ECO script reports every new
+net that found no equal in the start database, and fails when the cells it
+adds exceed the limit.
 
 The cells that each change adds and removes per lane, by trial synthesis of
 the patched RTL against the base netlist, are given in the following table.
-The limit of 1% is taken of the placed instances of the level in the base
-sign-off run (25,142 in a lane, 33,363 in the cluster), so a change may add
-or move 251 instances in a lane and 333 in the cluster. The cluster's own
-netlist does not change: it takes the new lane views.
+An instance is a placed cell as sign-off counts it (``placed_cells``): logic,
+flops and buffers, without fillers, decaps, taps and macros. The limit of 1%
+is taken of the level's placed instances in the base sign-off run (25,142 in
+a lane, 33,363 in the cluster), so a change may add, move or resize 251
+instances in a lane and 333 in the cluster. Removed cells are reported but do
+not count. The cluster counts each lane as one instance, and its own netlist
+does not change, so its figure is 0. Taken flat, the four lanes' additions
+are 4 x 189 = 756 instances of 133,931, 0.56%.
 
 =======  =====  =====  =======  =====================================
 Change   Flops  Logic  Removed  Added as a share of the lane
@@ -971,12 +999,19 @@ ECO 2    10     40     2        50, 0.20%
 
 The layout places new cells in free row space next to the cells they
 connect to, with every existing cell locked, so that no instance of the start
-database moves and none is resized. Hold buffers that the new paths need
-count as added cells. Each new flop's clock pin joins the clock leaf net
-that drives the nearest flop of the same clock, so no clock buffer is added,
-and the flop joins the scan chain of that nearest flop right after it. The
-lane's chains grow from 623 or 624 flops to at most 634, and the cluster's
-chains through them to at most 735, within the limit of 1,000.
+database moves and none is resized. Buffers on M's wires to the two bank
+strips, up to about 170 um, and hold buffers on the new paths count as added
+cells. The new flops are clocked by ``clk`` without a clock gate in the RTL.
+Each one's clock pin joins the leaf net of the nearest flop that is clocked
+the same way, with no clock gate between it and the root, and no leaf takes
+more than two new flops, so no clock buffer is added and no leaf's load grows
+much. Each new flop joins the scan chain of the nearest flop that is on a
+chain, right after it, and after the second flop where that one is the first
+stage of a synchronizer, so the two stay next to each other. If all 18 new
+flops of both changes joined one chain, a lane chain would grow from 624
+flops to 642 and the cluster's chain through it from 725 to 743, within the
+limit of 1,000. Every joined flop adds one inversion to its chain, which the
+chain report of the changed lane gives to the scan shift check.
 
 Only the registers of the table's second column and ``bound_base_q`` get new
 fan-in paths in ECO 1, and the test stage, its threshold and the bound loop

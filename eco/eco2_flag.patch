@@ -67,7 +67,7 @@
  
    //---- Counters --------------------------------------------------------------
  
-@@ -103,10 +104,21 @@
+@@ -103,10 +104,25 @@
  
    assign margin = margin_q;
  
@@ -84,6 +84,10 @@
 +    end
 +  end
 +
++  // no end-of-pass event is lost to a clearing write of the same cycle
++  assert property (@(posedge clk) disable iff (!rst_n)
++    all_drop_event |=> flag_q);
++
    //---- Read ------------------------------------------------------------------
  
 -  // Address 0x07 is held for a later revision, which drives its read-back
@@ -91,7 +95,7 @@
    always_comb begin
      reg_error = 1'b0;
      case (reg_addr)
-@@ -117,7 +129,7 @@
+@@ -117,7 +133,7 @@
        ADDR_SCRATCH:  base_rdata = scratch_q;
        ADDR_SCRATCH2: base_rdata = scratch2_q;
        ADDR_MARGIN:   base_rdata = 16'd0;
@@ -100,7 +104,7 @@
        default: begin
          base_rdata = 16'd0;
          reg_error  = 1'b1;
-@@ -125,9 +137,11 @@
+@@ -125,9 +141,11 @@
      endcase
    end
  

@@ -26,6 +26,12 @@ REGISTERS = {
     'register bank': r'u_regs\.\w+',
 }
 
+# The margin of ECO 1 enters ahead of the bound base, which keeps more
+# room than the rest.
+ROOM_PS = {
+    'bound base': 150.0,
+}
+
 # Cells whose neighbourhood is measured as one area
 AREAS = {
     'ring node': r'u_ring_node\.',
@@ -188,7 +194,8 @@ def main():
 
     # Setup slack by register
     print()
-    print(f'Setup slack of every data pin by register, limit {args.min_slack:.1f} ps')
+    print(f'Setup slack of every data pin by register, limit {args.min_slack:.1f} ps, '
+          + ', '.join(f'{label} {limit:.1f} ps' for label, limit in ROOM_PS.items()))
     print(f'{"Register":40s} {"Bits":>4s} {"Endpoints":>9s} {"Worst (ps)":>10s}  Worst endpoint')
     groups = {}
     for label, pattern in REGISTERS.items():
@@ -207,8 +214,9 @@ def main():
             slack, instance, pin = min(register['endpoints'])
             print(f'{name:40s} {len(register["bits"]):4d} {len(register["endpoints"]):9d} '
                   f'{slack:10.1f}  {instance}/{pin}')
-            if slack < args.min_slack:
-                failures.append(f'setup slack {slack:.1f} ps at {instance}/{pin} is below {args.min_slack:.1f} ps')
+            limit = max(args.min_slack, ROOM_PS.get(label, args.min_slack))
+            if slack < limit:
+                failures.append(f'setup slack {slack:.1f} ps at {instance}/{pin} is below {limit:.1f} ps')
     # Every bank has the same registers.
     banks = defaultdict(set)
     for name in groups:
