@@ -257,20 +257,62 @@ ci: model-test
 	$(MAKE) ci-flow check-floorplan-test early-signoff
 
 #---- Whole sign-off ----
-# Every level to GDS, the sign-off command on each, then the project's own
-# checks on the final netlists. Every step runs, and the target fails at the
-# end if any of them failed.
+# Every level of both revisions to GDS, the sign-off command on each
+# configuration, then the project's own checks on the final netlists of each
+# revision. Every step runs, its wall time is logged, and the target fails at
+# the end if any of them failed. SIGNOFF_FLAGS=--release applies the release
+# bars to the whole runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_TIMES := $(SIGNOFF_OUT)/times.txt
+ECO_LANE      := build/eco2/lane
+ECO_CLUSTER   := build/eco2/cluster
+
+# $(1) step name, $(2) command
+timed = start=$$(date +%s); { $(2); } || status=1; \
+    echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_TIMES)
+
+# The project's own checks of one revision. $(1) revision, $(2) lane folder,
+# $(3) cluster folder, $(4) RTL folder.
+own_checks = \
+    $(call timed,$(1) scan shift,$(MAKE) scan-shift CHECKS=build/checks/$(1) LANE_NETLIST=$(2)/6_final.v \
+        CLUSTER_NETLIST=$(3)/6_final.v LANE_CHAINS=$(2)/reports/scan_chains.txt); \
+    $(call timed,$(1) reset check,$(MAKE) reset-check CHECKS=build/checks/$(1) LANE_NETLIST=$(2)/6_final.v \
+        CLUSTER_NETLIST=$(3)/6_final.v CHECK_RTL="$$(ls $(4)/*.sv)"); \
+    $(call timed,$(1) flat timing,$(MAKE) flat-timing FLAT=build/flat/$(1) LANE=$(2) CLUSTER=$(3)); \
+    $(call timed,$(1) vt mix,python3 scripts/vt_mix.py $(2)/6_final.def --max-slvt 25 && \
+        python3 scripts/vt_mix.py $(3)/6_final.def --max-slvt 25)
+
 .PHONY: signoff
-signoff: $(LANE)/6_final.gds $(CLUSTER)/6_final.gds
-	status=0; \
-	signoff run signoff/lane.toml -j 6 --out $(SIGNOFF_OUT)/lane || status=1; \
-	signoff run signoff/cluster.toml -j 6 --out $(SIGNOFF_OUT)/cluster || status=1; \
-	$(MAKE) scan-shift reset-check CHECK_STAGE=6_final || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	python3 scripts/vt_mix.py $(LANE)/6_final.def --max-slvt 25 || status=1; \
-	python3 scripts/vt_mix.py $(CLUSTER)/6_final.def --max-slvt 25 || status=1; \
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_TIMES)
+	@status=0; \
+	$(call timed,flow lane,$(MAKE) lane); \
+	$(call timed,flow cluster,$(MAKE) cluster); \
+	$(call timed,floorplan checks,$(MAKE) lane-check cluster-check); \
+	$(call timed,flow eco1,$(MAKE) eco1 eco1-cluster); \
+	$(call timed,flow eco2,$(MAKE) eco2 eco2-cluster); \
+	$(call timed,hand-off views,$(MAKE) handoff); \
+	$(call timed,sign-off lane,signoff run signoff/lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane); \
+	$(call timed,sign-off cluster,signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster); \
+	$(call timed,sign-off lane eco,signoff run signoff/lane_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_eco); \
+	$(call timed,sign-off cluster eco,signoff run signoff/cluster_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_eco); \
+	$(call timed,disturbance eco1 lane,signoff run signoff/lane_eco1.toml --only frozen,placement,goals \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_eco1); \
+	$(call timed,disturbance eco1 cluster,signoff run signoff/cluster_eco1.toml --only bench,frozen,placement,goals \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_eco1); \
+	$(call timed,eco room,$(MAKE) eco-room); \
+	$(call own_checks,base,$(LANE),$(CLUSTER),rtl); \
+	$(call own_checks,eco,$(ECO_LANE),$(ECO_CLUSTER),build/eco2/src/rtl); \
 	exit $$status
 
 #---- Flat timing ----
 # Read after the level definitions above, which it uses
 -include flat.mk
+
+#---- ECO revisions and hand-off ----
+include eco.mk
+include eco_cluster.mk
+include handoff.mk
+include closure.mk

@@ -10,17 +10,20 @@
    // block base IDs by pair
    input  logic [23:0]        base_pair0,
    input  logic [23:0]        base_pair1,
-@@ -56,6 +59,9 @@
+@@ -56,6 +59,12 @@
    logic [20:0]        positive_shifted_q;
    logic [20:0]        remainder_q;
    logic signed [15:0] product;
 +  (* keep *)
 +  logic [23:0]        bound_sum;
 +  logic [7:0]         margin_term;
++  logic [8:0]         margin_low;
++  logic [23:8]        zeros_below;
++  logic [23:8]        margin_high;
    logic [23:0]        bound_base_q;
    logic [7:0]         plane_select_q;
    logic               negate_q;
-@@ -117,8 +123,15 @@
+@@ -117,8 +126,27 @@
      remainder_q <= positive_shifted_q - {7'd0, positive_q};
    end
  
@@ -31,9 +34,21 @@
 +  // margin from plane 5 down
 +  assign margin_term = (s3_plane <= 3'd5) ? margin : 8'd0;
 +
++  // The margin is taken from the low byte. Its borrow then clears the run of
++  // zeros above it in one step, so that it does not ripple through the upper
++  // bits of the sum, which come last.
++  assign margin_low = {1'b0, bound_sum[7:0]} - {1'b0, margin_term};
++
++  assign zeros_below[8] = 1'b1;
++  for (genvar index = 9; index < 24; index++) begin : g_zeros
++    assign zeros_below[index] = zeros_below[index-1] & ~bound_sum[index-1];
++  end
++
++  assign margin_high = bound_sum[23:8] ^ ({16{margin_low[8]}} & zeros_below);
++
    always_ff @(posedge clk) begin
 -    bound_base_q   <= accumulator_q[3] + {3'd0, remainder_q};
-+    bound_base_q   <= bound_sum - {16'd0, margin_term};
++    bound_base_q   <= {margin_high, margin_low[7:0]};
      plane_select_q <= 8'd1 << s3_plane;
      negate_q       <= (s3_plane == 3'd7);
    end

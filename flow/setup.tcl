@@ -3,7 +3,9 @@
 # Libraries, design and timing for one layout stage
 #==============================================================================
 
-set level    $::env(LEVEL)
+# A revision's level sits in a folder of its own (eco2/lane) and keeps the
+# level's settings.
+set level    [file tail $::env(LEVEL)]
 set platform $::env(PLATFORM_DIR)
 source flow/${level}_settings.tcl
 set_thread_count $::env(THREADS)

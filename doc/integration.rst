@@ -1,0 +1,177 @@
+==============================================================================
+Sabik-VSE cluster integration notes
+==============================================================================
+
+.. integration.rst: what chip integration needs to place and join a cluster
+
+1 Block
+=======
+
+A Sabik-VSE cluster is a hardened ASAP7 block of one memory channel. It scans
+resident int8 vector blocks against up to 16 queries and returns the 16 best
+scores of each. The accelerator carries 16 copies, one per channel. Two
+revisions are delivered, the base and the eco revision (the base with the
+margin register and the all-dropped flag). Both have the same outline, pins,
+power grid and clock tree, so one floorplan of the chip serves either.
+
+The hand-off views of each level and revision are built by ``make handoff``
+into ``build/handoff/REVISION/LEVEL``, as listed in the following table.
+
+================  ==========================================================
+View              Files
+================  ==========================================================
+layout            ``TOP.gds``, with the lanes merged into the cluster's
+abstract          ``TOP.lef``
+timing            ``TOP_ss.lib``, ``TOP_tt.lib``, ``TOP_ff.lib``
+netlist           ``TOP.v``, the final netlist
+parasitics        ``TOP_ss.spef``, ``TOP_tt.spef``, ``TOP_ff.spef``
+constraints       ``TOP_func.sdc``, ``TOP_shift.sdc`` and ``common.sdc``
+timing reports    ``final_timing.txt`` of the layout flow
+================  ==========================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. Every timing view that involves an SRAM rests on
+the SRAMs' typical-only Liberty with a 10% derate, so its figures are
+estimates at the slow and fast corners.
+
+2 Placement
+===========
+
+The cluster's die is an L: the bounding box is 365.04 x 422.28 um, and the
+northeast quarter from x = 182.466 um and y = 211.14 um is cut out for the
+channel's memory controller (Sabik-VSE cluster specification, section 13.3).
+The die is the polygon through (0, 0), (365.04, 0), (365.04, 211.14),
+(182.466, 211.14), (182.466, 422.28) and (0, 422.28) um. The LEF abstract
+gives the bounding box as its size and obstructs only the L, as two
+rectangles on each layer, because the abstract writer covers the whole
+bounding box and the hand-off target cuts its obstructions back to the die.
+The memory controller may therefore be placed in the notch and routed over
+it on any layer.
+
+The cluster may be placed in any orientation that keeps its rows horizontal
+(R0, MX, MY or R180), with its origin on the chip's site grid (0.054 um) and
+row grid (0.27 um). The four lanes inside it are not separate chip-level
+instances.
+
+3 Pins
+======
+
+Every signal pin lies on one edge, as the following table shows (Sabik-VSE
+cluster interfaces, section 2, for the ports).
+
+=========================  =====  =====  =========================================
+Edge                       Layer  Pins   Ports
+=========================  =====  =====  =========================================
+south edge of the notch    M5     134    fill control and ``fill_tdata[127:0]``
+west edge of the notch     M4     128    ``fill_tdata[255:128]``
+west                       M4     199    query and result streams
+south                      M5     119    ring, clocks, resets and scan
+=========================  =====  =====  =========================================
+
+The fill pins face the memory controller across the notch, and the query and
+result pins face the dispatcher. The ring pins on the south edge are meant to
+be chained from cluster to cluster along the channel row. Every output is
+driven by a buffer.
+
+4 Supply
+========
+
+The cluster uses M1 to M7 for signals and M8 and M9 for supply only. The
+supply pins are the M9 straps, 4 um wide, of VDD and VSS. The block is meant to
+be fed from micro-bumps above it: VDD bumps on every second VDD strap (39.96
+um apart) in rows 43.2 um apart, and each VSS bump on the VSS strap next east
+of a VDD bump's strap, half a row higher, each bump pad 16 um across
+(Sabik-VSE cluster specification, section 14). The chip's bump map must put a
+bump of each net over the block at that density or denser.
+
+The static drop limit of 3% per rail is shared out: 2.0% for the cluster from
+its bumps to its cells and the lane pins, and 1.0% for each lane. With the
+bump array above and 5 mW per SRAM (estimate), sign-off gave 1.17% (VDD) and
+1.53% (VSS) at the cluster and 0.34% in a lane (run 06). The bump and the
+package and the chip's grid above M9 are not in these figures, so the chip
+has the remainder of the 3% less what the block uses, about 1.1% on VSS,
+for everything above the M9 straps.
+
+5 Clocks
+========
+
+The block has two functional clocks, ``clk`` at 1.0 GHz and ``ring_clk`` at
+200 MHz, asynchronous to each other, and in shift mode both run at 100 MHz
+from the same source. The insertion delay inside the block, from the clock
+pin to the registers, is given in the following table (run 06, SS corner).
+
+============  ====================
+Clock         Insertion delay (ps)
+============  ====================
+``clk``       449
+``ring_clk``  323
+============  ====================
+
+The registers at the ports see their clock within 10.6 ps of their mean
+arrival. The port budgets count from that mean arrival, about 449 ps after
+the edge at the ``clk`` pin. The chip's clock tree must therefore deliver
+``clk`` to the pin that much earlier than to its own registers at the other
+end of each stream, or the difference must come out of the external budget.
+The constraints express this with the sign-off command's ``at_mean_arrival``
+helper, which the chip's own constraints replace by the insertion delay
+above.
+The external delays that the block was
+signed off with are 0.35 ns on the fill port, 0.55 ns on the query port,
+0.50 ns on the result port and 2.0 ns on the ring (Sabik-VSE cluster
+specification, section 9).
+
+6 Reset
+=======
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
+are asserted asynchronously and released through synchronizers inside the
+block, and both clocks must run while either reset is asserted. At power-up
+both resets must be asserted together for at least 6 ``ring_clk`` cycles,
+because the reset handshake of the ring nodes starts from a known state only
+if they overlap. After that either may be asserted alone, with the outcomes of
+Sabik-VSE cluster interfaces, section 7.2. The chip must not offer a ring
+request until the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+7 Scan
+======
+
+The block has 40 scan chains, ``scan_in[39:0]`` to ``scan_out[39:0]``, with
+``scan_en`` shared by both levels. Chains 0 to 35 pass one lane chain and then
+the top's own flops, chain 36 holds every ``ring_clk`` flop and chains 37 to
+39 only the top's flops. No chain is longer than 1,000 flops, and each chain
+inverts at every flop, because the scan flop has only an inverted output, so
+the parity of each chain must be applied by the test program. Shift mode runs
+both clocks at 100 MHz with ``scan_en`` at 1. ``scan_en`` must be 0 in
+functional mode, and the block has no test-mode pin.
+
+8 Register ring
+===============
+
+The ring is a daisy chain of 16-bit words on ``ring_clk``. It enters at
+``ring_in_data`` and ``ring_in_valid``, passes the cluster's node and the four
+lanes' nodes, and leaves at ``ring_out_data`` and ``ring_out_valid``. The
+ring of several clusters is formed by joining each cluster's output to the
+next one's input. The host may have only one request outstanding on the
+whole ring, and sends the next only after the reply has left the last node.
+Requests and replies are described in Sabik-VSE cluster interfaces, section 6.
+
+9 Margin and flag registers
+===========================
+
+The eco revision gives every lane two registers that the base leaves free at
+the same addresses, as the following table shows (Sabik-VSE cluster
+interfaces, section 6.4).
+
+=======  ======  ====  ================================================
+Address  Name    Type  Use
+=======  ======  ====  ================================================
+0x06     MARGIN  RW    drop-test margin M for planes 5 to 0, reset 0
+0x07     FLAG    RC    1 once a block ended with every line dropped after
+                       its sign plane; any write clears it
+=======  ======  ====  ================================================
+
+With MARGIN at 0 the eco revision behaves exactly as the base. Software
+should write MARGIN in every lane between searches, because a write during a
+scan applies from the next plane on. The base reads 0 at both addresses and
+ignores writes, so software can tell the revisions apart by writing MARGIN
+and reading it back.
