@@ -17,15 +17,17 @@ outcomes are specified in Sabik-VSE cluster interfaces.
 The design has two levels, named as in the following table in every file,
 configuration and report.
 
-=======  ===============  =====================================  ==================
-Level    Module           Placed                                 Cells (estimate)
-=======  ===============  =====================================  ==================
-lane     ``vse_lane``     four times, as a hardened partition    25,000
-cluster  ``vse_cluster``  once, as the top                       15,000 of its own
-=======  ===============  =====================================  ==================
+=======  ===============  ===================================  ==========  =================
+Level    Module           Placed                               Estimate    Planned (run 07)
+=======  ===============  ===================================  ==========  =================
+lane     ``vse_lane``     four times, as a hardened partition  25,000      25,180
+cluster  ``vse_cluster``  once, as the top                     15,000      33,625 of its own
+=======  ===============  ===================================  ==========  =================
 
-The cluster places about 115,000 cells, 40,000 of them unique, and 18 SRAMs.
-It is built in the ASAP7 PDK for a 1.0 GHz core clock.
+The cluster places 134,345 cells, 38,647 of them unique logic from
+synthesis, and 18 SRAMs, against the first estimate of 115,000 and 40,000.
+Section 17 gives the planned size by class and unit and what makes the top
+larger than estimated. It is built in the ASAP7 PDK for a 1.0 GHz core clock.
 
 2 Arithmetic
 ============
@@ -1037,3 +1039,52 @@ estimate), a fill writer that steps across three banks because a 256-bit beat
 holds two of the three words, and a top-k unit that takes two insertions per
 cycle. These must be drawn and reviewed, as Sabik-VSE design review, finding
 DR-10, asks, before the parameter is set to 3.
+
+17 Planned size
+===============
+
+The estimates of section 1 counted logic cells. The planned size below counts
+placed cells as sign-off does (``placed_cells``), without fillers, decaps,
+taps, row ends and macros, and splits them by class with
+``scripts/cell_classes.py`` on the final databases of run 07. It is given in
+the following table.
+
+=====================================  =======  =======
+Class                                  Lane     Cluster
+=====================================  =======  =======
+synthesized logic, scan flops included 16,511   20,878
+scan stitching                         9        1
+clock tree                             273      355
+port buffers                           634      498
+repair buffers                         2,997    6,703
+repair logic                           178      206
+hold buffers                           4,573    4,965
+tie cells                              5        19
+placed cells                           25,180   33,625
+=====================================  =======  =======
+
+Synthesis gives the lane 16,782 cells and the cluster's own logic 21,865, of
+which layout removes about 270 and 990, mostly buffers and inverters, while
+it repairs. The
+synthesized cells of the largest units are given in the following table.
+
+=====================  ======  =====================  ======
+Lane unit              Cells   Cluster unit           Cells
+=====================  ======  =====================  ======
+bank datapath 0        4,368   top-k unit             10,822
+bank datapath 1        4,379   query loader           4,102
+query store            2,778   score hub              2,461
+score port             2,701   result writer          1,671
+read scheduler         786     fill distributor       1,321
+other units            1,770   other units            1,488
+=====================  ======  =====================  ======
+
+The lane meets its estimate. The top has more than twice its estimate for
+three reasons. The top-k unit alone takes 10,822 cells, because it compares
+each new score with all 16 entries of a list in one cycle and keeps two lists
+and the threshold table of 16 queries in flops (2,113 registers). Layout adds
+6,703 repair buffers on the long wires between the hub at the corner of the
+L, the four lanes and the two SRAMs at the west edge. And 4,965 hold buffers
+sit mostly on scan hops and on the inputs of the SRAMs, whose typical-only
+views need 50 ps of hold at every corner. None of these cells is padding, and
+the function was not cut to come nearer the estimate.
