@@ -193,7 +193,7 @@ def plain_name(name):
 #---- Connectivity ----
 SCAN_FLOP = re.compile(r'SDF')
 BUFFER    = re.compile(r'(BUF|HB)')
-INVERTER  = re.compile(r'INV')
+INVERTER  = re.compile(r'(CK)?INV')
 
 
 class Connections:
