@@ -238,22 +238,34 @@ check-floorplan-test: $(LANE)/reports/check/legalized.def
 #---- Checks of the RTL and the early sign-off ----
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-test rtl-signoff rtl-signoff-lane rtl-signoff-cluster early-signoff
-model-test:
+.PHONY: ci model-test rtl-signoff rtl-signoff-lane rtl-signoff-cluster rtl-signoff-lane_eco \
+        rtl-signoff-cluster_eco early-signoff
+model-test: build/eco2/src/patches.txt
 	python3 -m unittest discover -s model
+	python3 -m unittest discover -s build/eco2/src/model
 
-rtl-signoff: rtl-signoff-lane rtl-signoff-cluster
+rtl-signoff: rtl-signoff-lane rtl-signoff-cluster rtl-signoff-lane_eco rtl-signoff-cluster_eco
 
 rtl-signoff-lane rtl-signoff-cluster: rtl-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/$*_rtl
 
-early-signoff: early
+# The eco revision's bench runs on its patched copy of the sources.
+rtl-signoff-lane_eco rtl-signoff-cluster_eco: rtl-signoff-%: build/eco2/src/patches.txt
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/$*_rtl
+
+# The eco revision places no lane of its own: its lane is judged on the
+# patched synthesis, and its cluster on the base's netlist with the eco
+# lane's views.
+early-signoff: early build/eco2/lane/1_synth.v build/eco2/lane/views/vse_lane_ss.lib \
+               build/eco2/lane/views/vse_lane_ff.lib build/eco2/lane/views/vse_lane_tt.lib
 	signoff run signoff/lane.toml --early $(LANE)/3_2_stitch.def --out $(SIGNOFF_OUT)/lane_early
 	signoff run signoff/cluster.toml --early $(CLUSTER)/1_synth.v --out $(SIGNOFF_OUT)/cluster_early
+	signoff run signoff/lane_eco.toml --early build/eco2/lane/1_synth.v --out $(SIGNOFF_OUT)/lane_eco_early
+	signoff run signoff/cluster_eco.toml --early $(CLUSTER)/1_synth.v --out $(SIGNOFF_OUT)/cluster_eco_early
 
 # The test command of the repository
 ci: model-test
-	$(MAKE) -j 2 rtl-signoff
+	$(MAKE) -j 4 rtl-signoff
 	$(MAKE) ci-flow check-floorplan-test early-signoff
 
 #---- Whole sign-off ----
