@@ -245,3 +245,66 @@ The outcome for each mutant is given in the following table.
        sets of a search, which are never held. The lost cycle per held
        descriptor lowers ``drop_fill_lines_per_cycle`` from 3.923 to 3.920,
        far above its limit. This is a listed weakness.
+
+4 Eco revision
+==============
+
+The eco revision's testbench and reference model are the base's with the
+changes of ``eco/eco1_tests.patch`` and ``eco/eco2_tests.patch``, which make
+applies to a copy of the sources with the RTL patches. Every base run runs on
+the eco RTL with every MARGIN at 0 and gives the base's figures. The new
+checks join existing runs, because the sign-off command allows twelve, and
+one entry gains a plusarg (``+test=random +seed=2 +margin=40``). They are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks of the eco revision
+   * - ``ring``
+     - MARGIN's reset value, its width (the upper byte reads 0), a
+       different value in each lane, the unmapped neighbours of 0x06, and
+       FLAG at 0 after reset with a write answered
+   * - ``drop``
+     - An exact search with a margin of 1, 0, 255 and 200 in lanes 0 to 3,
+       written between sets: lists compared with the model, a line at
+       T + M - 1 dropped and one at T + M kept, and a window on the scan
+       time that fails a margin applied from plane 6 or from plane 4. Flags
+       after a wholly dropped block, a surviving line beside an empty block,
+       a block of 5 lines, and a block dropped against half the queries,
+       with 17 clearing writes while the cold sets are scanned
+   * - ``random +seed=2 +margin=40``
+     - MARGIN raised in mid-scan; every returned score exact, and every
+       missing vector below T_final + M or tied with T_final (Sabik-VSE
+       cluster specification, section 15.2)
+   * - ``core_reset``
+     - A core reset that cuts a pass with a MARGIN write outstanding and a
+       write in the first ring cycle after release: MARGIN and FLAG read 0,
+       and the next pass in the cut slot sets nothing
+   * - ``ring_reset``
+     - A ring reset with a MARGIN write outstanding and requests in the
+       first ring cycles after release: MARGIN and FLAG keep their values
+
+Each check was seen to fail on a faulty copy of the eco RTL: a margin from
+plane 6, from plane 4 or at every plane, read as signed, doubled, or written
+from the wrong byte; MARGIN kept through a core reset or cleared by a ring
+reset; the flag never set, set on drops at any plane, set by an empty bank,
+set only when both banks qualify, not cleared by a write, kept through a core
+reset or cleared by a ring reset; and the pass records cleared at the marker
+instead of the commit. Seven faults planted in the model each fail one of its
+14 new unit tests.
+
+Two limits remain. A setting event and a clearing write in the same core
+cycle cannot be placed from the ports, so a copy of the RTL in which the write
+wins passes every run; the assertion in the register bank of the eco RTL
+checks the rule in every run, but no run happened to bring the two together.
+The upper limit of the scan-time window (the busiest bank's reads plus 120
+cycles) rests on a measured overhead of 85 cycles, not on a figure of the
+specification.
+
+On the eco RTL coverage reaches 1,151 of 1,151 lines and 498 of 499
+branches, and the mutants check catches 28 of 30 and 17 of 20, with the
+base's survivors only (``build/signoff/eco_bench_mut``, at the commit that
+added the test patches).
