@@ -20,6 +20,9 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 06   lane, whole sign-off PASS      +73.9      0           +7.9      0          0         25142  20353 die
 06   cluster, whole sign-off PASS   +61.2      0           +12.9     0          0         33363  154149 box
 06   both levels flat, final        +62.1      0           +9.1      n/a        n/a       n/a    n/a
+07   lane, whole sign-off PASS      +64.8      0           +7.7      0          0         25180  20353 die
+07   cluster, whole sign-off PASS   +29.1      0           +10.4     0          0         33625  154149 box
+07   both levels flat, final        +59.3      0           +9.0      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -31,3 +34,5 @@ Records:
 - Run 05, gate-level bench and flat timing (05_gate_level_and_flat.rst)
 - Run 06, chains behind the lanes, grid and drop, both levels signed off,
   RTL freeze (06_signoff_pass.rst)
+- Run 07, base closure rebuilt from a clone, ECO room, review findings
+  (07_closure.rst)

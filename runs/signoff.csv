@@ -1,43 +1,70 @@
 name,figure,value
 cluster,bench_cycles,14014
-cluster,bench_drop_fill_lines_per_cycle,3.961
-cluster,bench_drop_lines_per_cycle,8.498
+cluster,bench_drop_fill_lines_per_cycle,3.923
+cluster,bench_drop_lines_per_cycle,7.38
+cluster,bench_drop_window_cycles,555
+cluster,bench_fill_beats_per_cycle,1
 cluster,bench_lines_per_cycle,0.992
 cluster,bench_lines_per_cycle_interleaved,0.985
 cluster,bench_lines_per_cycle_lane_order,0.985
 cluster,bench_window_end_ns,13559.5
 cluster,bench_window_start_ns,1166.5
-cluster,cell_area_um2,4898.08
+cluster,cell_area_um2,4934.22
 cluster,core_area_um2,84554.7
 cluster,die_area_um2,154149
 cluster,excepted_endpoints,272
 cluster,exceptions,10
-cluster,hold_slack_ns,0.012927
+cluster,hold_slack_ns,0.010376
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,180.493
-cluster,setup_slack_ns,0.061241
-cluster,synth_cells,21894
+cluster,power_mw,180.505
+cluster,setup_slack_ns,0.029103
+cluster,synth_cells,21865
 cluster,timed_endpoints,31664
-cluster,wire_length_um,486375
+cluster,wire_length_um,486297
 lane,bench_cycles,14014
-lane,bench_drop_fill_lines_per_cycle,3.961
-lane,bench_drop_lines_per_cycle,8.498
+lane,bench_drop_fill_lines_per_cycle,3.923
+lane,bench_drop_lines_per_cycle,7.38
+lane,bench_drop_window_cycles,555
+lane,bench_fill_beats_per_cycle,1
 lane,bench_lines_per_cycle,0.992
 lane,bench_lines_per_cycle_interleaved,0.985
 lane,bench_lines_per_cycle_lane_order,0.985
 lane,bench_window_end_ns,13559.5
 lane,bench_window_start_ns,1166.5
-lane,cell_area_um2,4120.38
+lane,cell_area_um2,4126.42
 lane,core_area_um2,19724.5
 lane,die_area_um2,20352.7
 lane,excepted_endpoints,304
 lane,exceptions,10
-lane,hold_slack_ns,0.007914
+lane,hold_slack_ns,0.007712
 lane,max_delays_ns,1
 lane,period_ns,1
-lane,power_mw,38.8594
-lane,setup_slack_ns,0.073914
+lane,power_mw,38.8759
+lane,setup_slack_ns,0.064767
 lane,synth_cells,16782
 lane,timed_endpoints,24012
-lane,wire_length_um,227205
+lane,wire_length_um,227512
+lane-eco,bench_cycles,14014
+lane-eco,bench_drop_fill_lines_per_cycle,3.923
+lane-eco,bench_drop_lines_per_cycle,7.38
+lane-eco,bench_drop_window_cycles,555
+lane-eco,bench_fill_beats_per_cycle,1
+lane-eco,bench_lines_per_cycle,0.992
+lane-eco,bench_lines_per_cycle_interleaved,0.985
+lane-eco,bench_lines_per_cycle_lane_order,0.985
+lane-eco,bench_window_end_ns,13559.5
+lane-eco,bench_window_start_ns,1166.5
+lane-eco,cell_area_um2,4152.09
+lane-eco,core_area_um2,19724.5
+lane-eco,die_area_um2,20352.7
+lane-eco,excepted_endpoints,340
+lane-eco,exceptions,10
+lane-eco,hold_slack_ns,0.007327
+lane-eco,max_delays_ns,1
+lane-eco,period_ns,1
+lane-eco,power_mw,38.9143
+lane-eco,setup_slack_ns,0.060023
+lane-eco,synth_cells,17094
+lane-eco,timed_endpoints,24084
+lane-eco,wire_length_um,229518
