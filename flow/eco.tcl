@@ -344,10 +344,21 @@ place_new_cells $block $start_cells
 # start flop on the same clock source, so the tree gains no buffer. Among
 # the flops within 5 um of the nearest, the leaf that has taken the fewest
 # new flops is chosen, which keeps the added load on any one leaf small. No
-# leaf takes more than two, and farther flops are tried when the near ones'
-# leaves are full.
-set leaf_reach [expr {5 * $dbu}]
-set leaf_most  2
+# leaf takes more than two, or more loads than the constraints' fanout limit
+# of 32, and farther flops are tried when the near ones' leaves are full.
+set leaf_reach   [expr {5 * $dbu}]
+set leaf_most    2
+set fanout_most  32
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
 set start_flops {}
 foreach inst [$block getInsts] {
     if {[string match $register_pattern [[$inst getMaster] getName]] && [dict exists $start_cells [$inst getName]]} {
@@ -378,6 +389,7 @@ foreach flop $eco_flops {
         set leaf [[[$other findITerm CLK] getNet] getName]
         set taken [expr {[dict exists $leaf_loads $leaf] ? [dict get $leaf_loads $leaf] : 0}]
         if {$taken >= $leaf_most} continue
+        if {[load_count [[$other findITerm CLK] getNet]] >= $fanout_most} continue
         if {$chosen eq "" || $taken < $chosen_taken} {
             set chosen $other
             set chosen_taken $taken
