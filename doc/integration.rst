@@ -87,7 +87,7 @@ bump of each net over the block at that density or denser.
 The static drop limit of 3% per rail is shared out: 2.0% for the cluster from
 its bumps to its cells and the lane pins, and 1.0% for each lane. With the
 bump array above and 5 mW per SRAM (estimate), sign-off gave 1.17% (VDD) and
-1.53% (VSS) at the cluster and 0.34% in a lane (run 06). The bump and the
+1.53% (VSS) at the cluster and 0.34% in a lane (run 07). The bump and the
 package and the chip's grid above M9 are not in these figures, so the chip
 has the remainder of the 3% less what the block uses, about 1.1% on VSS,
 for everything above the M9 straps.
@@ -98,18 +98,19 @@ for everything above the M9 straps.
 The block has two functional clocks, ``clk`` at 1.0 GHz and ``ring_clk`` at
 200 MHz, asynchronous to each other, and in shift mode both run at 100 MHz
 from the same source. The insertion delay inside the block, from the clock
-pin to the registers, is given in the following table (run 06, SS corner).
+pin to the registers, is given in the following table (run 07, base; the
+eco revision keeps the base's tree).
 
-============  ====================
-Clock         Insertion delay (ps)
-============  ====================
-``clk``       449
-``ring_clk``  323
-============  ====================
+============  =========  =========  =========
+Clock         SS (ps)    TT (ps)    FF (ps)
+============  =========  =========  =========
+``clk``       524        381        300
+``ring_clk``  364        265        208
+============  =========  =========  =========
 
-The registers at the ports see their clock within 10.6 ps of their mean
-arrival. The port budgets count from that mean arrival, about 449 ps after
-the edge at the ``clk`` pin. The chip's clock tree must therefore deliver
+The registers at the ports see their clock within 14.9 ps of their mean
+arrival. The port budgets count from that mean arrival, about 524 ps after
+the edge at the ``clk`` pin at SS. The chip's clock tree must therefore deliver
 ``clk`` to the pin that much earlier than to its own registers at the other
 end of each stream, or the difference must come out of the external budget.
 The constraints express this with the sign-off command's ``at_mean_arrival``
