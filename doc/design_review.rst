@@ -314,8 +314,9 @@ an ambiguity or a gap in the tests, and a low one is wording.
      - high
      - A new flop joins only a leaf with no clock gate between it and the
        root, as its RTL clocks it.
-     - ECO script's join report; equiv and bench on the final netlists
-     - fixed in plan
+     - ECO stage's join log (runs 08 and 09); equiv and gate-level bench of
+       the eco lane
+     - fixed
    * - EV-02
      - Joining the chain right after the nearest flop could split a
        synchronizer or aim at a reset synchronizer flop that is on no
@@ -323,8 +324,9 @@ an ambiguity or a gap in the tests, and a low one is wording.
      - high
      - The nearest flop on a chain is taken, and after a synchronizer's
        first stage the new flop goes after the second.
-     - ``make scan-shift`` on the changed netlists; crossings
-     - fixed in plan
+     - ``make scan-shift`` on the eco netlists (run 10); crossings of the
+       eco lane
+     - fixed
    * - EV-03
      - The chain figures counted one change: 18 new flops on one chain give
        642 in a lane and 743 in the cluster.
@@ -435,8 +437,9 @@ an ambiguity or a gap in the tests, and a low one is wording.
      - medium
      - At most two new flops a leaf; sign-off's clock and hold checks run on
        the changed lane.
-     - ECO script's join report; lane eco sign-off, clocks and slack
-     - fixed in plan
+     - ECO stage's join log; electrical, clocks and slack of the eco lane
+       (the first eco lane failed fanout at 34 of 32, run 08)
+     - fixed
 
 The review also recomputed the ranges of T + M and B(m) - M (within 24 bits),
 the bound loop and the threshold path (unchanged), the budget arithmetic, the
