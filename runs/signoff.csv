@@ -22,6 +22,30 @@ cluster,setup_slack_ns,0.029103
 cluster,synth_cells,21865
 cluster,timed_endpoints,31664
 cluster,wire_length_um,486297
+cluster-eco,bench_cycles,14014
+cluster-eco,bench_drop_fill_lines_per_cycle,3.923
+cluster-eco,bench_drop_lines_per_cycle,7.38
+cluster-eco,bench_drop_window_cycles,555
+cluster-eco,bench_fill_beats_per_cycle,1
+cluster-eco,bench_lines_per_cycle,0.992
+cluster-eco,bench_lines_per_cycle_interleaved,0.985
+cluster-eco,bench_lines_per_cycle_lane_order,0.985
+cluster-eco,bench_window_end_ns,13559.5
+cluster-eco,bench_window_start_ns,1166.5
+cluster-eco,cell_area_um2,4934.22
+cluster-eco,core_area_um2,84554.7
+cluster-eco,die_area_um2,154149
+cluster-eco,eco_disturbance_pct,0
+cluster-eco,excepted_endpoints,272
+cluster-eco,exceptions,10
+cluster-eco,hold_slack_ns,0.010376
+cluster-eco,max_delays_ns,1
+cluster-eco,period_ns,1
+cluster-eco,power_mw,25.0021
+cluster-eco,setup_slack_ns,0.029173
+cluster-eco,synth_cells,21865
+cluster-eco,timed_endpoints,31664
+cluster-eco,wire_length_um,486297
 lane,bench_cycles,14014
 lane,bench_drop_fill_lines_per_cycle,3.923
 lane,bench_drop_lines_per_cycle,7.38
@@ -60,11 +84,11 @@ lane-eco,core_area_um2,19724.5
 lane-eco,die_area_um2,20352.7
 lane-eco,excepted_endpoints,340
 lane-eco,exceptions,10
-lane-eco,hold_slack_ns,0.007327
+lane-eco,hold_slack_ns,0.007543
 lane-eco,max_delays_ns,1
 lane-eco,period_ns,1
-lane-eco,power_mw,38.9143
-lane-eco,setup_slack_ns,0.060023
+lane-eco,power_mw,38.9156
+lane-eco,setup_slack_ns,0.059845
 lane-eco,synth_cells,17094
 lane-eco,timed_endpoints,24084
-lane-eco,wire_length_um,229518
+lane-eco,wire_length_um,229555
