@@ -60,6 +60,10 @@ scan-shift-test: $(CELL_MODELS)
 
 #---- Reset from an unknown state ----
 CHECK_RTL   := $(sort $(wildcard rtl/*.sv))
+
+# A list of the eco revision's RTL given on the command line may come a file
+# a line.
+override CHECK_RTL := $(strip $(CHECK_RTL))
 RESET_BENCH := tests/reset_x_tb.sv
 
 # $(1) simulator command and sources, $(2) result folder
