@@ -304,6 +304,13 @@ The upper limit of the scan-time window (the busiest bank's reads plus 120
 cycles) rests on a measured overhead of 85 cycles, not on a figure of the
 specification.
 
+The mutants check of the eco lane (run 09) drew one mutant in the changed
+logic that survives: bank 0's pass-admitted flop of slot 0 stuck at 1. With
+it, a pass whose bank-0 block is empty and whose bank-1 lines do not all drop
+at the sign plane would set the flag. The drop run's empty block is not in
+bank 0 of a slot-0 pass, so no run reaches the case. It is a listed weakness
+until a run places an empty block there.
+
 On the eco RTL coverage reaches 1,151 of 1,151 lines and 498 of 499
 branches, and the mutants check catches 28 of 30 and 17 of 20, with the
 base's survivors only (``build/signoff/eco_bench_mut``, at the commit that

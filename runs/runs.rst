@@ -23,6 +23,10 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 07   lane, whole sign-off PASS      +64.8      0           +7.7      0          0         25180  20353 die
 07   cluster, whole sign-off PASS   +29.1      0           +10.4     0          0         33625  154149 box
 07   both levels flat, final        +59.3      0           +9.0      n/a        n/a       n/a    n/a
+08   lane, ECO 1, flow              +51.1      0           +8.1      n/a        0 router  25347  20353 die
+09   lane, ECO 2, flow              +51.1      0           +7.8      n/a        0 router  25393  20353 die
+09   eco lane, sign-off checks      +59.8      0           +7.5      0          0         25393  20353 die
+09   eco both levels flat           +51.2      0           +7.8      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -36,3 +40,5 @@ Records:
   RTL freeze (06_signoff_pass.rst)
 - Run 07, base closure rebuilt from a clone, ECO room, review findings
   (07_closure.rst)
+- Run 08, ECO 1, the drop-test margin (08_eco1_margin.rst)
+- Run 09, ECO 2, the all-dropped flag (09_eco2_flag.rst)
