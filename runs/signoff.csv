@@ -82,6 +82,7 @@ lane-eco,bench_window_start_ns,1166.5
 lane-eco,cell_area_um2,4152.09
 lane-eco,core_area_um2,19724.5
 lane-eco,die_area_um2,20352.7
+lane-eco,eco_disturbance_pct,0.192967
 lane-eco,excepted_endpoints,340
 lane-eco,exceptions,10
 lane-eco,hold_slack_ns,0.007543
