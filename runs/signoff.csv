@@ -41,7 +41,7 @@ cluster-eco,exceptions,10
 cluster-eco,hold_slack_ns,0.010376
 cluster-eco,max_delays_ns,1
 cluster-eco,period_ns,1
-cluster-eco,power_mw,25.0021
+cluster-eco,power_mw,180.664
 cluster-eco,setup_slack_ns,0.029173
 cluster-eco,synth_cells,21865
 cluster-eco,timed_endpoints,31664
