@@ -1020,7 +1020,12 @@ fan-in paths in ECO 1, and the test stage, its threshold and the bound loop
 keep their timing. The base lane keeps at least 176 ps of setup slack at SS
 into ``bound_base_q`` (run 07), and the subtractor takes about 107 ps in trial
 synthesis, so about 70 ps should remain. The paths into M, the flag and the
-tracking flops start with more than 290 ps.
+tracking flops start with more than 290 ps. Written as a plain subtraction,
+the borrow rippled through the upper bits of the late sum and the first
+routed ECO missed by 0.8 ps, so the margin is taken from the low byte and its
+borrow clears the run of zeros above it in one step. The routed eco lane
+keeps +50.6 ps into ``bound_base_q`` in the flow and +59.8 ps at SS over the
+whole lane at sign-off (run 10).
 
 16 Read banks
 =============

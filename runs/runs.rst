@@ -27,6 +27,11 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 09   lane, ECO 2, flow              +51.1      0           +7.8      n/a        0 router  25393  20353 die
 09   eco lane, sign-off checks      +59.8      0           +7.5      0          0         25393  20353 die
 09   eco both levels flat           +51.2      0           +7.8      n/a        n/a       n/a    n/a
+10   lane, release PASS             +64.8      0           +7.7      0          0         25180  20353 die
+10   cluster, release PASS          +29.1      0           +10.4     0          0         33625  154149 box
+10   eco lane, release PASS         +59.8      0           +7.5      0          0         25393  20353 die
+10   eco cluster, release PASS      +29.2      0           +10.4     0          0         33625  154149 box
+10   eco both levels flat           +51.2      0           +7.8      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -42,3 +47,5 @@ Records:
   (07_closure.rst)
 - Run 08, ECO 1, the drop-test margin (08_eco1_margin.rst)
 - Run 09, ECO 2, the all-dropped flag (09_eco2_flag.rst)
+- Run 10, release runs of both revisions from a clean clone, release 1.0
+  (10_release.rst)
