@@ -140,3 +140,27 @@ level's instances, and ``signoff/pending`` is empty.
 
 The ECO 1 configurations describe a state that is not delivered and serve
 only its disturbance check, so they had no whole or release run.
+
+6 Report lines
+==============
+
+The last lines of the four release runs:
+
+::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The frozen and goal items of the eco cluster, and the drop of its rails:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 87 s
+    pass die_area_um2/min: 1.5415e+05 (at least 1.538e+05)
+    pass die_area_um2/max: 1.5415e+05 (at most 1.545e+05)
+    pass bench_lines_per_cycle: 0.992 (at least 0.97)
+    pass eco_disturbance_pct: 0 (at most 1)
+    pass drop/VDD: 1.1659 % (at most 2), 8.16 mV at u_result_writer.u_result_buffer.u_macro (9.44, 349.2)
+    pass drop/VSS: 1.533 % (at most 2), 10.7 mV at u_lane0 (122.58, 327.24)
