@@ -15,8 +15,9 @@ netlists.
 
 A clone of commit f67c9c6 with an empty build folder ran ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` with an empty environment apart from
-``PATH``. The clone holds no ``../shared/lock``, so the lock check had nothing
-to compare there and is N/A; it passes in the working repository. While the
+``PATH``. The clone has no folder of locked limits beside it, so the lock
+check had nothing to compare there and is N/A; it passes in the working
+repository. While the
 base runs went on, the clone was fast-forwarded to later commits that changed
 only documents and the record (``runs/signoff.csv``), never a source, script
 or setting.
