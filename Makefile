@@ -310,14 +310,36 @@ signoff:
 	$(call timed,sign-off cluster,signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster); \
 	$(call timed,sign-off lane eco,signoff run signoff/lane_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_eco); \
 	$(call timed,sign-off cluster eco,signoff run signoff/cluster_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_eco); \
-	$(call timed,disturbance eco1 lane,signoff run signoff/lane_eco1.toml --only frozen,placement,goals \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_eco1); \
-	$(call timed,disturbance eco1 cluster,signoff run signoff/cluster_eco1.toml --only bench,frozen,placement,goals \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_eco1); \
+	$(call timed,disturbance eco1 lane,$(MAKE) disturbance-eco1-lane); \
+	$(call timed,disturbance eco1 cluster,$(MAKE) disturbance-eco1-cluster); \
 	$(call timed,eco room,$(MAKE) eco-room); \
 	$(call own_checks,base,$(LANE),$(CLUSTER),rtl); \
 	$(call own_checks,eco,$(ECO_LANE),$(ECO_CLUSTER),build/eco2/src/rtl); \
 	exit $$status
+
+#---- Checks of ECO 1 alone ----
+# Part of a configuration's checks, each of which must have run and passed.
+# A verdict of PARTIAL exits 0, so the step reads the verdict lines. The
+# check lists stay out of the argument lists of call, whose commas would
+# split them.
+ECO1_LANE_CHECKS    := frozen,placement,goals
+ECO1_CLUSTER_CHECKS := bench,frozen,placement,goals
+
+# $(1) configuration, $(2) checks, $(3) output folder
+define signoff_only
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(1) --only $(2) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1; status=$$?; cat $(3).log; exit $$status
+	@for check in $(subst $(comma), ,$(2)); do \
+	    grep -Eq "^PASS +$$check " $(3).log || { echo "not run or not passed: $$check"; exit 1; }; \
+	done
+endef
+
+.PHONY: disturbance-eco1-lane disturbance-eco1-cluster
+disturbance-eco1-lane:
+	$(call signoff_only,signoff/lane_eco1.toml,$(ECO1_LANE_CHECKS),$(SIGNOFF_OUT)/lane_eco1)
+
+disturbance-eco1-cluster:
+	$(call signoff_only,signoff/cluster_eco1.toml,$(ECO1_CLUSTER_CHECKS),$(SIGNOFF_OUT)/cluster_eco1)
 
 #---- Flat timing ----
 # Read after the level definitions above, which it uses
