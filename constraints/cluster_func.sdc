@@ -4,7 +4,8 @@
 #==============================================================================
 
 #---- Clocks ----
-create_clock -name clk      -period 1000 [get_ports clk]
+source constraints/clock_period.sdc
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30  [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]

@@ -4,6 +4,7 @@
 #==============================================================================
 
 #---- Clocks ----
+source constraints/clock_period.sdc
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 150 [get_clocks clk]

@@ -13,9 +13,9 @@ set_timing_derate -late  1.05 -net_delay
 # clk and ring_clk meet only inside the ring nodes, at two-flop synchronizers
 # and at request and reply registers that hold still while their toggle
 # crosses. The bound keeps each crossing within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound for the reply direction of the ring node
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks is no timing event, as the synchronizers
 # absorb any arrival order
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -27,11 +27,11 @@ set_input_delay 0 -clock clk      [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # rst_n is asserted at any time and reaches only the asynchronous clears of
 # the reset synchronizers, whose second flop absorbs a late release
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists between the reset pin and any clock
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n, for the same reason as rst_n
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold relation exists between the ring reset pin and any clock
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -4,7 +4,8 @@
 #==============================================================================
 
 #---- Clocks ----
-create_clock -name clk      -period 1000 [get_ports clk]
+source constraints/clock_period.sdc
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30  [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]
@@ -35,6 +36,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 #---- Ports on clk ----
 # The cluster may use 60% of each period outside the lane.
 source /opt/signoff/sdc.tcl
+set boundary [expr {0.6 * $core_period}]
 set core_inputs  [get_ports {fill_valid fill_desc fill_data* qload_* thr_* score_credit ctl_restart}]
 set core_outputs [get_ports {fill_free score_valid score_marker score_slot score_query* score_value* score_id* ctl_ready}]
 set core_scan_in  {}
@@ -45,13 +47,13 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside 0        [get_ports scan_en]
-set_input_delay  {*}$outside -max 600 $core_inputs
+set_input_delay  {*}$outside -max $boundary $core_inputs
 set_input_delay  {*}$outside -min 0   $core_inputs
-set_input_delay  {*}$outside -max 600 $core_scan_in
+set_input_delay  {*}$outside -max $boundary $core_scan_in
 set_input_delay  {*}$outside -min 0   $core_scan_in
-set_output_delay {*}$outside -max 600 $core_outputs
+set_output_delay {*}$outside -max $boundary $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs
-set_output_delay {*}$outside -max 600 $core_scan_out
+set_output_delay {*}$outside -max $boundary $core_scan_out
 set_output_delay {*}$outside -min 0   $core_scan_out
 
 #---- Ports on ring_clk ----

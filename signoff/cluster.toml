@@ -4,7 +4,7 @@
 #==============================================================================
 
 include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml",
-           "signoff/cluster_common.toml"]
+           "signoff/cluster_common.toml", "signoff/cluster_modes.toml"]
 design  = "design.json"
 
 [files]

@@ -1,16 +1,7 @@
 #==============================================================================
 # cluster_common.toml
-# Sign-off settings that both revisions of the cluster share
+# Sign-off settings that every revision and grade of the cluster shares
 #==============================================================================
-
-#---- Modes ----
-[[mode]]
-name = "func"
-sdc  = ["constraints/cluster_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cluster_shift.sdc"]
 
 #---- Memories ----
 [[macro]]

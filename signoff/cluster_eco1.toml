@@ -6,7 +6,7 @@
 # ECO 1 alone, for the frozen check and its goal; the whole sign-off is that
 # of the eco revision, which holds both changes.
 include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml",
-           "signoff/cluster_common.toml"]
+           "signoff/cluster_common.toml", "signoff/cluster_modes.toml"]
 name    = "cluster-eco1"
 design  = "build/eco1/src/design.json"
 

@@ -1,16 +1,7 @@
 #==============================================================================
 # lane_common.toml
-# Sign-off settings that both revisions of the lane share
+# Sign-off settings that every revision and grade of the lane shares
 #==============================================================================
-
-#---- Modes ----
-[[mode]]
-name = "func"
-sdc  = ["constraints/lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/lane_shift.sdc"]
 
 #---- Memories ----
 [[macro]]
@@ -27,12 +18,13 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 #---- Boundary budgets ----
-# The cluster may use 60% of the core period on each side of a lane pin.
+# The cluster may use 60% of the core period on each side of a lane pin, at
+# every grade.
 [[timing.port]]
-name      = ["*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
 

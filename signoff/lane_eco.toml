@@ -4,7 +4,7 @@
 #==============================================================================
 
 include = ["signoff/lane.limits.toml", "signoff/lane_power.toml",
-           "signoff/lane_common.toml"]
+           "signoff/lane_common.toml", "signoff/lane_modes.toml"]
 name    = "lane-eco"
 design  = "build/eco2/src/designs/lane.json"
 

@@ -6,7 +6,7 @@
 # ECO 1 alone, for the frozen check and its goal; the whole sign-off is that
 # of the eco revision, which holds both changes.
 include = ["signoff/lane.limits.toml", "signoff/lane_power.toml",
-           "signoff/lane_common.toml"]
+           "signoff/lane_common.toml", "signoff/lane_modes.toml"]
 name    = "lane-eco1"
 design  = "build/eco1/src/designs/lane.json"
 
