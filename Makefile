@@ -27,6 +27,14 @@ LIB_SS := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,SS,$(CELL_GROUPS)))
 LIB_FF := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,FF,$(CELL_GROUPS)))
 LIB_TT := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,TT,$(CELL_GROUPS)))
 
+# SLVT twins of the same groups, which only the 1.1 GHz grade may use
+SLVT_GROUPS := $(subst _LVT_,_SLVT_,$(CELL_GROUPS))
+SLVT_SS     := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,SS,$(SLVT_GROUPS)))
+SLVT_FF     := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,FF,$(SLVT_GROUPS)))
+SLVT_TT     := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,TT,$(SLVT_GROUPS)))
+SLVT_LEF    := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 # Flip-flops that have no scan twin, the clock gates and the smallest drive
 # strengths stay out of synthesis. Layout may size scan flops.
 DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -58,34 +66,37 @@ LIBERTY_cluster_ff := $(LIB_FF) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(m
 LEF_cluster     := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef) $(LANE)/views/vse_lane.lef
 
 #---- Synthesis ----
-$(LANE)/1_synth.v: $(RTL) constraints/lane_func.sdc constraints/common.sdc tools/synth.tcl
+SHARED_SDC := constraints/common.sdc constraints/clock_period.sdc
+
+$(LANE)/1_synth.v: $(RTL) constraints/lane_func.sdc $(SHARED_SDC) tools/synth.tcl
 	$(call synthesize,$(LANE),vse_lane,constraints/lane_func.sdc,,$(LIBERTY_lane))
 
 # The cluster sees each lane as a hardened block, by the views of the
 # placed lane.
-$(CLUSTER)/1_synth.v: $(RTL) constraints/cluster_func.sdc constraints/common.sdc tools/synth.tcl $(LANE_VIEWS)
+$(CLUSTER)/1_synth.v: $(RTL) constraints/cluster_func.sdc $(SHARED_SDC) tools/synth.tcl $(LANE_VIEWS)
 	$(call synthesize,$(CLUSTER),vse_cluster,constraints/cluster_func.sdc,vse_lane,$(LIBERTY_cluster))
 
 #---- Floorplan and placement of a level ----
-# $(1) level. Stages that differ between the levels have a script of the
-# level's own name.
+# $(1) build folder, $(2) level. Stages that differ between the levels have
+# a script of the level's own name, and a grade's folder adds its settings.
 define level_stages
-$(1)_SHARED := flow/setup.tcl flow/$(1)_settings.tcl $(wildcard flow/$(1)_geometry.tcl) tools/layout_hooks.tcl
+$(1)_SHARED := flow/setup.tcl flow/$(2)_settings.tcl $(wildcard flow/$(2)_geometry.tcl) tools/layout_hooks.tcl \
+               $$(GRADE_SETTINGS_$(1))
 
 build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl $$($(1)_SHARED)
 	$$(call layout,$(1),flow/floorplan.tcl,$$<,$$@)
 
-build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb flow/$(1)_macros.tcl
-	$$(call layout,$(1),flow/$(1)_macros.tcl,$$<,$$@)
+build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb flow/$(2)_macros.tcl
+	$$(call layout,$(1),flow/$(2)_macros.tcl,$$<,$$@)
 
-build/$(1)/2_3_pins.odb: build/$(1)/2_2_macros.odb flow/$(1)_pins.tcl
-	$$(call layout,$(1),flow/$(1)_pins.tcl,$$<,$$@)
+build/$(1)/2_3_pins.odb: build/$(1)/2_2_macros.odb flow/$(2)_pins.tcl
+	$$(call layout,$(1),flow/$(2)_pins.tcl,$$<,$$@)
 
 build/$(1)/2_4_taps.odb: build/$(1)/2_3_pins.odb flow/taps.tcl
 	$$(call layout,$(1),flow/taps.tcl,$$<,$$@)
 
-build/$(1)/2_5_grid.odb: build/$(1)/2_4_taps.odb flow/$(1)_grid.tcl
-	$$(call layout,$(1),flow/$(1)_grid.tcl,$$<,$$@)
+build/$(1)/2_5_grid.odb: build/$(1)/2_4_taps.odb flow/$(2)_grid.tcl
+	$$(call layout,$(1),flow/$(2)_grid.tcl,$$<,$$@)
 
 build/$(1)/2_6_scan_swap.odb: build/$(1)/2_5_grid.odb flow/scan_swap.tcl
 	$$(call layout,$(1),flow/scan_swap.tcl,$$<,$$@)
@@ -93,8 +104,8 @@ build/$(1)/2_6_scan_swap.odb: build/$(1)/2_5_grid.odb flow/scan_swap.tcl
 build/$(1)/3_1_global.odb: build/$(1)/2_6_scan_swap.odb flow/global_place.tcl
 	$$(call layout,$(1),flow/global_place.tcl,$$<,$$@)
 
-build/$(1)/3_2_stitch.odb: build/$(1)/3_1_global.odb flow/$(1)_scan_stitch.tcl flow/scan_procs.tcl
-	$$(call layout,$(1),flow/$(1)_scan_stitch.tcl,$$<,$$@,build/$(1)/reports/scan_chains.txt)
+build/$(1)/3_2_stitch.odb: build/$(1)/3_1_global.odb flow/$(2)_scan_stitch.tcl flow/scan_procs.tcl
+	$$(call layout,$(1),flow/$(2)_scan_stitch.tcl,$$<,$$@,build/$(1)/reports/scan_chains.txt)
 
 build/$(1)/3_3_detail.odb: build/$(1)/3_2_stitch.odb flow/detail_place.tcl
 	$$(call layout,$(1),flow/detail_place.tcl,$$<,$$@)
@@ -134,9 +145,9 @@ build/$(1)/reports/check/legalized.def: build/$(1)/3_2_stitch.odb flow/check_pla
 	$$(call layout,$(1),flow/check_placed.tcl,$$<,build/$(1)/logs/check_placed.done,build/$(1)/reports/check)
 
 build/$(1)/reports/floorplan_check.txt: build/$(1)/reports/check/legalized.def scripts/check_floorplan.py scripts/layout_data.py
-	python3 scripts/check_floorplan.py --settings flow/$(1)_settings.tcl \
+	python3 scripts/check_floorplan.py --settings flow/$(2)_settings.tcl \
 	    --floorplan build/$(1)/2_6_scan_swap.def --placed $$< \
-	    --lef $$(filter-out $(TECH_LEF),$$(LEF_$(1))) $(if $(filter cluster,$(1)),--lane-chains $(LANE)/reports/scan_chains.txt) \
+	    --lef $$(filter-out $(TECH_LEF),$$(LEF_$(1))) $(if $(filter cluster,$(2)),--lane-chains build/$(patsubst %cluster,%lane,$(1))/reports/scan_chains.txt) \
 	    > $$@ || { cat $$@; false; }
 	tail -1 $$@
 
@@ -144,21 +155,42 @@ build/$(1)/reports/vt_mix.txt: build/$(1)/3_3_detail.odb scripts/vt_mix.py
 	python3 scripts/vt_mix.py build/$(1)/3_3_detail.def --max-slvt 25 > $$@ || { cat $$@; false; }
 	cat $$@
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check $(1)-tree $(1)-route $(1)-final
-$(1)-synth:     build/$(1)/1_synth.v
-$(1)-floorplan: build/$(1)/2_6_scan_swap.odb
-$(1)-place:     build/$(1)/3_2_stitch.odb
-$(1)-detail:    build/$(1)/3_3_detail.odb
-$(1)-check:     build/$(1)/reports/floorplan_check.txt
-$(1)-tree:      build/$(1)/4_2_repair.odb
-$(1)-route:     build/$(1)/5_2_route.odb
-$(1)-final:     build/$(1)/6_final.gds
-$(1):           build/$(1)/reports/placed_timing.txt build/$(1)/reports/vt_mix.txt doc/$(1)_placed.png \
-                build/$(1)/6_final.gds
+#---- Pictures of a level ----
+# Cells are drawn only where a pixel covers less than about 0.2 um. The
+# routed level is small enough for the README.
+doc/$(subst /,_,$(1))_placed.png: build/$(1)/3_3_detail.odb flow/picture.tcl
+	env LEF_FILES="$$(LEF_$(1))" PICTURE_DEF=build/$(1)/3_3_detail.def PICTURE_WIDTH=$$(PICTURE_WIDTH_$(2)) \
+	    PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	    > build/$(1)/logs/picture.log 2>&1
+	test -s $$@
+
+doc/$(subst /,_,$(1))_routed.png: build/$(1)/6_final.odb flow/picture.tcl
+	env LEF_FILES="$$(LEF_$(1))" PICTURE_DEF=build/$(1)/6_final.def PICTURE_WIDTH=$$(ROUTED_WIDTH_$(2)) \
+	    PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	    > build/$(1)/logs/picture_routed.log 2>&1
+	test -s $$@
+
+.PHONY: $(subst /,-,$(1)) $(addprefix $(subst /,-,$(1))-,synth floorplan place detail check tree route final)
+$(subst /,-,$(1))-synth:     build/$(1)/1_synth.v
+$(subst /,-,$(1))-floorplan: build/$(1)/2_6_scan_swap.odb
+$(subst /,-,$(1))-place:     build/$(1)/3_2_stitch.odb
+$(subst /,-,$(1))-detail:    build/$(1)/3_3_detail.odb
+$(subst /,-,$(1))-check:     build/$(1)/reports/floorplan_check.txt
+$(subst /,-,$(1))-tree:      build/$(1)/4_2_repair.odb
+$(subst /,-,$(1))-route:     build/$(1)/5_2_route.odb
+$(subst /,-,$(1))-final:     build/$(1)/6_final.gds
+$(subst /,-,$(1)):           build/$(1)/reports/placed_timing.txt build/$(1)/reports/vt_mix.txt \
+                             doc/$(subst /,_,$(1))_placed.png build/$(1)/6_final.gds
 endef
 
-$(eval $(call level_stages,lane))
-$(eval $(call level_stages,cluster))
+# Picture widths in pixels, placed and routed
+PICTURE_WIDTH_lane    := 600
+PICTURE_WIDTH_cluster := 1800
+ROUTED_WIDTH_lane     := 300
+ROUTED_WIDTH_cluster  := 600
+
+$(eval $(call level_stages,lane,lane))
+$(eval $(call level_stages,cluster,cluster))
 
 #---- Lane views for the cluster ----
 # The outline and each corner's timing view come from the routed lane, one
@@ -195,27 +227,6 @@ signoff/cluster_power.toml: $(CLUSTER)/6_final.odb scripts/cluster_power_sources
 #---- Equivalence ----
 $(LANE)/eq/report.json: $(LANE)/3_2_stitch.v $(RTL)
 	$(call equivalence,$(LANE),vse_lane,$(LANE)/3_2_stitch.v,,$(LIBERTY_lane))
-
-#---- Pictures ----
-# Cells are drawn only where a pixel covers less than about 0.2 um.
-PICTURE_WIDTH_lane    := 600
-PICTURE_WIDTH_cluster := 1800
-
-doc/%_placed.png: build/%/3_3_detail.odb flow/picture.tcl
-	env LEF_FILES="$(LEF_$*)" PICTURE_DEF=build/$*/3_3_detail.def PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_PNG=$@ \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
-	    > build/$*/logs/picture.log 2>&1
-	test -s $@
-
-# The routed levels, small enough for the README
-ROUTED_WIDTH_lane    := 300
-ROUTED_WIDTH_cluster := 600
-
-doc/%_routed.png: build/%/6_final.odb flow/picture.tcl
-	env LEF_FILES="$(LEF_$*)" PICTURE_DEF=build/$*/6_final.def PICTURE_WIDTH=$(ROUTED_WIDTH_$*) PICTURE_PNG=$@ \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
-	    > build/$*/logs/picture_routed.log 2>&1
-	test -s $@
 
 #---- Continuous integration ----
 # The lane through global placement with its checks, then the proof of
@@ -350,3 +361,4 @@ include eco.mk
 include eco_cluster.mk
 include handoff.mk
 include closure.mk
+include fast.mk

@@ -16,7 +16,9 @@ detailed_placement
 estimate_parasitics -placement
 
 #---- Setup repair ----
-repair_timing -setup -setup_margin $setup_margin
+with_setup_masters {
+    repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -17,7 +17,10 @@ detailed_route {*}$routing -verbose 1
 #---- Repair ----
 time_extracted
 reserve_room
-repair_routed $setup_margin_routed $hold_margin $extraction $routing
+reserve_memory_hold
+with_setup_masters {
+    repair_routed $setup_margin_routed $hold_margin $extraction $routing
+}
 
 write_db $::env(STAGE_OUT)
 

@@ -21,8 +21,11 @@ global_route -verbose \
 # hold buffers added here crowd the lanes' pin edges.
 estimate_parasitics -global_routing
 read_constraints
+reserve_memory_hold
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_route
+with_setup_masters {
+    repair_timing -setup -setup_margin $setup_margin_route
+}
 repair_hold 0
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,10 @@
 set level    [file tail $::env(LEVEL)]
 set platform $::env(PLATFORM_DIR)
 source flow/${level}_settings.tcl
+# A speed grade's settings come after the level's and change some of them.
+if {[info exists ::env(GRADE)]} {
+    source flow/$::env(GRADE)_settings.tcl
+}
 set_thread_count $::env(THREADS)
 source $::env(LAYOUT_HOOKS)
 
@@ -28,6 +32,22 @@ if {[info exists both_corners]} {
     }
 }
 set_dont_use $::env(DONT_USE)
+
+# Masters that only setup repair may choose, lifted around its calls
+if {[info exists setup_only_masters]} {
+    set_dont_use $setup_only_masters
+}
+proc with_setup_masters {body} {
+    global setup_only_masters
+    if {![info exists setup_only_masters]} {
+        return [uplevel 1 $body]
+    }
+    unset_dont_use $setup_only_masters
+    set_dont_use $::env(DONT_USE)
+    set result [uplevel 1 $body]
+    set_dont_use $setup_only_masters
+    return $result
+}
 
 #---- Design ----
 # The first stage reads the netlist, and later ones continue from a checkpoint.
@@ -90,6 +110,24 @@ proc reserve_room {} {
     }
     set_clock_uncertainty -setup $room_setup_uncertainty $clock_pins
     puts "room: [llength $clock_pins] registers repaired against $room_setup_uncertainty ps"
+}
+
+# Hold into the memories is repaired against a larger uncertainty on their
+# clock pins, where a grade asks for it. It stays through a later read of
+# the constraints, as the room's does.
+proc reserve_memory_hold {} {
+    global memory_hold_uncertainty macro_masters memory_clock_pin
+    if {![info exists memory_hold_uncertainty]} {
+        return
+    }
+    set clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $macro_masters} {
+            lappend clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $memory_clock_pin"]
+        }
+    }
+    set_clock_uncertainty -hold $memory_hold_uncertainty $clock_pins
+    puts "memory hold: [llength $clock_pins] clock pins repaired against $memory_hold_uncertainty ps"
 }
 
 # Timing reads the extracted wires from a SPEF file written beside the stage's

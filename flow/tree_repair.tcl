@@ -10,12 +10,15 @@ source flow/setup.tcl
 estimate_parasitics -placement
 read_constraints
 reserve_room
+reserve_memory_hold
 
 #---- Electrical repair ----
 repair_design
 
 #---- Setup at SS ----
-repair_timing -setup -setup_margin $setup_margin_tree
+with_setup_masters {
+    repair_timing -setup -setup_margin $setup_margin_tree
+}
 
 #---- Hold at FF ----
 repair_hold $hold_margin

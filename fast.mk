@@ -1,0 +1,95 @@
+#==============================================================================
+# fast.mk
+# The eco revision's function at the 1.1 GHz grade
+#==============================================================================
+
+# This file is read after the level, ECO and hand-off rules, whose
+# definitions it uses, and must not set the default goal.
+FAST_GOAL := $(.DEFAULT_GOAL)
+
+FAST := build/fast
+
+#---- Sources ----
+# The eco revision's patched copy, with the grade's core clock and
+# constraints in its design descriptions
+FAST_DESIGNS := $(FAST)/src/design.json $(FAST)/src/designs/lane.json
+
+$(FAST)/src/patches.txt: build/eco2/src/patches.txt
+	@echo "source: $(FAST)/src"
+	@rm -rf $(FAST)/src
+	@mkdir -p $(FAST)
+	cp -r build/eco2/src $(FAST)/src
+	sed -E -i -e 's#build/eco2/src/#$(FAST)/src/#g' \
+	    -e 's#"(period|target)_ns": 1\.0\b#"\1_ns": 0.909#' \
+	    -e 's#constraints/(lane|cluster)_func\.sdc#constraints/\1_fast_func.sdc#' $(FAST_DESIGNS)
+	for design in $(FAST_DESIGNS); do \
+	    test $$(grep -c '_ns": 0.909,\?$$' $$design) -eq 2 && grep -q '_fast_func.sdc' $$design || exit 1; \
+	done
+
+#---- Kit ----
+# LVT first, which sets the units, then the SLVT twins and the macros
+FAST_LANE_MACROS    := $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+FAST_CLUSTER_MACROS := $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib)
+
+LIBERTY_fast/lane    := $(LIB_SS) $(SLVT_SS) $(FAST_LANE_MACROS)
+LIBERTY_fast/lane_tt := $(LIB_TT) $(SLVT_TT) $(FAST_LANE_MACROS)
+LIBERTY_fast/lane_ff := $(LIB_FF) $(SLVT_FF) $(FAST_LANE_MACROS)
+LEF_fast/lane        := $(TECH_LEF) $(CELL_LEF) $(SLVT_LEF) $(foreach macro,$(LANE_MACROS),$(LEF_DIR)/$(macro).lef)
+GDS_fast/lane        := $(GDS_lane) $(SLVT_GDS)
+
+FAST_LANE_VIEWS := $(addprefix $(FAST)/lane/views/,vse_lane.lef vse_lane_ss.lib vse_lane_tt.lib vse_lane_ff.lib)
+
+LIBERTY_fast/cluster    := $(LIB_SS) $(SLVT_SS) $(FAST_CLUSTER_MACROS) $(FAST)/lane/views/vse_lane_ss.lib
+LIBERTY_fast/cluster_tt := $(LIB_TT) $(SLVT_TT) $(FAST_CLUSTER_MACROS) $(FAST)/lane/views/vse_lane_tt.lib
+LIBERTY_fast/cluster_ff := $(LIB_FF) $(SLVT_FF) $(FAST_CLUSTER_MACROS) $(FAST)/lane/views/vse_lane_ff.lib
+LEF_fast/cluster        := $(TECH_LEF) $(CELL_LEF) $(SLVT_LEF) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef) \
+                           $(FAST)/lane/views/vse_lane.lef
+GDS_fast/cluster        := $(GDS_fast/lane) $(FAST)/lane/6_final.gds
+
+#---- Settings ----
+GRADE_SETTINGS_fast/lane    := flow/fast_settings.tcl
+GRADE_SETTINGS_fast/cluster := flow/fast_settings.tcl
+$(FAST)/%: export GRADE := fast
+
+#---- Synthesis ----
+# LVT cells only, at the grade's period
+FAST_SDC_lane    := constraints/lane_fast_func.sdc constraints/lane_func.sdc $(SHARED_SDC)
+FAST_SDC_cluster := constraints/cluster_fast_func.sdc constraints/cluster_func.sdc $(SHARED_SDC)
+
+FAST_SYNTH_cluster := $(LIB_SS) $(FAST_CLUSTER_MACROS) $(FAST)/lane/views/vse_lane_ss.lib
+
+$(FAST)/lane/1_synth.v $(FAST)/cluster/1_synth.v: RTL = $(call eco_rtl,$(FAST)/src)
+
+$(FAST)/lane/1_synth.v: $(FAST)/src/patches.txt $(FAST_SDC_lane) tools/synth.tcl
+	$(call synthesize,$(FAST)/lane,vse_lane,constraints/lane_fast_func.sdc,,$(LIB_SS) $(FAST_LANE_MACROS))
+
+$(FAST)/cluster/1_synth.v: $(FAST)/src/patches.txt $(FAST_SDC_cluster) tools/synth.tcl $(FAST_LANE_VIEWS)
+	$(call synthesize,$(FAST)/cluster,vse_cluster,constraints/cluster_fast_func.sdc,vse_lane,$(FAST_SYNTH_cluster))
+
+#---- Layout ----
+$(eval $(call level_stages,fast/lane,lane))
+$(eval $(call level_stages,fast/cluster,cluster))
+
+#---- Lane views for the cluster ----
+# One corner a session, as for the release's lane
+$(FAST)/lane/views/vse_lane.lef: $(FAST)/lane/6_final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,fast/lane,flow/abstract.tcl,$<,$(FAST)/lane/logs/view_lef.done,$@,,lef)
+
+$(FAST)/lane/views/vse_lane_ss.lib: $(FAST)/lane/6_final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,fast/lane,flow/abstract.tcl,$<,$(FAST)/lane/logs/view_ss.done,$@,,ss)
+
+$(FAST)/lane/views/vse_lane_tt.lib: $(FAST)/lane/6_final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,fast/lane,flow/abstract.tcl,$<,$(FAST)/lane/logs/view_tt.done,$@,$(LIBERTY_fast/lane_tt),tt)
+
+$(FAST)/lane/views/vse_lane_ff.lib: $(FAST)/lane/6_final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,fast/lane,flow/abstract.tcl,$<,$(FAST)/lane/logs/view_ff.done,$@,$(LIBERTY_fast/lane_ff),ff)
+
+#---- Both levels ----
+.PHONY: fast
+fast: fast-lane fast-cluster doc/fast_lane_routed.png doc/fast_cluster_routed.png
+
+.DEFAULT_GOAL := $(FAST_GOAL)
