@@ -90,4 +90,74 @@ path-tables:
 	$(call path_table,cluster,vse_cluster,ff,min); \
 	exit $$status
 
+#---- Hold buffers by cause ----
+# Another build is read by setting its folders, for example
+# HOLD_lane=build/eco1/lane HOLD_cluster=build/eco1/cluster.
+.PHONY: hold-causes hold-causes-test
+
+HOLD_LEVELS      ?= lane cluster
+HOLD_lane        ?= $(LANE)
+HOLD_cluster     ?= $(CLUSTER)
+HOLD_TOP_lane    := vse_lane
+HOLD_TOP_cluster := vse_cluster
+HOLD_LEF_lane    ?= $(LEF_lane)
+HOLD_LEF_cluster ?= $(patsubst $(LANE)/%,$(HOLD_lane)/%,$(LEF_cluster))
+
+# $(1) level, $(2) netlist, $(3) report
+hold_causes = python3 scripts/hold_causes.py --top $(HOLD_TOP_$(1)) --def $(HOLD_$(1))/6_final.def \
+    --netlist $(2) --lef $(HOLD_LEF_$(1)) > $(3)
+
+hold-causes:
+	@mkdir -p $(CLOSURE)
+	@status=0; \
+	$(foreach level,$(HOLD_LEVELS),echo "hold causes: $(HOLD_$(level))"; \
+	$(call hold_causes,$(level),$(HOLD_$(level))/6_final.v,$(CLOSURE)/hold_causes_$(level).rpt) || status=1; \
+	cat $(CLOSURE)/hold_causes_$(level).rpt;) \
+	exit $$status
+
+# The report must fail on a lane netlist in which one hold buffer has a
+# master that no LEF file holds and another is cut from its driver.
+HOLD_TEST := $(CLOSURE)/hold_causes_test
+
+hold-causes-test:
+	@mkdir -p $(HOLD_TEST)
+	sed -f tests/cases/lane_hold_cut.sed $(HOLD_lane)/6_final.v > $(HOLD_TEST)/lane.v
+	grep -q '^ BUFx2_ASAP7_75t_Z hold10000 ' $(HOLD_TEST)/lane.v
+	grep -q '^ BUFx2_ASAP7_75t_L hold10001 (\.A([^)]*_cut)' $(HOLD_TEST)/lane.v
+	! $(call hold_causes,lane,$(HOLD_TEST)/lane.v,$(HOLD_TEST)/lane.rpt)
+	grep '^FAIL  cell BUFx2_ASAP7_75t_Z has no pin directions' $(HOLD_TEST)/lane.rpt
+	grep '^FAIL  hold10001 is fed by net .*_cut, which has no driver' $(HOLD_TEST)/lane.rpt
+
+#---- Slack by stage ----
+# Worst setup slack of each pipeline stage and port group at SS, read from a
+# whole sign-off run's netlist and extraction: the lane alone, and the
+# cluster flat with every lane copy.
+.PHONY: stage-slack
+
+STAGE_LANE        ?= lane_eco
+STAGE_CLUSTER     ?= cluster_eco
+STAGE_SDC_lane    ?= constraints/lane_func.sdc
+STAGE_SDC_cluster ?= constraints/cluster_func.sdc
+STAGE_LIBERTY     := $(LIB_SS) $(SLVT_SS) $(foreach macro,$(LANE_MACROS) $(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib)
+STAGE_LANE_RUN    := $(SIGNOFF_OUT)/$(STAGE_LANE)
+STAGE_CLUSTER_RUN := $(SIGNOFF_OUT)/$(STAGE_CLUSTER)
+
+# $(1) top, $(2) netlists, $(3) SPEF, $(4) lane SPEF pairs, $(5) constraints, $(6) report
+stage_slack = env STAGE_TOP=$(1) STAGE_LIBERTY="$(STAGE_LIBERTY)" STAGE_NETLISTS="$(2)" STAGE_SPEF=$(3) \
+    STAGE_BLOCK_SPEF="$(4)" STAGE_SDC=$(5) STAGE_REPORT=$(6) \
+    sta -no_init -no_splash -threads $(CLOSURE_THREADS) -exit scripts/stage_slack.tcl > $(6:.rpt=.log) 2>&1
+
+STAGE_LANE_SPEF   := $(foreach lane,0 1 2 3,u_lane$(lane) $(STAGE_LANE_RUN)/parasitics/SS.spef)
+STAGE_NETLISTS    := $(STAGE_LANE_RUN)/layout/final.v $(STAGE_CLUSTER_RUN)/layout/final.v
+STAGE_REPORT_lane    := $(CLOSURE)/stage_slack_$(STAGE_LANE).rpt
+STAGE_REPORT_cluster := $(CLOSURE)/stage_slack_$(STAGE_CLUSTER).rpt
+
+stage-slack:
+	@mkdir -p $(CLOSURE)
+	$(call stage_slack,vse_lane,$(STAGE_LANE_RUN)/layout/final.v,$(STAGE_LANE_RUN)/parasitics/SS.spef,,$(STAGE_SDC_lane),$(STAGE_REPORT_lane)) \
+	    || { tail -5 $(STAGE_REPORT_lane:.rpt=.log); false; }
+	$(call stage_slack,vse_cluster,$(STAGE_NETLISTS),$(STAGE_CLUSTER_RUN)/parasitics/SS.spef,$(STAGE_LANE_SPEF),$(STAGE_SDC_cluster),$(STAGE_REPORT_cluster)) \
+	    || { tail -5 $(STAGE_REPORT_cluster:.rpt=.log); false; }
+	cat $(STAGE_REPORT_lane) $(STAGE_REPORT_cluster)
+
 .DEFAULT_GOAL := $(CLOSURE_GOAL)
