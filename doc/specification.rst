@@ -1093,3 +1093,193 @@ L, the four lanes and the two SRAMs at the west edge. And 4,965 hold buffers
 sit mostly on scan hops and on the inputs of the SRAMs, whose typical-only
 views need 50 ps of hold at every corner. None of these cells is padding, and
 the function was not cut to come nearer the estimate.
+
+18 Speed grade at 1.1 GHz
+=========================
+
+18.1 Grade
+----------
+
+The 1.1 GHz grade, named ``fast``, is the eco revision's function (the base
+RTL with ECO 1 and ECO 2 applied, as the eco revision builds it) implemented
+from synthesis with the core clock at 0.909 ns. Its configurations are
+``signoff/lane_fast.toml`` and ``signoff/cluster_fast.toml``, its constraints
+``constraints/*_fast_*.sdc`` and its builds ``build/fast/lane`` and
+``build/fast/cluster`` (``make fast``). The 1.0 revisions keep building as
+released. The grade is a setting of the same flow, in
+``flow/fast_settings.tcl``, and not a copy of its scripts.
+
+The items that change against release 1.0 are given in the following table.
+Everything else stays as sections 9 to 14 state: the function and its
+testbench, port names and order, the modes, ``ring_clk`` at 200 MHz and shift
+at 100 MHz, the uncertainties, SS and FF with 5% OCV, the floorplans'
+structure, the layers and the drop shares.
+
+=====================================  =================  ======================================
+Item                                   Release 1.0        1.1 GHz grade
+=====================================  =================  ======================================
+``clk`` period in ``func``             1.000 ns           0.909 ns
+port external delays                   0.35, 0.55, 0.50   the same in ns, so the inside share of
+                                       and 2.0 ns         each core port shrinks by 91 ps
+lane boundary budget                   60% (0.600 ns)     60% of the period (0.545 ns)
+bound on ``clk``/``ring_clk``          1.0 ns             0.909 ns, one core period
+crossings and resets
+outlines                               section 13.3       derived from the grade's scan netlist
+SRAM power for the drop analysis       5.0 mW             5.5 mW, scaled with the clock
+threshold voltage                      LVT only           LVT base, SLVT where setup needs it
+ECO room (section 15.1)                kept               not kept, both changes are in
+hold margin at SRAM inputs             as other ends      12 ps more than other ends
+scan inputs of the cluster in          timed at the       setup false, hold timed
+``func``                               core clock         (section 18.7)
+=====================================  =================  ======================================
+
+Throughput per cycle is unchanged, so the grade scans 1.1 lines per ns with
+nothing dropped. Both loops are full: the bound loop uses 7 of 7 cycles and
+the threshold path 8 of 8, and an eighth bound-loop stage would cut the
+no-drop rate to 7/8 = 0.875 lines per cycle, below the limit of 0.97. An RTL
+change is allowed only where a report shows that layout cannot close a path,
+as a patch of the grade's own after the ECO patches, and it may only move
+logic between existing stages.
+
+18.2 Budgets
+------------
+
+The budgets below start from the sign-off figures of release 1.0 (run 10, eco
+revision, SS, sign-off's own extraction), read stage by stage with
+``scripts/stage_slack.tcl`` (``make stage-slack``). At 0.909 ns each
+register-to-register path loses 91 ps. A port path loses the same 91 ps,
+because its external delay stays in ns. A negative figure is what the layout
+must win back against release 1.0. The lane figures are given in the
+following table.
+
+====================================  ========  ======  ================
+Lane stage (worst endpoint)           1.0 GHz   Stages  Needed at 0.909
+====================================  ========  ======  ================
+S1 read, SRAM to plane registers      +525.7    4       met, +434.7
+S2 and S3 count and weight            +69.8     17      met, -21.2
+S4 accumulate (``accumulator_q``)     +64.5     28      -26.5
+S4 margin into ``bound_base_q``       +59.8     24      -31.2
+S4 bound (``bound_q``)                +183.9    25      met, +92.9
+S5 test and S6 update (scheduler)     +206.3    17      met, +115.3
+score port                            +134.4    18      met, +43.4
+query store and threshold             +174.0    18      met, +83.0
+fill writer                           +399.9    10      met, +308.9
+SRAM inputs                           +378.8    9       met, +287.8
+ring node and registers on ``clk``    +315.9    19      met, +224.9
+lane inputs on ``clk``                +170.2    4       met, +79.2
+lane outputs on ``clk``               +226.2    3       met, +135.2
+====================================  ========  ======  ================
+
+The SRAM's read path keeps its 240 ps derated clock to output (estimate) and
+has room. Three groups need 21 to 31 ps: the count and weight stages, the
+accumulator and the margin path into ``bound_base_q``. The flat timing of
+release 1.0 read the margin path at +51.2 ps, 8.6 ps below the lane's own
+figure, so about 40 ps is needed there once the lane sits in the cluster.
+These paths have 17 to 28 stages of carry-save and carry logic with under 1%
+of wire, so the delay is in the cells, and SLVT, which is about 15% to 18%
+faster than LVT at SS in the kit's tables (NAND2x1, AO21x1), takes 100 ps or
+more off an 800 ps path.
+
+The cluster figures of release 1.0 are listed in the following table, from
+the flat timing of the cluster with every lane copy and each level's sign-off
+extraction.
+
+====================================  ========  ================
+Cluster group (worst endpoint)        1.0 GHz   Needed at 0.909
+====================================  ========  ================
+top-k unit (insertion cycle)             +82.5  -8.5
+score hub                               +335.9  met, +244.9
+query loader (``query_tvalid`` in)       +50.1  -40.9
+result writer (``result_tready`` in)     +53.6  -37.4
+fill distributor                        +240.7  met, +149.7
+threshold into the lanes                +236.8  met, +145.8
+fill inputs                             +384.5  met, +293.5
+``fill_tready``                         +233.5  met, +142.5
+``query_tready``                        +120.2  met, +29.2
+result outputs                          +115.5  met, +24.5
+scan inputs                              +40.7  false in ``func``
+scan outputs                             +77.6  -13.4
+====================================  ========  ================
+
+The cluster signed off at +29.1 ps with the lanes' timing views, set by the
+scan inputs of lane 3 and by the ``result_tready`` and ``query_tvalid``
+handshakes. Read flat, these handshakes need 37 to 41 ps more at 0.909 ns,
+the scan outputs 13 ps and the top-k unit's insertion cycle 9 ps. The
+threshold path across the corner of the L (cycles 4 to 6 of section 6) keeps
+146 ps. The registers of port paths must stay within 30 ps of the mean clock
+arrival, from which the port budgets count, so useful skew must not close the
+handshakes: their slack comes from logic, placement and SLVT alone.
+
+18.3 Threshold voltage
+----------------------
+
+LVT stays the base. Synthesis maps to LVT cells only. Layout loads the SLVT
+twins of the same cell groups, and only setup repair may choose them, by
+swapping a cell on a failing path or by buffering it, so SLVT stands only
+where a path needs it. The clock tree, electrical repair and hold repair
+keep to LVT. Gaps beside SLVT cells take fillers of the same implant. The
+share of SLVT cells is at most 25% of each level's cells, counted by
+``scripts/vt_mix.py`` on each level's final DEF.
+
+A launch flop swapped to SLVT has a shorter clock to output, which tightens
+hold on its scan hop. Hold repair runs after setup repair in every stage, so
+it sees those flops, and sign-off checks hold at FF with them.
+
+18.4 Outlines
+-------------
+
+The outlines are derived as in section 13 from the grade's own scan netlist,
+at 46% and 1:1.6, and the L from that lane. The first synthesis of the grade
+gave a scan cell area of 3,501.1 um^2 (release 1.0: 3,453.0). At 46% the core
+needs (3,501.1 + 5,617.9) / 0.46 = 19,824 um^2, which at 1:1.6 and rounded up
+to the site and row grids is 111.348 x 178.200 um (45.96%), a die of
+113.508 x 180.360 um (20,472.3 um^2). The lane pitch of the cluster stays
+119.88 um, so the channels narrow from 6.696 to 6.372 um. The L's box is
+365.364 x 422.820 um, with the notch from x = 182.628 um and y = 211.410 um.
+These figures stand until the grade's netlist is frozen, when they join the
+grade's limits as goals.
+
+18.5 Power and drop
+-------------------
+
+Every SRAM is counted at 5.5 mW (estimate), 22 mW per lane and 99 mW for the
+cluster. The grid, the supply sites of the cluster and the lanes' landings
+are those of section 14, and the drop shares stay 2.0% for the cluster and
+1.0% for the lane. Power rises with the clock and with the leakage of the
+SLVT cells. Release 1.0 measured 0.34% in the lane and 1.53% at the cluster,
+so the 10% more SRAM current and the faster clock leave room.
+
+18.6 Layout
+-----------
+
+The layout keeps the 1.0 floorplan scripts, grid, pin order, scan stitching
+and clock tree settings. The grade's settings change the constraint files,
+the Vt rule of section 18.3, and two repair settings. The base's ECO room
+(section 15.1) is not kept, because both changes are already in. Hold repair
+treats the SRAMs' clock pins with 20 ps of hold uncertainty in place of 8
+(section 18.7). The grade is judged at placement first and routed only once
+placed timing at SS is within about 5% of the period.
+
+18.7 Hold at the SRAM inputs and scan inputs at the core clock
+--------------------------------------------------------------
+
+The closest margin of release 1.0 was lane hold, +7.7 ps on ``fill_data_q``
+into an SRAM's ``wd_in``. The SRAMs' typical-only views ask 50 ps of hold at
+every corner, and the SRAM's clock leaf arrived about 18 ps after the flop's.
+In the grade, hold repair sees the SRAM clock pins with 20 ps of uncertainty
+in place of 8, so each SRAM input is padded to about 12 ps more than the
+other ends. The same inputs have several hundred ps of setup slack, so the
+buffers cost no setup.
+
+In functional mode ``scan_en`` is 0 at every SE pin, so a scan flop takes D
+and its SI pin is deselected. The library states the SI pin's setup and hold
+for SE = 1 and, in addition, without a condition, so the timer still times
+SI in capture cycles. At the cluster the core scan inputs reach only the SI
+pins of the top's own chains and the lanes' ``scan_in`` pins, which inside a
+lane reach only SI pins. Their setup paths therefore carry nothing at the
+core clock, and the grade's functional constraints declare them false for
+setup, keeping their hold checks. The proof is the equivalence of each level
+with ``scan_en`` at 0 and the scan inputs free: the lane's netlist is proved
+equal to its RTL, in which ``scan_in`` drives nothing, and the cluster's RTL
+connects ``scan_in[35:0]`` straight to the lanes' ``scan_in`` and leaves
+``scan_in[39:37]`` unread. Shift mode times these paths at 10 ns.
