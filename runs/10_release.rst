@@ -53,7 +53,8 @@ sign-off, base lane                    1,100
 sign-off, base cluster                 3,325
 sign-off, eco lane (second run)        1,195
 sign-off, eco cluster (second run)     3,289
-ECO 1 disturbance, lane and cluster    94 and 108
+ECO 1 disturbance, lane and cluster    94 and 108, one check each
+                                       (see section 4)
 room check                             35
 own checks of the base                 692
 own checks of the eco revision         647
@@ -120,10 +121,17 @@ table.
      - ECO 2: 0.193%
      - ECO 2: 0%
 
-ECO 1's disturbance against the base, from ``signoff/lane_eco1.toml`` and
-``signoff/cluster_eco1.toml`` with the frozen, placement and goals checks:
-200 cells added, 33 removed, none moved or resized, 398 nets rerouted, 0.789%
-of the lane; none at the cluster. ECO 2 against ECO 1: 49 added, 3 removed,
+ECO 1's disturbance against the base was not judged in these runs. The two
+steps of ``make signoff`` for it ran ``signoff/lane_eco1.toml --only frozen``
+and ``signoff/cluster_eco1.toml --only bench``, because the commas of their
+check lists split the arguments of the Makefile's timing macro, and a PARTIAL
+verdict exits 0, so the target passed. The lane's frozen check of that run
+(200 cells added, 33 removed, none moved or resized, 398 nets rerouted) agrees
+with run 08. The goal ``eco_disturbance_pct`` and the cluster's frozen and
+placement checks were judged in run 11, on the same release build, with the
+steps mended: the lane's frozen, placement and goals checks pass (0.789% of
+the lane, 398 nets rerouted) and the cluster's bench, frozen, placement and
+goals checks pass (0%). ECO 2 against ECO 1: 49 added, 3 removed,
 none moved or resized, 127 nets rerouted, 0.193%.
 
 The project's own checks pass on both revisions: the room check, scan shift
