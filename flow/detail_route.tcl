@@ -18,6 +18,7 @@ detailed_route {*}$routing -verbose 1
 time_extracted
 reserve_room
 reserve_memory_hold
+reserve_port_paths
 with_setup_masters {
     repair_routed $setup_margin_routed $hold_margin $extraction $routing
 }

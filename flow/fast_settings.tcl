@@ -30,3 +30,14 @@ set memory_hold_uncertainty 20
 foreach master $filler_masters {
     lappend filler_masters [regsub {_L$} $master _SL]
 }
+
+#---- Port paths ----
+# The cluster's handshakes from result_tready and query_tvalid end 0 to
+# 6 ps above 0 at SS in the first routed run of the grade, and the flat
+# check, which counts the port budgets from the mean of every register, the
+# lanes' included, read -0.5 ps. Repair treats the registers behind the
+# cluster's inputs with 15 ps more setup uncertainty, which hold repair may
+# not spend either.
+if {$level eq "cluster"} {
+    set port_setup_uncertainty 45
+}

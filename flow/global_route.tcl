@@ -22,6 +22,7 @@ global_route -verbose \
 estimate_parasitics -global_routing
 read_constraints
 reserve_memory_hold
+reserve_port_paths
 global_route -start_incremental
 with_setup_masters {
     repair_timing -setup -setup_margin $setup_margin_route

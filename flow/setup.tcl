@@ -130,6 +130,38 @@ proc reserve_memory_hold {} {
     puts "memory hold: [llength $clock_pins] clock pins repaired against $memory_hold_uncertainty ps"
 }
 
+# Registers that capture from the level's inputs on the core clock are
+# repaired against a larger setup uncertainty, where a grade asks for it.
+# Scan inputs are left out, as their setup is false at the core clock, and
+# ring inputs, whose clock has a larger uncertainty of its own.
+proc reserve_port_paths {} {
+    global port_setup_uncertainty
+    if {![info exists port_setup_uncertainty]} {
+        return
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {![regexp {^(scan_|ring_|clk$|rst_n$)} $name]} {
+            lappend inputs $port
+        }
+    }
+    set clock_pins {}
+    foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[catch {get_cells -of_objects $endpoint} register]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                lappend clock_pins $pin
+            }
+        }
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    set_clock_uncertainty -setup $port_setup_uncertainty $clock_pins
+    puts "port paths: [llength $clock_pins] registers repaired against $port_setup_uncertainty ps"
+}
+
 # Timing reads the extracted wires from a SPEF file written beside the stage's
 # checkpoint.
 proc time_extracted {} {

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 read_constraints
 reserve_room
 reserve_memory_hold
+reserve_port_paths
 
 #---- Electrical repair ----
 repair_design
