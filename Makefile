@@ -276,8 +276,8 @@ early-signoff: early build/eco2/lane/1_synth.v build/eco2/lane/views/vse_lane_ss
 
 # The test command of the repository
 ci: model-test
-	$(MAKE) -j 4 rtl-signoff
-	$(MAKE) ci-flow check-floorplan-test early-signoff
+	$(MAKE) -j 4 rtl-signoff rtl-signoff-fast early-fast
+	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast
 
 #---- Whole sign-off ----
 # Every level of both revisions to GDS, the sign-off command on each
@@ -290,19 +290,21 @@ SIGNOFF_JOBS  ?= 6
 SIGNOFF_TIMES := $(SIGNOFF_OUT)/times.txt
 ECO_LANE      := build/eco2/lane
 ECO_CLUSTER   := build/eco2/cluster
+FAST_FLAT     := FLAT_SDC_func=constraints/cluster_fast_func.sdc FLAT_SDC_shift=constraints/cluster_fast_shift.sdc
 
 # $(1) step name, $(2) command
 timed = start=$$(date +%s); { $(2); } || status=1; \
     echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_TIMES)
 
-# The project's own checks of one revision. $(1) revision, $(2) lane folder,
-# $(3) cluster folder, $(4) RTL folder.
+# The project's own checks of one revision or grade. $(1) name, $(2) lane
+# folder, $(3) cluster folder, $(4) RTL folder, $(5) settings of the flat
+# timing run.
 own_checks = \
     $(call timed,$(1) scan shift,$(MAKE) scan-shift CHECKS=build/checks/$(1) LANE_NETLIST=$(2)/6_final.v \
         CLUSTER_NETLIST=$(3)/6_final.v LANE_CHAINS=$(2)/reports/scan_chains.txt); \
     $(call timed,$(1) reset check,$(MAKE) reset-check CHECKS=build/checks/$(1) LANE_NETLIST=$(2)/6_final.v \
         CLUSTER_NETLIST=$(3)/6_final.v CHECK_RTL="$$(ls $(4)/*.sv)"); \
-    $(call timed,$(1) flat timing,$(MAKE) flat-timing FLAT=build/flat/$(1) LANE=$(2) CLUSTER=$(3)); \
+    $(call timed,$(1) flat timing,$(MAKE) flat-timing FLAT=build/flat/$(1) LANE=$(2) CLUSTER=$(3) $(5)); \
     $(call timed,$(1) vt mix,python3 scripts/vt_mix.py $(2)/6_final.def --max-slvt 25 && \
         python3 scripts/vt_mix.py $(3)/6_final.def --max-slvt 25)
 
@@ -326,6 +328,10 @@ signoff:
 	$(call timed,eco room,$(MAKE) eco-room); \
 	$(call own_checks,base,$(LANE),$(CLUSTER),rtl); \
 	$(call own_checks,eco,$(ECO_LANE),$(ECO_CLUSTER),build/eco2/src/rtl); \
+	$(call timed,flow fast,$(MAKE) fast fast-lane-check fast-cluster-check); \
+	$(call timed,sign-off lane fast,signoff run signoff/lane_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_fast); \
+	$(call timed,sign-off cluster fast,signoff run signoff/cluster_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_fast); \
+	$(call own_checks,fast,build/fast/lane,build/fast/cluster,build/fast/src/rtl,$(FAST_FLAT)); \
 	exit $$status
 
 #---- Checks of ECO 1 alone ----
@@ -359,6 +365,6 @@ disturbance-eco1-cluster:
 #---- ECO revisions and hand-off ----
 include eco.mk
 include eco_cluster.mk
+include fast.mk
 include handoff.mk
 include closure.mk
-include fast.mk

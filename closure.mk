@@ -32,7 +32,7 @@ ECO_ROOM_TEST := $(CLOSURE)/eco_room_test
 eco-room-test:
 	@mkdir -p $(ECO_ROOM_TEST)
 	sed -f tests/cases/flat_short_period.sed constraints/lane_func.sdc > $(ECO_ROOM_TEST)/lane_short.sdc
-	grep -q 'period 850 ' $(ECO_ROOM_TEST)/lane_short.sdc
+	grep -q '^set core_period 850$$' $(ECO_ROOM_TEST)/lane_short.sdc
 	! $(call eco_room,$(ECO_ROOM_TEST)/lane_short.sdc,$(ECO_ROOM_TEST)/short_period)
 	grep '^FAIL  setup slack .* at g_bank\[0\]\.u_bank\.drop' $(ECO_ROOM_TEST)/short_period.rpt
 	! $(call eco_room,constraints/lane_func.sdc,$(ECO_ROOM_TEST)/dense,--max-density 45)
@@ -129,35 +129,47 @@ hold-causes-test:
 	grep '^FAIL  hold10001 is fed by net .*_cut, which has no driver' $(HOLD_TEST)/lane.rpt
 
 #---- Slack by stage ----
-# Worst setup slack of each pipeline stage and port group at SS, read from a
-# whole sign-off run's netlist and extraction: the lane alone, and the
-# cluster flat with every lane copy.
-.PHONY: stage-slack
+# Worst slack of each pipeline stage and port group, setup at SS or hold at
+# FF (STAGE_CORNER), read from a whole sign-off run's netlist and
+# extraction: the lane alone, and the cluster flat with every lane copy.
+.PHONY: stage-slack stage-slack-lane stage-slack-cluster
 
 STAGE_LANE        ?= lane_eco
 STAGE_CLUSTER     ?= cluster_eco
 STAGE_SDC_lane    ?= constraints/lane_func.sdc
 STAGE_SDC_cluster ?= constraints/cluster_func.sdc
-STAGE_LIBERTY     := $(LIB_SS) $(SLVT_SS) $(foreach macro,$(LANE_MACROS) $(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib)
+STAGE_CORNER      ?= ss
+STAGE_DELAY_ss    := max
+STAGE_DELAY_ff    := min
+STAGE_MACROS      := $(foreach macro,$(LANE_MACROS) $(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib)
+STAGE_LIBERTY_ss  := $(LIB_SS) $(SLVT_SS) $(STAGE_MACROS)
+STAGE_LIBERTY_ff  := $(LIB_FF) $(SLVT_FF) $(STAGE_MACROS)
+STAGE_SPEF        := parasitics/$(if $(filter ff,$(STAGE_CORNER)),FF,SS).spef
 STAGE_LANE_RUN    := $(SIGNOFF_OUT)/$(STAGE_LANE)
 STAGE_CLUSTER_RUN := $(SIGNOFF_OUT)/$(STAGE_CLUSTER)
 
 # $(1) top, $(2) netlists, $(3) SPEF, $(4) lane SPEF pairs, $(5) constraints, $(6) report
-stage_slack = env STAGE_TOP=$(1) STAGE_LIBERTY="$(STAGE_LIBERTY)" STAGE_NETLISTS="$(2)" STAGE_SPEF=$(3) \
+stage_slack = env STAGE_TOP=$(1) STAGE_DELAY=$(STAGE_DELAY_$(STAGE_CORNER)) STAGE_LIBERTY="$(STAGE_LIBERTY_$(STAGE_CORNER))" STAGE_NETLISTS="$(2)" STAGE_SPEF=$(3) \
     STAGE_BLOCK_SPEF="$(4)" STAGE_SDC=$(5) STAGE_REPORT=$(6) \
     sta -no_init -no_splash -threads $(CLOSURE_THREADS) -exit scripts/stage_slack.tcl > $(6:.rpt=.log) 2>&1
 
-STAGE_LANE_SPEF   := $(foreach lane,0 1 2 3,u_lane$(lane) $(STAGE_LANE_RUN)/parasitics/SS.spef)
+STAGE_LANE_SPEF   := $(foreach lane,0 1 2 3,u_lane$(lane) $(STAGE_LANE_RUN)/$(STAGE_SPEF))
 STAGE_NETLISTS    := $(STAGE_LANE_RUN)/layout/final.v $(STAGE_CLUSTER_RUN)/layout/final.v
-STAGE_REPORT_lane    := $(CLOSURE)/stage_slack_$(STAGE_LANE).rpt
-STAGE_REPORT_cluster := $(CLOSURE)/stage_slack_$(STAGE_CLUSTER).rpt
+STAGE_REPORT_lane    := $(CLOSURE)/stage_slack_$(STAGE_LANE)_$(STAGE_CORNER).rpt
+STAGE_REPORT_cluster := $(CLOSURE)/stage_slack_$(STAGE_CLUSTER)_$(STAGE_CORNER).rpt
 
-stage-slack:
+stage-slack: stage-slack-lane stage-slack-cluster
+
+stage-slack-lane:
 	@mkdir -p $(CLOSURE)
-	$(call stage_slack,vse_lane,$(STAGE_LANE_RUN)/layout/final.v,$(STAGE_LANE_RUN)/parasitics/SS.spef,,$(STAGE_SDC_lane),$(STAGE_REPORT_lane)) \
+	$(call stage_slack,vse_lane,$(STAGE_LANE_RUN)/layout/final.v,$(STAGE_LANE_RUN)/$(STAGE_SPEF),,$(STAGE_SDC_lane),$(STAGE_REPORT_lane)) \
 	    || { tail -5 $(STAGE_REPORT_lane:.rpt=.log); false; }
-	$(call stage_slack,vse_cluster,$(STAGE_NETLISTS),$(STAGE_CLUSTER_RUN)/parasitics/SS.spef,$(STAGE_LANE_SPEF),$(STAGE_SDC_cluster),$(STAGE_REPORT_cluster)) \
+	cat $(STAGE_REPORT_lane)
+
+stage-slack-cluster:
+	@mkdir -p $(CLOSURE)
+	$(call stage_slack,vse_cluster,$(STAGE_NETLISTS),$(STAGE_CLUSTER_RUN)/$(STAGE_SPEF),$(STAGE_LANE_SPEF),$(STAGE_SDC_cluster),$(STAGE_REPORT_cluster)) \
 	    || { tail -5 $(STAGE_REPORT_cluster:.rpt=.log); false; }
-	cat $(STAGE_REPORT_lane) $(STAGE_REPORT_cluster)
+	cat $(STAGE_REPORT_cluster)
 
 .DEFAULT_GOAL := $(CLOSURE_GOAL)

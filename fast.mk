@@ -3,8 +3,8 @@
 # The eco revision's function at the 1.1 GHz grade
 #==============================================================================
 
-# This file is read after the level, ECO and hand-off rules, whose
-# definitions it uses, and must not set the default goal.
+# This file is read after the level and ECO rules, whose definitions it
+# uses, and must not set the default goal.
 FAST_GOAL := $(.DEFAULT_GOAL)
 
 FAST := build/fast
@@ -45,6 +45,11 @@ LIBERTY_fast/cluster_ff := $(LIB_FF) $(SLVT_FF) $(FAST_CLUSTER_MACROS) $(FAST)/l
 LEF_fast/cluster        := $(TECH_LEF) $(CELL_LEF) $(SLVT_LEF) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef) \
                            $(FAST)/lane/views/vse_lane.lef
 GDS_fast/cluster        := $(GDS_fast/lane) $(FAST)/lane/6_final.gds
+
+# The cluster's cells by corner, for its own views
+FAST_CLUSTER_LIBERTY_ss := $(LIB_SS) $(SLVT_SS) $(FAST_CLUSTER_MACROS)
+FAST_CLUSTER_LIBERTY_tt := $(LIB_TT) $(SLVT_TT) $(FAST_CLUSTER_MACROS)
+FAST_CLUSTER_LIBERTY_ff := $(LIB_FF) $(SLVT_FF) $(FAST_CLUSTER_MACROS)
 
 #---- Settings ----
 GRADE_SETTINGS_fast/lane    := flow/fast_settings.tcl
@@ -87,6 +92,33 @@ $(FAST)/lane/views/vse_lane_tt.lib: $(FAST)/lane/6_final.odb flow/abstract.tcl
 $(FAST)/lane/views/vse_lane_ff.lib: $(FAST)/lane/6_final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(call layout,fast/lane,flow/abstract.tcl,$<,$(FAST)/lane/logs/view_ff.done,$@,$(LIBERTY_fast/lane_ff),ff)
+
+#---- Supply sources for the drop analysis ----
+# As for release 1.0: the lane is fed where the cluster's straps land on it,
+# and the cluster at its bumps.
+.PHONY: fast-power-sources
+fast-power-sources: signoff/lane_fast_power.toml signoff/cluster_fast_power.toml
+
+signoff/lane_fast_power.toml: $(FAST)/lane/6_final.odb flow/cluster_settings.tcl scripts/lane_power_sources.py
+	python3 scripts/lane_power_sources.py --def $(FAST)/lane/6_final.def --settings flow/cluster_settings.tcl --out $@
+
+signoff/cluster_fast_power.toml: $(FAST)/cluster/6_final.odb scripts/cluster_power_sources.py
+	python3 scripts/cluster_power_sources.py --def $(FAST)/cluster/6_final.def --every 2 --pitch-y 43.2 --pad 16 --out $@
+
+#---- Continuous integration ----
+# The grade's sources at 0.909 ns, and the early sign-off of the placed lane
+# and of the cluster's netlist. The lane's bench is the cluster's, so it
+# runs once.
+.PHONY: rtl-signoff-fast early-fast early-signoff-fast
+rtl-signoff-fast: $(FAST)/src/patches.txt
+	signoff run signoff/lane_fast.toml --only lock,design -j 4 --out $(SIGNOFF_OUT)/lane_fast_rtl
+	signoff run signoff/cluster_fast.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/cluster_fast_rtl
+
+early-fast: $(FAST)/lane/3_2_stitch.odb $(FAST)/cluster/1_synth.v
+
+early-signoff-fast: early-fast
+	signoff run signoff/lane_fast.toml --early $(FAST)/lane/3_2_stitch.def --out $(SIGNOFF_OUT)/lane_fast_early
+	signoff run signoff/cluster_fast.toml --early $(FAST)/cluster/1_synth.v --out $(SIGNOFF_OUT)/cluster_fast_early
 
 #---- Both levels ----
 .PHONY: fast

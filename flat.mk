@@ -16,8 +16,12 @@ FLAT_SPEF       := $(CLUSTER)/6_final.spef
 FLAT_LANES      := u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_BLOCK_SPEF := $(foreach lane,$(FLAT_LANES),$(lane) $(LANE)/6_final.spef)
 FLAT_MACROS     := $(foreach macro,$(LANE_MACROS) $(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib)
-FLAT_LIBERTY_ss := $(LIB_SS) $(FLAT_MACROS)
-FLAT_LIBERTY_ff := $(LIB_FF) $(FLAT_MACROS)
+FLAT_LIBERTY_ss := $(LIB_SS) $(SLVT_SS) $(FLAT_MACROS)
+FLAT_LIBERTY_ff := $(LIB_FF) $(SLVT_FF) $(FLAT_MACROS)
+
+# A grade names its own constraints.
+FLAT_SDC_func  ?= constraints/cluster_func.sdc
+FLAT_SDC_shift ?= constraints/cluster_shift.sdc
 
 # $(1) mode, $(2) corner, $(3) constraints, $(4) report stem, $(5) lane SPEF
 # pairs. One corner a session, so that no view mixes corners.
@@ -37,9 +41,9 @@ flat_run = echo "flat timing: $(1) $(2)"; \
 flat-timing:
 	@mkdir -p $(FLAT)
 	@status=0; \
-	$(call flat_run,func,ss,constraints/cluster_func.sdc); \
-	$(call flat_run,func,ff,constraints/cluster_func.sdc); \
-	$(call flat_run,shift,ff,constraints/cluster_shift.sdc); \
+	$(call flat_run,func,ss,$(FLAT_SDC_func)); \
+	$(call flat_run,func,ff,$(FLAT_SDC_func)); \
+	$(call flat_run,shift,ff,$(FLAT_SDC_shift)); \
 	exit $$status
 
 # The check must fail on a core clock 150 ps shorter, and on a lane copy

@@ -1,6 +1,6 @@
 #==============================================================================
 # stage_slack.tcl
-# Worst setup slack of each pipeline stage and port group
+# Worst slack of each pipeline stage and port group
 #==============================================================================
 
 # A group is a name, the start pins or ports and the end pins, as patterns
@@ -37,7 +37,8 @@ set groups(vse_cluster) {
     {scan outputs}                      {}                 {scan_out*}
 }
 
-set top $::env(STAGE_TOP)
+set top   $::env(STAGE_TOP)
+set delay $::env(STAGE_DELAY)
 
 #---- Design ----
 foreach liberty $::env(STAGE_LIBERTY) {
@@ -73,7 +74,7 @@ proc objects {patterns} {
 }
 
 set out [open $::env(STAGE_REPORT) w]
-puts $out [format "%-40s  %10s  %6s  %s" "group, $top" "slack (ps)" "stages" "worst endpoint"]
+puts $out [format "%-40s  %10s  %6s  %s" "group, $top, $delay" "slack (ps)" "stages" "worst endpoint"]
 foreach {name from to} $groups($top) {
     set options {}
     if {$from ne ""} {
@@ -82,7 +83,7 @@ foreach {name from to} $groups($top) {
     if {$to ne ""} {
         lappend options -to [objects [concat {*}$to]]
     }
-    set paths [find_timing_paths {*}$options -path_delay max -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths {*}$options -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         error "group '$name' has no timed path"
     }

@@ -1,1 +1,1 @@
-s/^create_clock -name clk      -period 1000 /create_clock -name clk      -period 850  /
+1i set core_period 850

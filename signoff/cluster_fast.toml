@@ -1,0 +1,31 @@
+#==============================================================================
+# cluster_fast.toml
+# Sign-off configuration of the cluster at the 1.1 GHz grade
+#==============================================================================
+
+include = ["signoff/cluster_fast.limits.toml", "signoff/cluster_fast_power.toml",
+           "signoff/cluster_common.toml"]
+design  = "build/fast/src/design.json"
+
+[files]
+synth = "build/fast/cluster/1_synth.v"
+def   = "build/fast/cluster/6_final.def"
+gds   = "build/fast/cluster/6_final.gds"
+
+#---- Modes ----
+[[mode]]
+name = "func"
+sdc  = ["constraints/cluster_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cluster_fast_shift.sdc"]
+
+#---- Lanes ----
+[[macro]]
+name = "vse_lane"
+lef  = "build/fast/lane/views/vse_lane.lef"
+gds  = "build/fast/lane/6_final.gds"
+lib  = { slow = "build/fast/lane/views/vse_lane_ss.lib", typical = "build/fast/lane/views/vse_lane_tt.lib", fast = "build/fast/lane/views/vse_lane_ff.lib" }
+# the grade's own lane run
+report = "build/signoff/lane_fast/report.json"
