@@ -135,8 +135,9 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/merge_gds.py $$(filter %.gds
 	    -rd tech=$(LAYOUT_TECH) -rd lefs="$$(abspath $$(LEF_$(1)))" -rd gds="$$(abspath $$(GDS_$(1)))" -rd allow_empty='^fakeram' \
 	    > build/$(1)/logs/6_final_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_final_gds.log; false; }
 
-# Stages that hand a netlist or a DEF on write them beside their checkpoint.
-build/$(1)/%.def build/$(1)/%.v: build/$(1)/%.odb ;
+# Stages that hand a netlist, a DEF or parasitics on write them beside their
+# checkpoint.
+build/$(1)/%.def build/$(1)/%.v build/$(1)/%.spef: build/$(1)/%.odb ;
 
 build/$(1)/reports/placed_timing.txt: build/$(1)/3_3_detail.odb flow/report_placed.tcl flow/report_procs.tcl
 	$$(call layout,$(1),flow/report_placed.tcl,$$<,build/$(1)/logs/report_placed.done,$$@)
@@ -280,9 +281,9 @@ ci: model-test
 	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast
 
 #---- Whole sign-off ----
-# Every level of both revisions to GDS, the sign-off command on each
-# configuration, then the project's own checks on the final netlists of each
-# revision. Every step runs, its wall time is logged, and the target fails at
+# Every level of both revisions and of the 1.1 GHz grade to GDS, the sign-off
+# command on each configuration, the grade's after the revisions', and the
+# project's own checks on the final netlists of each. Every step runs, its wall time is logged, and the target fails at
 # the end if any of them failed. SIGNOFF_FLAGS=--release applies the release
 # bars to the whole runs.
 SIGNOFF_FLAGS ?=
@@ -301,7 +302,8 @@ timed = start=$$(date +%s); { $(2); } || status=1; \
 # timing run.
 own_checks = \
     $(call timed,$(1) scan shift,$(MAKE) scan-shift CHECKS=build/checks/$(1) LANE_NETLIST=$(2)/6_final.v \
-        CLUSTER_NETLIST=$(3)/6_final.v LANE_CHAINS=$(2)/reports/scan_chains.txt); \
+        CLUSTER_NETLIST=$(3)/6_final.v LANE_CHAINS=$(2)/reports/scan_chains.txt \
+        CLUSTER_CHAINS=$(3)/reports/scan_chains.txt); \
     $(call timed,$(1) reset check,$(MAKE) reset-check CHECKS=build/checks/$(1) LANE_NETLIST=$(2)/6_final.v \
         CLUSTER_NETLIST=$(3)/6_final.v CHECK_RTL="$$(ls $(4)/*.sv)"); \
     $(call timed,$(1) flat timing,$(MAKE) flat-timing FLAT=build/flat/$(1) LANE=$(2) CLUSTER=$(3) $(5)); \
@@ -318,6 +320,7 @@ signoff:
 	$(call timed,floorplan checks,$(MAKE) lane-check cluster-check); \
 	$(call timed,flow eco1,$(MAKE) eco1 eco1-cluster); \
 	$(call timed,flow eco2,$(MAKE) eco2 eco2-cluster); \
+	$(call timed,flow fast,$(MAKE) fast fast-lane-check fast-cluster-check); \
 	$(call timed,hand-off views,$(MAKE) handoff); \
 	$(call timed,sign-off lane,signoff run signoff/lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane); \
 	$(call timed,sign-off cluster,signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster); \
@@ -328,7 +331,6 @@ signoff:
 	$(call timed,eco room,$(MAKE) eco-room); \
 	$(call own_checks,base,$(LANE),$(CLUSTER),rtl); \
 	$(call own_checks,eco,$(ECO_LANE),$(ECO_CLUSTER),build/eco2/src/rtl); \
-	$(call timed,flow fast,$(MAKE) fast fast-lane-check fast-cluster-check); \
 	$(call timed,sign-off lane fast,signoff run signoff/lane_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_fast); \
 	$(call timed,sign-off cluster fast,signoff run signoff/cluster_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_fast); \
 	$(call own_checks,fast,build/fast/lane,build/fast/cluster,build/fast/src/rtl,$(FAST_FLAT)); \

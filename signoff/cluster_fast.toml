@@ -29,3 +29,13 @@ gds  = "build/fast/lane/6_final.gds"
 lib  = { slow = "build/fast/lane/views/vse_lane_ss.lib", typical = "build/fast/lane/views/vse_lane_tt.lib", fast = "build/fast/lane/views/vse_lane_ff.lib" }
 # the grade's own lane run
 report = "build/signoff/lane_fast/report.json"
+
+#---- Scan inputs in functional mode ----
+# The grade's functional constraints declare the core scan inputs false for
+# setup, so they count as asynchronous here.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+reason = "scan_en is 0 at every SE pin in functional mode, so the scan inputs reach only deselected SI pins and carry no data; shift mode times them at its period"
