@@ -32,6 +32,13 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 10   eco lane, release PASS         +59.8      0           +7.5      0          0         25393  20353 die
 10   eco cluster, release PASS      +29.2      0           +10.4     0          0         33625  154149 box
 10   eco both levels flat           +51.2      0           +7.8      n/a        n/a       n/a    n/a
+11   fast lane, placement           +100.1     0           n/a       n/a        n/a       20379  47.2% util.
+11   fast cluster, placement        +120.0     0           n/a       n/a        n/a       27968  77.7% util.
+11   fast lane, whole sign-off PASS +89.5      0           +7.7      0          0         24260  20472 die
+11   fast cluster, first routed     +10.2      0           +12.5     0          n/a       33904  154483 box
+11   fast both levels flat, first   -0.5       -0.5        +9.1      n/a        n/a       n/a    n/a
+11   fast cluster, whole sign-off   +44.1      0           +12.7     0          0         33975  154483 box
+11   fast both levels flat, final   +38.7      0           +9.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -49,3 +56,5 @@ Records:
 - Run 09, ECO 2, the all-dropped flag (09_eco2_flag.rst)
 - Run 10, release runs of both revisions from a clean clone, release 1.0
   (10_release.rst)
+- Run 11, the 1.1 GHz grade at both levels, and ECO 1's disturbance checks
+  (11_fast_grade.rst)
