@@ -124,7 +124,11 @@ the latest landing.
        properties for a margin above zero and exact lists at zero.
      - ECO testbench at margins 0, 16 and 255 with random lane stalls, and
        the two-line case in both orders.
-     - open, the first ECO is not built yet
+     - passes on the eco revision (run 10): ``drop`` compares exact lists at
+       margins of 1, 0, 255 and 200 and checks a line at T + M - 1 dropped
+       and one at T + M kept, and ``random +seed=2 +margin=40`` checks the
+       properties with a margin raised mid-scan. The two-line case in both
+       orders was not written as a run of its own.
    * - DR-09
      - With the fill sent lane by lane, lane 3 started 768 cycles after
        lane 0, and two sets gave 0.914 lines per cycle against the limit of
@@ -446,3 +450,188 @@ the bound loop and the threshold path (unchanged), the budget arithmetic, the
 base chain lengths, the flag's cases for short, empty and repeated blocks and
 for two passes in flight, and the clock domains of the new flops, and found
 that they fit.
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 was read again after it was signed off, from its records and
+reports. The findings and their answers are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - RR-1
+     - The cluster's worst setup endpoints at 1.0 GHz were the scan inputs of
+       lane 3 in functional mode (``scan_in[27:34]``), timed with half the
+       period outside. In a capture cycle ``scan_en`` is 0 and these inputs
+       reach only deselected SI pins, so at 0.909 ns they would draw repair
+       for no function.
+     - medium
+     - The SI pin's setup arcs hold for SE = 1 and once more without a
+       condition, so the timer times them in capture cycles. The grade's
+       functional constraints declare the core scan inputs false for setup
+       and keep their hold (specification, section 18.7). The proof is the
+       equivalence of each level with ``scan_en`` at 0 and the scan inputs
+       free. The 1.0 constraints stay as released.
+     - equiv, exceptions and slack of both grade configurations (run 11)
+     - fixed in the grade
+   * - RR-2
+     - The thinnest margin of 1.0 was lane hold, +7.7 ps on ``fill_data_q``
+       into an SRAM's ``wd_in``, left to chance by repair.
+     - medium
+     - Hold repair of the grade sees the SRAM clock pins with 20 ps of hold
+       uncertainty in place of 8, so every SRAM input keeps about 12 ps more
+       than the other ends.
+     - SRAM input hold at FF with sign-off's extraction
+       (``make stage-slack-lane STAGE_CORNER=ff``, run 11)
+     - fixed in the grade
+   * - RR-3
+     - The table still gave DR-08 as open, although ECO 1 and its tests had
+       landed and passed in run 10.
+     - low
+     - Status brought up to date, with what the runs cover and what they
+       leave out.
+     - DR-08 above
+     - fixed
+   * - RR-4
+     - Hold buffers were 18% of the lane's placed cells (4,573 of 25,180) and
+       15% of the top's, about one per scan hop, with no count by cause.
+     - low
+     - ``make hold-causes`` splits them by what they protect. Release 1.0:
+       lane 58.4% scan hops, 16.5% SRAM inputs, 24.6% ports; cluster 39.5%,
+       16.1% and 41.6%, 2.2% at lane pins. The grade's count is in run 11,
+       with what would lower it.
+     - ``make hold-causes``, seen to fail on a cut chain
+       (``make hold-causes-test``)
+     - answered
+   * - RR-5
+     - The two "disturbance eco1" steps of ``make signoff`` ran only the
+       first check each, because the commas of ``--only`` split the
+       arguments of the timing macro, and a PARTIAL verdict exits 0. ECO 1's
+       disturbance goal was never judged there.
+     - medium
+     - Each step is a target of its own that fails unless every named check
+       prints PASS. Both ran again on the release build, and the release
+       record now says what was judged where.
+     - ``make disturbance-eco1-lane disturbance-eco1-cluster`` (run 11)
+     - fixed
+
+5 Review of the 1.1 GHz grade
+=============================
+
+The plan of the grade was reviewed twice, each time by a reviewer with no
+part in it. The first review read the plan's section on the grade and its
+limits (GR-1 to GR-5). The second read only the requirements and the
+specification's section 18, worked its budgets, outlines and exceptions
+through, and reported the faults it could show (GF-1 to GF-5). The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - GR-1
+     - Keeping the 1.0 outline (die about 20,353 um^2) would start the
+       grade above 46%, because the eco function and synthesis at 0.909 ns
+       add cells.
+     - serious
+     - Outlines derived from the grade's own scan netlist at 46% and 1:1.6,
+       the L from that lane (section 18.4). The die-area goals join the
+       grade's limits at its netlist freeze.
+     - floorplan check of both grade levels; ``die_area_um2`` of the whole
+       runs (run 11)
+     - fixed
+   * - GR-2
+     - An RTL change that adds a register breaks a full loop: the bound loop
+       at 7 of 7 cycles (7/8 = 0.875 lines per cycle against 0.97) or the
+       threshold path at 8 of 8.
+     - serious
+     - An RTL patch of the grade may only move logic between existing
+       stages. None was needed: layout closed both levels.
+     - bench figure ``bench_lines_per_cycle`` at 0.909 ns; timing of both
+       loops at SS (run 11)
+     - fixed
+   * - GR-3
+     - The budgets quoted the flow's or the level's worst slack, and useful
+       skew on port-path registers is bounded by the clock check.
+     - moderate
+     - Budgets restated from sign-off and flat figures by stage
+       (``make stage-slack``); port registers are held to the mean by the
+       clock check, and no useful skew was asked for.
+     - placed timing within 5% of the period; sign-off slack and clocks of
+       both levels (run 11)
+     - fixed
+   * - GR-4
+     - The lane's boundary budget stood as 0.6 ns in the settings that both
+       revisions share, so a grade SDC at 0.545 ns fails and one at 0.6 ns
+       gives the cluster 66% of the period.
+     - moderate
+     - The budget is 60% of the period, in the lane's SDC and as a share in
+       the shared sign-off settings.
+     - ``sdc`` of the lane at both grades (run 11)
+     - fixed
+   * - GR-5
+     - A crossing bound of 1.0 ns is 1.1 core periods at 0.909 ns.
+     - moderate
+     - Every ``set_max_delay`` is one core period, set from the period.
+     - ``sdc`` and ``crossings`` of both grade configurations (run 11)
+     - fixed
+   * - GF-1
+     - The cluster's handshake budget was taken from the flat reading,
+       which was up to 25 ps better than sign-off with the lane views: the
+       cluster's own run must win 62 ps, not 37 to 41.
+     - moderate
+     - Section 18.2 gives both readings and budgets the cluster's run from
+       sign-off's.
+     - slack of the cluster grade (run 11)
+     - fixed
+   * - GF-2
+     - The kept net before ``bound_base_q`` makes the margin a second adder
+       after a full carry-propagate adder, which only the ECO's start
+       database needed. It is the lane's worst path in the grade.
+     - moderate
+     - Not changed. Layout closed the path with SLVT and placement, so no
+       report shows a path that layout cannot close, which the grade's
+       rule for RTL changes requires.
+     - lane slack at SS of the grade (run 11)
+     - not needed
+   * - GF-3
+     - A lane port does not lose 91 ps, because its outside share is 60% of
+       the period: it loses 36.4 ps, and the cluster's side of the pin 54.6.
+     - low
+     - Sentence and the two lane-port rows corrected.
+     - section 18.2
+     - fixed
+   * - GF-4
+     - The notch is one site (0.054 um) west of half the box, because the
+       floor of an exact multiple came out one lower in floating point. The
+       same holds for release 1.0 (182.466 for 182.52).
+     - low
+     - Not changed, so that the 1.0 outline and its locked goals stay as
+       released and both grades draw the L by the same rule. The cut is
+       0.03% wider than a quarter of the box.
+     - floorplan check of both grades
+     - open, listed
+   * - GF-5
+     - Labels contradicted the figures: the count and weight row said met at
+       -21.2 ps, the threshold path's 146 ps left out the top-k cycle at
+       -8.5 ps, and the margin was put in S4 where section 15.2 puts it in
+       S3.
+     - low
+     - Row, cycles and stage corrected.
+     - section 18.2
+     - fixed
+

@@ -176,3 +176,54 @@ should write MARGIN in every lane between searches, because a write during a
 scan applies from the next plane on. The base reads 0 at both addresses and
 ignores writes, so software can tell the revisions apart by writing MARGIN
 and reading it back.
+
+10 The 1.1 GHz grade
+====================
+
+The 1.1 GHz grade is the eco revision's function, with its margin and flag
+registers, implemented from synthesis with ``clk`` at 0.909 ns (Sabik-VSE
+cluster specification, section 18). Its hand-off views are built by ``make
+handoff`` into ``build/handoff/fast/LEVEL``, with the same files as the
+release's and, beside the mode constraints, the 1.0 files that they read.
+It is signed off at both levels (run 11), but it is not yet part of a
+release.
+
+The grade keeps the 1.0 floorplan's structure and pin order, and its outline
+follows from its own netlist, so it is a little larger, as the following
+table shows. A chip floorplan made for release 1.0 must leave this much more
+room for it.
+
+=================================  ======================  ======================
+Figure                             Release 1.0             1.1 GHz grade
+=================================  ======================  ======================
+lane die                           113.184 x 179.820 um    113.508 x 180.360 um
+cluster bounding box               365.04 x 422.28 um      365.364 x 422.820 um
+notch from                         x = 182.466 um,         x = 182.628 um,
+                                   y = 211.14 um           y = 211.41 um
+channels between lanes             6.696 um                6.372 um
+=================================  ======================  ======================
+
+Timing at the ports is as at 1.0 GHz, with the same external delays in ns
+(0.35 ns fill, 0.55 ns query, 0.50 ns result, 2.0 ns ring), so the block
+uses 91 ps less of each core port's period inside. The insertion delay of
+``clk`` inside the block, which the chip's tree must allow for as in section
+5, is given in the following table (run 11, sign-off's mean arrival at the
+registers of the port paths).
+
+============  =========  =========  =========
+Clock         SS (ps)    TT (ps)    FF (ps)
+============  =========  =========  =========
+``clk``       458     343     277
+``ring_clk``  349    256    204
+============  =========  =========  =========
+
+The registers of the port paths see their clock within 7.2 ps of that
+mean at SS.
+
+Power at 1.1 GHz with every SRAM at 5.5 mW (estimate) is 198.9 mW
+for the cluster with its lanes, and the static drop is 1.26% (VDD) and 1.64% (VSS) at the
+cluster and 0.46% in a lane (run 11), inside the shares of 2.0% and 1.0%.
+The grade uses SLVT cells where setup repair needed them: 0.6% of the lane's
+cells and 3.8% of the cluster's own, against at most 25%. Sign-off's leakage
+at its power corner rose from 0.305 to 0.321 mW at the cluster and stayed
+0.550 mW in a lane.

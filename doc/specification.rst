@@ -1147,18 +1147,20 @@ logic between existing stages.
 The budgets below start from the sign-off figures of release 1.0 (run 10, eco
 revision, SS, sign-off's own extraction), read stage by stage with
 ``scripts/stage_slack.tcl`` (``make stage-slack``). At 0.909 ns each
-register-to-register path loses 91 ps. A port path loses the same 91 ps,
-because its external delay stays in ns. A negative figure is what the layout
-must win back against release 1.0. The lane figures are given in the
-following table.
+register-to-register path loses 91 ps. A cluster port path loses the same
+91 ps, because its external delay stays in ns. A lane port path loses 36.4 ps
+(40% of the 91 ps), because the cluster's share of a lane port is 60% of the
+period, and the cluster's side of the same pin loses 54.6 ps. A negative
+figure is what the layout must win back against release 1.0. The lane
+figures are given in the following table.
 
 ====================================  ========  ======  ================
 Lane stage (worst endpoint)           1.0 GHz   Stages  Needed at 0.909
 ====================================  ========  ======  ================
 S1 read, SRAM to plane registers      +525.7    4       met, +434.7
-S2 and S3 count and weight            +69.8     17      met, -21.2
+S2 and S3 count and weight            +69.8     17      -21.2
 S4 accumulate (``accumulator_q``)     +64.5     28      -26.5
-S4 margin into ``bound_base_q``       +59.8     24      -31.2
+S3 margin into ``bound_base_q``       +59.8     24      -31.2
 S4 bound (``bound_q``)                +183.9    25      met, +92.9
 S5 test and S6 update (scheduler)     +206.3    17      met, +115.3
 score port                            +134.4    18      met, +43.4
@@ -1166,8 +1168,8 @@ query store and threshold             +174.0    18      met, +83.0
 fill writer                           +399.9    10      met, +308.9
 SRAM inputs                           +378.8    9       met, +287.8
 ring node and registers on ``clk``    +315.9    19      met, +224.9
-lane inputs on ``clk``                +170.2    4       met, +79.2
-lane outputs on ``clk``               +226.2    3       met, +135.2
+lane inputs on ``clk``                +170.2    4       met, +133.8
+lane outputs on ``clk``               +226.2    3       met, +189.8
 ====================================  ========  ======  ================
 
 The SRAM's read path keeps its 240 ps derated clock to output (estimate) and
@@ -1182,7 +1184,9 @@ more off an 800 ps path.
 
 The cluster figures of release 1.0 are listed in the following table, from
 the flat timing of the cluster with every lane copy and each level's sign-off
-extraction.
+extraction. Sign-off of the cluster alone, with the lanes' timing views, read
+the same port paths up to 25 ps lower, so that reading sets the budget of the
+cluster's own run.
 
 ====================================  ========  ================
 Cluster group (worst endpoint)        1.0 GHz   Needed at 0.909
@@ -1203,10 +1207,12 @@ scan outputs                             +77.6  -13.4
 
 The cluster signed off at +29.1 ps with the lanes' timing views, set by the
 scan inputs of lane 3 and by the ``result_tready`` and ``query_tvalid``
-handshakes. Read flat, these handshakes need 37 to 41 ps more at 0.909 ns,
-the scan outputs 13 ps and the top-k unit's insertion cycle 9 ps. The
-threshold path across the corner of the L (cycles 4 to 6 of section 6) keeps
-146 ps. The registers of port paths must stay within 30 ps of the mean clock
+handshakes, so its own run must win 62 ps on the handshakes (29.1 - 91 =
+-61.9 ps), about 16% of their inside share of some 390 ps. Read flat, they
+need 37 to 41 ps, the scan outputs 13 ps and the top-k unit's insertion
+cycle (cycles 4 to 5 of section 6) 9 ps. The broadcast hop from the top-k
+unit into the lanes across the corner of the L (cycles 5 to 6) keeps 146 ps.
+The registers of port paths must stay within 30 ps of the mean clock
 arrival, from which the port budgets count, so useful skew must not close the
 handshakes: their slack comes from logic, placement and SLVT alone.
 
@@ -1236,8 +1242,10 @@ to the site and row grids is 111.348 x 178.200 um (45.96%), a die of
 113.508 x 180.360 um (20,472.3 um^2). The lane pitch of the cluster stays
 119.88 um, so the channels narrow from 6.696 to 6.372 um. The L's box is
 365.364 x 422.820 um, with the notch from x = 182.628 um and y = 211.410 um.
-These figures stand until the grade's netlist is frozen, when they join the
-grade's limits as goals.
+The grade's netlist is frozen with run 11, whose routed levels have these
+outlines: a lane die of 20,472.3 um^2 and an L whose bounding box is
+154,483.2 um^2 (polygon of 115,851.0 um^2). They are the die-area goals that
+join the grade's limits.
 
 18.5 Power and drop
 -------------------

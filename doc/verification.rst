@@ -315,3 +315,18 @@ On the eco RTL coverage reaches 1,151 of 1,151 lines and 498 of 499
 branches, and the mutants check catches 28 of 30 and 17 of 20, with the
 base's survivors only (``build/signoff/eco_bench_mut``, at the commit that
 added the test patches).
+
+5 The 1.1 GHz grade
+===================
+
+The grade runs the eco revision's testbench and sources unchanged, with the
+core clock of the design description at 0.909 ns, which the sign-off command
+passes to every run as ``+period_ns``. Every run passes at that period on the
+RTL and on both levels' netlists (run 11), with the figures of the eco
+revision: 0.992 lines per cycle with nothing dropped, 7.38 and 3.92 with
+every line dropped after its sign plane, and one fill beat per cycle. The
+throughput per cycle does not depend on the period, so the grade scans 1.09
+lines per ns. Coverage and mutants draw the same sites from the same RTL:
+the lane's run catches 26 of 30 and 17 of 20, and its seven survivors are
+those of the eco revision (section 4 and section 3), among them bank 0's
+pass-admitted flop stuck at 1.
