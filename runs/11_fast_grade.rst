@@ -30,7 +30,9 @@ every named check printed PASS. Both ran on the release build:
     figures: ... die_area_um2=1.5415e+05 core_area_um2=84555 cell_area_um2=4934.2 eco_disturbance_pct=0
 
 The lane's frozen check gives 200 cells added, 33 removed, none moved or
-resized and 398 nets rerouted, as in run 08. The other ``$(call ...)`` uses
+resized and 398 nets rerouted, as in run 08. The step was seen to fail on a check
+that did not pass: with the list ``lock,levels`` the lane's run printed
+``N/A   levels`` and the step stopped with ``not run or not passed: levels``. The other ``$(call ...)`` uses
 of the make files were read again and none passes a comma in an argument.
 
 3 Flow
