@@ -32,12 +32,11 @@ foreach master $filler_masters {
 }
 
 #---- Port paths ----
-# The cluster's handshakes from result_tready and query_tvalid end 0 to
-# 6 ps above 0 at SS in the first routed run of the grade, and the flat
-# check, which counts the port budgets from the mean of every register, the
-# lanes' included, read -0.5 ps. Repair treats the registers behind the
-# cluster's inputs with 15 ps more setup uncertainty, which hold repair may
-# not spend either.
+# Without a margin the cluster's handshake from result_tready met by 6 ps in
+# the flow, and the flat check, which counts the port budgets from the mean
+# of every register, the lanes' included, read -0.5 ps. Repair treats the
+# registers behind the cluster's inputs with 15 ps more setup uncertainty,
+# which hold repair may not spend either.
 if {$level eq "cluster"} {
     set port_setup_uncertainty 45
 }
