@@ -321,6 +321,7 @@ signoff:
 	$(call timed,flow eco1,$(MAKE) eco1 eco1-cluster); \
 	$(call timed,flow eco2,$(MAKE) eco2 eco2-cluster); \
 	$(call timed,flow fast,$(MAKE) fast fast-lane-check fast-cluster-check); \
+	$(call timed,equivalence fast,$(MAKE) fast-equivalence); \
 	$(call timed,hand-off views,$(MAKE) handoff); \
 	$(call timed,sign-off lane,signoff run signoff/lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane); \
 	$(call timed,sign-off cluster,signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster); \

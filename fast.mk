@@ -75,6 +75,25 @@ $(FAST)/cluster/1_synth.v: $(FAST)/src/patches.txt $(FAST_SDC_cluster) tools/syn
 $(eval $(call level_stages,fast/lane,lane))
 $(eval $(call level_stages,fast/cluster,cluster))
 
+#---- Equivalence ----
+# Both final netlists against the RTL, in functional mode with the scan
+# inputs free. This is also the proof that no register or output depends on
+# a scan input while scan_en is 0, behind the cluster's exception for them.
+.PHONY: fast-equivalence
+fast-equivalence: $(FAST)/lane/eq/report.json $(FAST)/cluster/eq/report.json
+
+$(FAST)/lane/eq/report.json $(FAST)/cluster/eq/report.json: RTL = $(call eco_rtl,$(FAST)/src)
+
+# The checker runs in its own folder and refuses linked paths, so the lane's
+# views are named by their real paths.
+FAST_EQ_LIBERTY_cluster = $(filter-out $(FAST)/%,$(LIBERTY_fast/cluster)) $(realpath $(FAST)/lane/views/vse_lane_ss.lib)
+
+$(FAST)/lane/eq/report.json: $(FAST)/lane/6_final.v $(FAST)/src/patches.txt
+	$(call equivalence,$(FAST)/lane,vse_lane,$(FAST)/lane/6_final.v,,$(LIBERTY_fast/lane))
+
+$(FAST)/cluster/eq/report.json: $(FAST)/cluster/6_final.v $(FAST)/src/patches.txt
+	$(call equivalence,$(FAST)/cluster,vse_cluster,$(FAST)/cluster/6_final.v,vse_lane,$(FAST_EQ_LIBERTY_cluster))
+
 #---- Lane views for the cluster ----
 # One corner a session, as for the release's lane
 $(FAST)/lane/views/vse_lane.lef: $(FAST)/lane/6_final.odb flow/abstract.tcl

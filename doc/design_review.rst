@@ -480,7 +480,9 @@ reports. The findings and their answers are listed in the following table.
        and keep their hold (specification, section 18.7). The proof is the
        equivalence of each level with ``scan_en`` at 0 and the scan inputs
        free. The 1.0 constraints stay as released.
-     - equiv, exceptions and slack of both grade configurations (run 11)
+     - ``make fast-equivalence`` on both final netlists of the grade, and
+       equiv, crossings, exceptions and slack of both grade configurations
+       (run 11)
      - fixed in the grade
    * - RR-2
      - The thinnest margin of 1.0 was lane hold, +7.7 ps on ``fill_data_q``

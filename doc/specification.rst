@@ -1287,7 +1287,9 @@ pins of the top's own chains and the lanes' ``scan_in`` pins, which inside a
 lane reach only SI pins. Their setup paths therefore carry nothing at the
 core clock, and the grade's functional constraints declare them false for
 setup, keeping their hold checks. The proof is the equivalence of each level
-with ``scan_en`` at 0 and the scan inputs free: the lane's netlist is proved
-equal to its RTL, in which ``scan_in`` drives nothing, and the cluster's RTL
-connects ``scan_in[35:0]`` straight to the lanes' ``scan_in`` and leaves
-``scan_in[39:37]`` unread. Shift mode times these paths at 10 ns.
+with ``scan_en`` at 0 and the scan inputs free (``make fast-equivalence``, on
+both final netlists of the grade): the lane's netlist is proved equal to its
+RTL, in which ``scan_in`` drives nothing, and the cluster's netlist to its
+RTL, which connects ``scan_in[35:0]`` straight to the lanes' ``scan_in`` and
+leaves ``scan_in[39:37]`` unread, with the lanes compared at their pins.
+Shift mode times these paths at 10 ns.

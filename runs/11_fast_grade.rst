@@ -155,7 +155,10 @@ timing at 0.909 ns (setup +38.7 ps at SS at the ports and +61.1 ps inside the
 top, hold +9.1 ps at FF inside a lane, shift mode at FF passes), the Vt mix
 (lane 147 SLVT cells of 24,255, cluster 1,283 of 33,955) and the floorplan
 check of both levels (outline, pins, SRAM placement, channels, layers,
-utilization).
+utilization). ``make fast-equivalence`` proves both final netlists equal to
+the RTL with ``scan_en`` at 0 and the scan inputs free (``Verdict:
+EQUIVALENT`` at each level), which is the proof behind the cluster's
+exception for its scan inputs.
 
 46 of the cluster's scan flops are SLVT, and hold on their scan hops is the
 closest check that an SLVT launch flop tightens. Read with OpenSTA on the
