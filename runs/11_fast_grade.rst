@@ -71,7 +71,11 @@ scan cell area at the floorplan (um2)  3,453.0     3,501.1     n/a         n/a
 
 Synthesis at 0.909 ns maps the eco function with 17,288 lane cells (the eco
 revision at 1.0 GHz: 17,094), and placed setup at both levels lies above 10%
-of the period, so both were routed as they stood.
+of the period, so both were routed as they stood. This first synthesis and
+placement ran before section 18 of the specification was written, as the
+trial that its outline figures come from. The lane was routed in the same
+session, before the section and its review, and that database is the one
+signed off; the cluster's signed-off database was built after both.
 
 5 Routing and the cluster's port paths
 ======================================
@@ -159,6 +163,10 @@ utilization). ``make fast-equivalence`` proves both final netlists equal to
 the RTL with ``scan_en`` at 0 and the scan inputs free (``Verdict:
 EQUIVALENT`` at each level), which is the proof behind the cluster's
 exception for its scan inputs.
+
+Sign-off gives the lane a clock insertion delay of 206 ps and a skew of
+13.5 ps at SS, and the cluster 458 ps and 12.8 ps, with the registers of port
+paths within 7.2 ps of their mean.
 
 46 of the cluster's scan flops are SLVT, and hold on their scan hops is the
 closest check that an SLVT launch flop tightens. Read with OpenSTA on the
