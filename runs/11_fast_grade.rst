@@ -43,7 +43,13 @@ The grade is a setting of the release flow (``flow/fast_settings.tcl``,
 1.0 files, LVT synthesis, SLVT for setup repair alone, no ECO room, 20 ps of
 hold uncertainty on the SRAM clock pins, and SLVT fillers. A rebuild of every
 1.0 level and revision from a copy of the tree gave byte-identical netlists,
-DEFs, GDS and lane views, before and after the changes of section 5.
+DEFs, GDS and lane views, before and after the changes of section 5. With
+the 1.0 configurations' modes moved to files of their own and the lane's
+budget written as 60% of the period, sign-off's timing groups (sdc, slack,
+clocks, electrical, constrained and exceptions) of ``signoff/lane.toml`` and
+``signoff/cluster.toml`` on the release build pass with run 10's figures:
++64.8 ps setup and +7.7 ps hold in the lane, +29.1 ps and +10.4 ps at the
+cluster.
 
 The first fill of the grade's lane stopped with ``DPL-0050 No fillers found
 for SLVTN``: gaps beside SLVT cells need fillers of that implant, which the
