@@ -180,6 +180,20 @@ cluster's sign-off netlist and FF extraction, the worst hold from those flops
 is +15.9 ps (``u_topk.entry_score[344]``), above the level's +12.7 ps. No
 lane flop is SLVT.
 
+The grade's two configurations then ran again with the release bars, in a
+fresh clone of commit 0340fda beside the locked files, so that the lock check
+was judged, with an empty build folder: ``make fast`` and the floorplan
+checks, then the lane and the cluster (80 minutes in all at eight jobs). The
+lock and record checks passed, the figures within 2% of those recorded:
+
+::
+
+    SIGNOFF PASS lane_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS cluster_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is not the release run, which also rebuilds and signs off both 1.0
+revisions from the same clone.
+
 A clean build of the grade from a copy of the tree, lane and cluster from
 synthesis to GDS, views and hand-off, took 3.6 minutes of flow after the
 release revisions and gave byte-identical netlists, DEFs, GDS and lane views.
