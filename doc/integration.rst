@@ -213,8 +213,8 @@ registers of the port paths).
 ============  =========  =========  =========
 Clock         SS (ps)    TT (ps)    FF (ps)
 ============  =========  =========  =========
-``clk``       458     343     277
-``ring_clk``  349    256    204
+``clk``       458        343        277
+``ring_clk``  349        256        204
 ============  =========  =========  =========
 
 The registers of the port paths see their clock within 7.2 ps of that

@@ -1054,19 +1054,19 @@ taps, row ends and macros, and splits them by class with
 ``scripts/cell_classes.py`` on the final databases of run 07. It is given in
 the following table.
 
-=====================================  =======  =======
-Class                                  Lane     Cluster
-=====================================  =======  =======
-synthesized logic, scan flops included 16,511   20,878
-scan stitching                         9        1
-clock tree                             273      355
-port buffers                           634      498
-repair buffers                         2,997    6,703
-repair logic                           178      206
-hold buffers                           4,573    4,965
-tie cells                              5        19
-placed cells                           25,180   33,625
-=====================================  =======  =======
+======================================  =======  =======
+Class                                   Lane     Cluster
+======================================  =======  =======
+synthesized logic, scan flops included  16,511   20,878
+scan stitching                          9        1
+clock tree                              273      355
+port buffers                            634      498
+repair buffers                          2,997    6,703
+repair logic                            178      206
+hold buffers                            4,573    4,965
+tie cells                               5        19
+placed cells                            25,180   33,625
+======================================  =======  =======
 
 Synthesis gives the lane 16,782 cells and the cluster's own logic 21,865, of
 which layout removes about 270 and 990, mostly buffers and inverters, while

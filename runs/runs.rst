@@ -34,10 +34,10 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 10   eco both levels flat           +51.2      0           +7.8      n/a        n/a       n/a    n/a
 11   fast lane, placement           +100.1     0           n/a       n/a        n/a       20379  47.2% util.
 11   fast cluster, placement        +120.0     0           n/a       n/a        n/a       27968  77.7% util.
-11   fast lane, whole sign-off PASS +89.5      0           +7.7      0          0         24260  20472 die
+11   fast lane, sign-off PASS       +89.5      0           +7.7      0          0         24260  20472 die
 11   fast cluster, first routed     +10.2      0           +12.5     0          n/a       33904  154483 box
 11   fast both levels flat, first   -0.5       -0.5        +9.1      n/a        n/a       n/a    n/a
-11   fast cluster, whole sign-off   +44.1      0           +12.7     0          0         33975  154483 box
+11   fast cluster, sign-off PASS    +44.1      0           +12.7     0          0         33975  154483 box
 11   fast both levels flat, final   +38.7      0           +9.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
