@@ -46,10 +46,11 @@ hold uncertainty on the SRAM clock pins, and SLVT fillers. A rebuild of every
 DEFs, GDS and lane views, before and after the changes of section 5. With
 the 1.0 configurations' modes moved to files of their own and the lane's
 budget written as 60% of the period, sign-off's timing groups (sdc, slack,
-clocks, electrical, constrained and exceptions) of ``signoff/lane.toml`` and
-``signoff/cluster.toml`` on the release build pass with run 10's figures:
-+64.8 ps setup and +7.7 ps hold in the lane, +29.1 ps and +10.4 ps at the
-cluster.
+clocks, electrical, constrained and exceptions) of all four 1.0
+configurations on the release build pass with run 10's figures: +64.8 ps
+setup and +7.7 ps hold in the lane, +29.1 ps and +10.4 ps at the cluster,
++59.8 ps and +7.5 ps in the eco lane, +29.2 ps and +10.4 ps at the eco
+cluster. Their other checks were not run again.
 
 The first fill of the grade's lane stopped with ``DPL-0050 No fillers found
 for SLVTN``: gaps beside SLVT cells need fillers of that implant, which the
