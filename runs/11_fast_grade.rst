@@ -246,5 +246,6 @@ Release 1.1 was not declared. Its clean-checkout ``make signoff
 SIGNOFF_FLAGS=--release`` runs the four whole sign-offs of release 1.0 (about
 2.5 hours in run 10) and the grade's two (about 1.3 hours here), one at a
 time, and the grade's figures had to be recorded first; the run would not
-end within this job's time. The die-area goals of the grade are not yet in
+end within this job's time. It was run later as run 12, which declares
+release 1.1. The die-area goals of the grade are not yet in
 its limits, since the grade's netlist freeze is declared with this run.

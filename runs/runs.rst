@@ -39,6 +39,13 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 11   fast both levels flat, first   -0.5       -0.5        +9.1      n/a        n/a       n/a    n/a
 11   fast cluster, sign-off PASS    +44.1      0           +12.7     0          0         33975  154483 box
 11   fast both levels flat, final   +38.7      0           +9.1      n/a        n/a       n/a    n/a
+12   lane, release PASS             +64.8      0           +7.7      0          0         25180  20353 die
+12   cluster, release PASS          +29.1      0           +10.4     0          0         33625  154149 box
+12   eco lane, release PASS         +59.8      0           +7.5      0          0         25393  20353 die
+12   eco cluster, release PASS      +29.2      0           +10.4     0          0         33625  154149 box
+12   fast lane, release PASS        +89.5      0           +7.7      0          0         24260  20472 die
+12   fast cluster, release PASS     +44.1      0           +12.7     0          0         33975  154483 box
+12   fast both levels flat          +38.7      0           +9.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -58,3 +65,5 @@ Records:
   (10_release.rst)
 - Run 11, the 1.1 GHz grade at both levels, and ECO 1's disturbance checks
   (11_fast_grade.rst)
+- Run 12, release run of both 1.0 revisions and the grade from a clean
+  clone, release 1.1 (12_release.rst)
