@@ -85,6 +85,12 @@ name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# bounding box of the L around the grade's lanes: 365.364 x 422.820 um
+[[goal]]
+figure = "die_area_um2"
+min    = 154100
+max    = 154900
+
 # sustained scan rate with nothing dropped, from the testbench's workload run
 [[goal]]
 figure = "bench_lines_per_cycle"

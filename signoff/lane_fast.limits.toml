@@ -41,3 +41,9 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.150]
+
+# die of the grade's frozen netlist: 113.508 x 180.360 um, aspect 1:1.6 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 20420
+max    = 20520
