@@ -1128,7 +1128,10 @@ outlines                               section 13.3       derived from the grade
 SRAM power for the drop analysis       5.0 mW             5.5 mW, scaled with the clock
 threshold voltage                      LVT only           LVT base, SLVT where setup needs it
 ECO room (section 15.1)                kept               not kept, both changes are in
-hold margin at SRAM inputs             as other ends      12 ps more than other ends
+hold at SRAM inputs                    as other ends      SRAM clock pins ahead of their
+                                                          drivers (section 18.8.3)
+hold guard band of the flow            9 and 15 ps        6 and 8 ps (section 18.8.1)
+minimum delays of the lane's ports     0 ps               budgets of section 18.8.4
 scan inputs of the cluster in          timed at the       setup false, hold timed
 ``func``                               core clock         (section 18.7)
 =====================================  =================  ======================================
@@ -1241,11 +1244,12 @@ needs (3,501.1 + 5,617.9) / 0.46 = 19,824 um^2, which at 1:1.6 and rounded up
 to the site and row grids is 111.348 x 178.200 um (45.96%), a die of
 113.508 x 180.360 um (20,472.3 um^2). The lane pitch of the cluster stays
 119.88 um, so the channels narrow from 6.696 to 6.372 um. The L's box is
-365.364 x 422.820 um, with the notch from x = 182.628 um and y = 211.410 um.
+365.364 x 422.820 um, with the notch from x = 182.628 um and y = 211.410 um
+in release 1.1 and from x = 182.682 um in release 1.2 (section 18.8.5).
 The grade's netlist is frozen with run 11, whose routed levels have these
 outlines: a lane die of 20,472.3 um^2 and an L whose bounding box is
-154,483.2 um^2 (polygon of 115,851.0 um^2). They are the die-area goals that
-join the grade's limits.
+154,483.2 um^2 (polygon of 115,851.0 um^2 in release 1.1). The die and the
+box are the die-area goals that join the grade's limits.
 
 18.5 Power and drop
 -------------------
@@ -1260,13 +1264,16 @@ so the 10% more SRAM current and the faster clock leave room.
 18.6 Layout
 -----------
 
-The layout keeps the 1.0 floorplan scripts, grid, pin order, scan stitching
+The layout keeps the 1.0 floorplan scripts, grid, pin order, stitching
 and clock tree settings. The grade's settings change the constraint files,
-the Vt rule of section 18.3, and two repair settings. The base's ECO room
-(section 15.1) is not kept, because both changes are already in. Hold repair
-treats the SRAMs' clock pins with 20 ps of hold uncertainty in place of 8
-(section 18.7). The grade is judged at placement first and routed only once
-placed timing at SS is within about 5% of the period.
+the Vt rule of section 18.3 and some repair settings. The base's ECO room
+(section 15.1) is not kept, because both changes are already in. Release 1.1
+repaired hold at the SRAM inputs against 20 ps of uncertainty (section
+18.7). Release 1.2 replaces that with the SRAM clock schedule, orders the
+chains again behind the tree, lets hold repair use the hold buffers and
+repairs electrical limits on the global routes (section 18.8). The grade is
+judged at placement first and routed only once placed timing at SS is
+within about 5% of the period.
 
 18.7 Hold at the SRAM inputs and scan inputs at the core clock
 --------------------------------------------------------------
@@ -1274,10 +1281,11 @@ placed timing at SS is within about 5% of the period.
 The closest margin of release 1.0 was lane hold, +7.7 ps on ``fill_data_q``
 into an SRAM's ``wd_in``. The SRAMs' typical-only views ask 50 ps of hold at
 every corner, and the SRAM's clock leaf arrived about 18 ps after the flop's.
-In the grade, hold repair sees the SRAM clock pins with 20 ps of uncertainty
-in place of 8, so each SRAM input is padded to about 12 ps more than the
-other ends. The same inputs have several hundred ps of setup slack, so the
-buffers cost no setup.
+In release 1.1 of the grade, hold repair saw the SRAM clock pins with 20 ps
+of uncertainty in place of 8, so each SRAM input was padded to about 12 ps
+more than the other ends. The same inputs have several hundred ps of setup
+slack, so the buffers cost no setup. Release 1.2 schedules the SRAM clock
+pins ahead of their drivers instead (section 18.8.3).
 
 In functional mode ``scan_en`` is 0 at every SE pin, so a scan flop takes D
 and its SI pin is deselected. The library states the SI pin's setup and hold
@@ -1293,3 +1301,259 @@ RTL, in which ``scan_in`` drives nothing, and the cluster's netlist to its
 RTL, which connects ``scan_in[35:0]`` straight to the lanes' ``scan_in`` and
 leaves ``scan_in[39:37]`` unread, with the lanes compared at their pins.
 Shift mode times these paths at 10 ns.
+
+18.8 Hold recovery (release 1.2)
+--------------------------------
+
+Release 1.1 spent 14.8% of the grade's lane (3,590 of 24,260 placed cells)
+and 16.8% of its cluster (5,719 of 33,975) on hold buffers, 20,079 cells
+over the four lanes and the top. ``make hold-causes`` splits them by the end
+that each buffer's chain serves, as given in the following table (run 11's
+final layouts, rebuilt unchanged in run 13).
+
+===================  ==========  ==========
+Cause                Lane        Cluster
+===================  ==========  ==========
+scan hop             1,709       2,434
+SRAM input           851         1,108
+port                 1,013       2,001
+lane pin             n/a         26
+other                17          150
+total                3,590       5,719
+===================  ==========  ==========
+
+Release 1.2 removes them where they arise. The specification's hold
+uncertainty of 8 ps stays in every check of sign-off and of the flat check;
+only the flow's own guard band and the budgets below move, each by a figure
+derived here. Times are at FF with 5% OCV unless marked SS. Figures that
+pass through an SRAM rest on its typical-only view and are estimates.
+
+18.8.1 Guard band
+~~~~~~~~~~~~~~~~~
+
+Hold repair aims at the uncertainty plus a guard band that covers the
+difference between the flow's extraction and sign-off's. Run 13 read the
+hold slack of every endpoint of run 11's final layouts at FF twice with the
+same timer and constraints, once with the flow's parasitics and once with
+sign-off's, and took the difference, flow less sign-off. The result is
+given in the following table.
+
+=========================================  ==========  ==========
+Flow less sign-off, hold at FF (ps)        Lane        Cluster
+=========================================  ==========  ==========
+endpoints with flow slack under 60 ps      11,009      12,690
+median                                     +0.5        +0.6
+99.9th percentile                          +3.4        +4.9
+largest                                    +5.03       +5.95
+flat check less the level alone, largest   +0.01       +1.76
+guard band                                 6           8
+=========================================  ==========  ==========
+
+The guard band must cover the largest optimism of the flow at any endpoint
+that repair leaves near its aim, not a share of them, because one endpoint
+below zero fails sign-off. The flat check reads a lane endpoint within
+0.01 ps of the lane alone and a top pin within 1.76 ps of the cluster read
+with the lanes' views, so that amount is added. Port endpoints are left out
+of that comparison, because the flat check counts their budgets from the
+mean of every register and reports them apart. The guard band is the sum
+rounded up to a whole ps: 6 ps in the lane (from 9) and 8 ps at the
+cluster (from 15). ``make hold-correlation`` gives these figures. Endpoints with more than 60 ps of flow slack, four times
+the cluster's old guard band, are left out because repair never ends them
+near its aim. Their wires are long and their error is larger (up to
++17.8 ps at the cluster). The lane pins whose budgets rise below come
+down from above 60 ps, and their arrivals are checked apart in 18.8.4.
+Each new layout is read again the same way before sign-off.
+
+18.8.2 Scan hops
+~~~~~~~~~~~~~~~~
+
+A hop is a flop's QN wired to the next flop's SI. The library gives SDFHx1
+(LVT, FF) 26.8 to 35.0 ps from clock to QN at the loads and slews of a hop,
+25.5 to 33.2 ps with the early derate, and an SI hold of 3.8 to 12.7 ps.
+With both flops on one leaf the skew is the leaf net's own, under 2 ps, and
+a hop keeps 25.5 - 12.7 - 8 - 6 - 2 = -3.2 ps at the worst corner of the
+tables and +4 to +8 ps as hops are usually loaded, so most need no buffer.
+An SLVT launch flop (section 18.3) is about 4 ps faster and may need one. A
+hop between two leaves carries their skew and the OCV of the branches that
+part above them, 10 to 30 ps in the grade's trees, and needs up to about
+25 ps of delay, one HB3xp67 or HB4xp67.
+
+The chains are therefore ordered again once the tree stands. Each chain
+keeps the flops that stitching gave it, so the chain count, every chain's
+length and its clock domain stay as they are. Its flops are grouped by the
+net that clocks them (a leaf buffer's or a clock gate's output). The group
+nearest the chain's end (the scan output, or the pin that leads to it) is
+walked last, backwards from the end, so that the scan output keeps a short
+path. The other groups are walked from the chain's start by nearest centre,
+and each group from the point where the walk enters it. A synchronizer's two
+stages stay together, in their order. A leaf whose flops lie on k chains
+forms k groups, so the count of hops between clock nets follows from the
+tree and the stitching, and the tree stage reports it. The scan shift check
+through every chain is the proof that the chains still shift.
+
+Hold repair may use the library's hold buffers HB1xp67 to HB4xp67, which
+the flow otherwise leaves out with every ``xp`` cell, and only hold repair
+may: HB4xp67 gives 35 ps at FF (BUFx2: 13 ps) for 1.4 times BUFx2's area, so
+one cell can stand for a string of two or three buffers. Each costs 18 to
+95 ps of setup at SS where it stands. On a scan hop that is setup of the
+shift mode, whose period is 10 ns, and of the capture cycle, whose
+QN-to-SI paths use little of the 0.909 ns. On other paths repair inserts a
+cell only where setup keeps its margin.
+
+18.8.3 SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three SRAM views ask 50 ps of setup and 50 ps of hold at every corner,
+and give 218 ps from clock to output (240 ps late and 196 ps early with
+their 10% derate). Release 1.1 padded every SRAM input to 20 ps of hold
+uncertainty (section 18.7), with 851 buffers in the lane and 1,108 at the
+cluster. In release 1.2 each SRAM's clock pin is scheduled a lead L ahead of
+the mean clock arrival of the registers that drive it, designed into the
+tree. Hold at an SRAM input without padding needs
+
+  L >= H + U + G - t_cq - t_d + s + o = 50 + 8 + 6 - 25.5 - 6 + 4 + 6 = 42.5 ps
+
+with H the SRAM's hold, U the uncertainty, G the guard band, t_cq the
+driving flop's shortest clock to QN from the library with the early derate,
+t_d the shortest logic behind it (at least one inverter, about 6 ps, because
+every SDFH flop gives QN only and synthesis keeps register polarity), s the
+drivers' spread below their mean (4 ps in run 11's lane) and o the OCV of
+the two branches below the point where they part (5% early and late on
+about 60 ps each). Typical drivers keep 10 to 20 ps more, so the aim is
+L = 40 ps at FF. Repair pads the inputs of an SRAM whose lead falls short.
+
+After the tree is built, each SRAM keeps the leaf buffer that the tree gave
+it, and the leaf's input is moved up to an ancestor net of the tree, with
+the leaf at its own size or at BUFx12f or BUFx16f. The tap whose lead,
+measured at FF on the placed wires, lies nearest L wins, a shortfall
+counting twice. A tap is refused if its wire moves the mean clock of the
+SRAM's drivers by more than 2 ps, because a load near the root delays the
+whole tree: taking an SRAM onto such a net moved them by 2 to 44 ps in run
+13. The lead is therefore a choice among the tree's levels and differs from
+SRAM to SRAM. The tree stage reports each lead
+(``reports/memory_clock_lead.txt``).
+
+The SRAM inputs give up the lead in setup at SS, which is 1.6 to 2.0 times
+the FF lead for the tree's buffers. At 80 ps the lane's worst SRAM input
+keeps about +200 ps, the cluster's query buffer about +23 ps and its
+result buffer about +132 ps (run 11, sign-off's extraction). The read
+paths gain the lead: the lane's worst read, an SRAM into the line slots
+of the bound loop with the 240 ps derated read, from +449 ps, and the
+cluster's from +496 ps and +522 ps. Hold at the SRAM outputs is no concern,
+because the early read alone is 196 ps. The 20 ps of hold uncertainty on
+SRAM clock pins of section 18.7 is dropped, and the SRAM inputs are
+repaired against the 8 ps of every end plus the guard band. The worst SRAM
+input hold at FF with sign-off's extraction was +19.0 ps in release 1.1
+(``wd_in[21]``, estimate) and must stay at or above zero.
+
+18.8.4 Lane pins
+~~~~~~~~~~~~~~~~
+
+The lane's inputs had 0 ps of minimum input delay and its outputs 0 ps of
+minimum output delay, counted from the register from which its port budgets
+count (its reference). Inside the cluster most inputs are driven by a top
+register through at least its clock to QN and a wire, and ``scan_in[8:0]``
+by the cluster's scan ports through the top's wire, which the lane did not
+credit, so 1,013 of its hold buffers sat behind its inputs, four times over
+in the chip. ``make lane-pin-budget`` reads the final layouts at FF: the
+lane alone gives its reference (123.9 ps on ``clk``), and the cluster, with
+the lanes' views, gives at every pin of every copy the earliest arrival
+(inputs) or the latest arrival that the loads at the top need, hold
+requirement less uncertainty (outputs), counted from the reference's clock
+edge in that copy. Each pin group's budget is its extreme over the four
+copies less a margin of 10 ps, rounded down to a whole ps. An input's
+minimum input delay is its earliest arrival less the margin, and an output's
+minimum output delay is minus its latest need less the margin.
+
+The margin holds the guard band (6 ps), for the difference between the
+flow's extraction and sign-off's at the top, and 4 ps for the cluster's
+rebuild. Read with sign-off's extraction, run 11's extremes differ from the
+flow's by at most 3.4 ps (``qload_newset``), inside the guard band's share.
+Where the rebuilt cluster gives less, its own hold repair fixes the path
+against the requirement that the lane's timing view carries at the pin. The
+flat hold check at FF with every lane copy's parasitics is the proof of the
+budget. The ring pins and ``scan_in[9]`` and ``scan_out[9]`` join one lane
+to the next, so one budget serves both ends there and they keep 0 ps. The
+budgets are given in the following table (run 11's layouts, flow's
+extraction).
+
+=====================  ===========  ==========
+Pin group              Extreme      Budget
+                       (ps)         (ps)
+=====================  ===========  ==========
+``fill_data``          17.4         in 7
+``fill_valid``         23.8         in 13
+``fill_desc``          56.2         in 46
+``ctl_restart``        78.6         in 68
+``qload_data``         31.0         in 21
+``qload_thr``          24.4         in 14
+``qload_pos``          37.5         in 27
+``qload_newset``       38.7         in 28
+``qload_slot``         38.9         in 28
+``qload_query``        47.5         in 37
+``qload_thr_valid``    50.2         in 40
+``qload_word``         53.0         in 42
+``qload_valid``        59.3         in 49
+``thr_value``          28.1         in 18
+``thr_query``          33.5         in 23
+``thr_valid``          33.6         in 23
+``score_credit``       14.5         in 4
+``scan_in[8:0]``       39.4         in 29
+``score_*``            6.7          out -17
+``scan_out[8:0]``      6.2          out -17
+``ctl_ready``          -11.0        out 0
+``fill_free``          -12.4        out 0
+=====================  ===========  ==========
+
+The score outputs' group takes the extreme of ``score_id``, ``score_value``,
+``score_query``, ``score_marker``, ``score_slot`` and ``score_valid``. Their
+budget asks the lane to hold them 17 ps longer than release 1.1 did, which is
+what the top's loads need; the lane's outputs leave their registers at 25 ps
+or later, so this costs a few buffers. ``ctl_ready`` and ``fill_free`` keep
+0 ps, at or below what the top needs. The same budgets hold in shift mode,
+because the top drives the pins through the same tree. The lane's port
+limits of sign-off carry the input budgets for both modes
+(``signoff/lane_fast_ports.toml``), ahead of the common limits, whose
+minimum of 0 ps binds every other port.
+
+18.8.5 Cluster ports, other causes and notch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's ports keep 0 ns of minimum external delay, as its limits
+state, counted from the mean clock arrival of its registers. Their buffers
+fall only by the smaller guard band (15 to 8 ps) and by the hold buffers'
+larger delays. What remains is the hold requirement of the registers
+behind the inputs, about 10 to 20 ps of delay on each input path with no
+logic of its own.
+
+144 of the cluster's 150 buffers of cause "other" sat in front of the fill
+distributor's ``lane_fill_data`` and ``hold_fields`` registers, the rest on
+five logic inputs of the handshakes. Those registers are clocked behind the
+clock gate ``u_fill_distributor.u_data_gate`` through two more levels of
+tree, and read sign-off's extraction about 32 ps later than the ungated
+registers that launch into them through a single gate (run 11: launch
+260.7 ps early, capture 293.6 ps late, 19.7 ps of it common-path pessimism
+removed), with 42 ps of data path. The smaller guard band removes most of
+them; the gated tree's lateness is the tree builder's balance of a gated
+branch and is left as it stands.
+
+The grade draws the L's notch at exactly half the box, x = 182.682 um,
+3,383 sites from the west edge (GF-4), where the floor of an exact multiple
+had come out one site lower. The polygon grows to 115,862.4 um^2. The box,
+which is the die-area goal, does not change. The 1.0 outline stays as
+released.
+
+With fewer hold buffers behind the ports a port can drive a long wire
+alone: in run 13 the cluster's ``ring_in_data[15]`` drove 35 fF to a buffer
+189 um away and reached 0.30 ns of slew against 0.2 ns. The grade therefore
+repairs electrical limits on the globally routed wires as well.
+
+18.8.6 Targets
+~~~~~~~~~~~~~~
+
+Hold buffers at most 7% of the lane's placed cells, and at most 10,000 over
+the four lanes and the top, half of release 1.1's 20,079, counted by
+``make hold-causes`` on each level's final DEF. The expected result, before
+the first layout of release 1.2, was about 900 in the lane and 2,300 at the
+cluster, some 5,900 in the chip. Every other bar of the grade stays as
+release 1.1 met it, with the changes of this section.
