@@ -111,7 +111,7 @@ build/$(1)/3_3_detail.odb: build/$(1)/3_2_stitch.odb flow/detail_place.tcl
 	$$(call layout,$(1),flow/detail_place.tcl,$$<,$$@)
 
 #---- Clock tree and routing of a level ----
-build/$(1)/4_1_tree.odb: build/$(1)/3_3_detail.odb flow/clock_tree.tcl
+build/$(1)/4_1_tree.odb: build/$(1)/3_3_detail.odb flow/clock_tree.tcl flow/clock_lead.tcl flow/scan_order.tcl flow/scan_procs.tcl
 	$$(call layout,$(1),flow/clock_tree.tcl,$$<,$$@)
 
 build/$(1)/4_2_repair.odb: build/$(1)/4_1_tree.odb flow/tree_repair.tcl

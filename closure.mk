@@ -128,6 +128,86 @@ hold-causes-test:
 	grep '^FAIL  cell BUFx2_ASAP7_75t_Z has no pin directions' $(HOLD_TEST)/lane.rpt
 	grep '^FAIL  hold10001 is fed by net .*_cut, which has no driver' $(HOLD_TEST)/lane.rpt
 
+#---- Hold budget at the lane's pins ----
+# Earliest arrival at each pin group of the four lane copies, and the
+# latest hold requirement of their loads at the top, counted from the
+# lane's reference register, at FF with the flow's extraction of both
+# levels. The grade's build by default.
+.PHONY: lane-pin-budget lane-pin-budget-test
+
+PIN_LANE    ?= build/fast/lane
+PIN_CLUSTER ?= build/fast/cluster
+PIN_MARGIN  ?= 10
+PIN_SPEF_lane    ?= $(PIN_LANE)/6_final.spef
+PIN_SPEF_cluster ?= $(PIN_CLUSTER)/6_final.spef
+PIN_LANE_SDC    ?= constraints/lane_fast_func.sdc
+PIN_CLUSTER_SDC ?= constraints/cluster_fast_func.sdc
+PIN_LIBERTY_lane    = $(LIB_FF) $(SLVT_FF) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+PIN_LIBERTY_cluster = $(LIB_FF) $(SLVT_FF) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib) \
+                      $(PIN_LANE)/views/vse_lane_ff.lib
+
+# $(1) role, $(2) top, $(3) folder, $(4) constraints, $(5) report
+pin_budget = env PIN_ROLE=$(1) PIN_TOP=$(2) PIN_LIBERTY="$(PIN_LIBERTY_$(1))" PIN_NETLIST=$(3)/6_final.v \
+    PIN_SPEF=$(PIN_SPEF_$(1)) PIN_SDC=$(4) PIN_REFERENCE=$(CLOSURE)/lane_pin_reference.rpt \
+    PIN_MARGIN=$(PIN_MARGIN) PIN_HOLD_UNCERTAINTY=8 PIN_REPORT=$(5) \
+    sta -no_init -no_splash -threads $(CLOSURE_THREADS) -exit scripts/lane_pin_budget.tcl > $(5:.rpt=.log) 2>&1
+
+lane-pin-budget:
+	@mkdir -p $(CLOSURE)
+	$(call pin_budget,lane,vse_lane,$(PIN_LANE),$(PIN_LANE_SDC),$(CLOSURE)/lane_pin_reference.rpt) \
+	    || { cat $(CLOSURE)/lane_pin_reference.rpt; false; }
+	$(call pin_budget,cluster,vse_cluster,$(PIN_CLUSTER),$(PIN_CLUSTER_SDC),$(CLOSURE)/lane_pin_budget.rpt) \
+	    || { cat $(CLOSURE)/lane_pin_budget.rpt; false; }
+	cat $(CLOSURE)/lane_pin_reference.rpt $(CLOSURE)/lane_pin_budget.rpt
+
+# The cluster's session must fail where the lane's reference is missing.
+lane-pin-budget-test:
+	@mkdir -p $(CLOSURE)/pin_test
+	! $(MAKE) --no-print-directory lane-pin-budget CLOSURE=$(CLOSURE)/pin_test PIN_LANE_SDC=constraints/clock_period.sdc
+	grep '^FAIL  no single reference register of clk' $(CLOSURE)/pin_test/lane_pin_reference.rpt
+
+#---- Hold correlation ----
+# Hold slack of every endpoint at FF read with the flow's parasitics and
+# with those of a sign-off run, and the flat check's reading, from which
+# the flow's guard band is set. The grade's build by default.
+.PHONY: hold-correlation hold-correlation-test
+
+CORR_lane      ?= build/fast/lane
+CORR_cluster   ?= build/fast/cluster
+CORR_SIGNOFF_lane    ?= $(SIGNOFF_OUT)/lane_fast
+CORR_SIGNOFF_cluster ?= $(SIGNOFF_OUT)/cluster_fast
+CORR_FLAT      ?= build/flat/fast
+CORR_WINDOW    ?= 60
+CORR_PREFIX_lane    := u_lane0/
+CORR_PREFIX_cluster :=
+CORR_LIBERTY_lane    = $(LIB_FF) $(SLVT_FF) $(foreach macro,$(LANE_MACROS),$(LIB_DIR)/$(macro).lib)
+CORR_LIBERTY_cluster = $(LIB_FF) $(SLVT_FF) $(foreach macro,$(CLUSTER_MACROS),$(LIB_DIR)/$(macro).lib) \
+                       $(CORR_lane)/views/vse_lane_ff.lib
+
+# $(1) level, $(2) folder, $(3) SPEF, $(4) output
+endpoint_slack = env SLACK_TOP=vse_$(1) SLACK_LIBERTY="$(CORR_LIBERTY_$(1))" SLACK_NETLIST=$(2)/6_final.v \
+    SLACK_SPEF=$(3) SLACK_SDC=constraints/$(1)_fast_func.sdc SLACK_OUT=$(4) \
+    sta -no_init -no_splash -threads $(CLOSURE_THREADS) -exit scripts/endpoint_slack.tcl > $(4:.txt=.log) 2>&1 \
+    || { tail -3 $(4:.txt=.log); false; }
+
+hold-correlation:
+	@mkdir -p $(CLOSURE)
+	@status=0; \
+	$(foreach level,lane cluster,\
+	$(call endpoint_slack,$(level),$(CORR_$(level)),$(CORR_$(level))/6_final.spef,$(CLOSURE)/slack_$(level)_flow.txt) || status=1; \
+	$(call endpoint_slack,$(level),$(CORR_$(level)),$(CORR_SIGNOFF_$(level))/parasitics/FF.spef,$(CLOSURE)/slack_$(level)_signoff.txt) || status=1; \
+	echo "hold correlation: $(level)"; \
+	python3 scripts/hold_correlation.py --flow $(CLOSURE)/slack_$(level)_flow.txt \
+	    --signoff $(CLOSURE)/slack_$(level)_signoff.txt --flat $(CORR_FLAT)/func_ff.endpoints \
+	    --flat-prefix "$(CORR_PREFIX_$(level))" --window $(CORR_WINDOW) || status=1;) \
+	exit $$status
+
+# The comparison must fail on a reading with a line it cannot parse.
+hold-correlation-test:
+	! python3 scripts/hold_correlation.py --flow $(CLOSURE)/slack_lane_flow.txt \
+	    --signoff tests/cases/endpoint_slack_bad.txt > $(CLOSURE)/hold_correlation_test.txt
+	grep '^FAIL  tests/cases/endpoint_slack_bad.txt line 2 not read' $(CLOSURE)/hold_correlation_test.txt
+
 #---- Slack by stage ----
 # Worst slack of each pipeline stage and port group, setup at SS or hold at
 # FF (STAGE_CORNER), read from a whole sign-off run's netlist and

@@ -58,7 +58,7 @@ $(FAST)/%: export GRADE := fast
 
 #---- Synthesis ----
 # LVT cells only, at the grade's period
-FAST_SDC_lane    := constraints/lane_fast_func.sdc constraints/lane_func.sdc $(SHARED_SDC)
+FAST_SDC_lane    := constraints/lane_fast_func.sdc constraints/lane_fast_budget.sdc constraints/lane_func.sdc $(SHARED_SDC)
 FAST_SDC_cluster := constraints/cluster_fast_func.sdc constraints/cluster_func.sdc $(SHARED_SDC)
 
 FAST_SYNTH_cluster := $(LIB_SS) $(FAST_CLUSTER_MACROS) $(FAST)/lane/views/vse_lane_ss.lib

@@ -27,7 +27,7 @@ FLAT_SDC_shift ?= constraints/cluster_shift.sdc
 # pairs. One corner a session, so that no view mixes corners.
 flat_session = env FLAT_TOP=vse_cluster FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) \
     FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-    FLAT_SPEF=$(FLAT_SPEF) FLAT_BLOCK_SPEF="$(5)" FLAT_REPORT=$(4).rpt \
+    FLAT_SPEF=$(FLAT_SPEF) FLAT_BLOCK_SPEF="$(5)" FLAT_REPORT=$(4).rpt FLAT_ENDPOINTS=$(4).endpoints \
     sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(4).log 2>&1
 
 .PHONY: flat-timing flat-timing-test

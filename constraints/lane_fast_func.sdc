@@ -5,3 +5,5 @@
 
 set core_period 909
 source constraints/lane_func.sdc
+
+source constraints/lane_fast_budget.sdc

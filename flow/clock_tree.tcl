@@ -11,6 +11,16 @@ source flow/setup.tcl
 # of its own under the register trunk, balanced to the registers.
 build_clock_trees $tree_max_skew $tree_max_slew
 
+#---- Behind the tree ----
+# A grade may move the SRAMs' clock pins ahead of their drivers and order
+# the scan chains by clock leaf.
+if {[info exists memory_clock_lead]} {
+    source flow/clock_lead.tcl
+}
+if {[info exists scan_order_by_leaf]} {
+    source flow/scan_order.tcl
+}
+
 #---- Legalize ----
 detailed_placement
 check_placement -verbose

@@ -37,7 +37,13 @@ proc cluster_geometry {} {
     #---- Outline ----
     set box_width  [expr {2 * $lane_west_margin + 2 * $lane_pitch + $width}]
     set box_height [expr {0.54 * ceil(($north_y + $height + $lane_north_margin) / 0.54)}]
-    set notch_x [expr {$core_margin + 0.054 * floor(($box_width / 2 - $core_margin) / 0.054)}]
+    # The grade's notch lies at exactly half the box. The base's floor of an
+    # exact multiple came out one site lower, which its outline keeps.
+    set sites [expr {($box_width / 2 - $core_margin) / 0.054}]
+    if {[info exists ::notch_at_half]} {
+        set sites [expr {round($sites)}]
+    }
+    set notch_x [expr {$core_margin + 0.054 * floor($sites)}]
     set notch_y [expr {$core_margin + 0.27 * floor(($box_height / 2 - $core_margin) / 0.27)}]
     set lane0_east [expr {[lindex [dict get $lanes 0] 0] + $width}]
     if {$lane0_east > $notch_x - $core_margin} {

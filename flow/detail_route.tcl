@@ -20,7 +20,9 @@ reserve_room
 reserve_memory_hold
 reserve_port_paths
 with_setup_masters {
-    repair_routed $setup_margin_routed $hold_margin $extraction $routing
+    with_hold_masters {
+        repair_routed $setup_margin_routed $hold_margin $extraction $routing
+    }
 }
 
 write_db $::env(STAGE_OUT)

@@ -17,13 +17,27 @@ set setup_only_masters {*_ASAP7_75t_SL}
 # against the room that the base kept for them.
 unset -nocomplain room_registers
 
-#---- Memory inputs ----
-# The SRAMs' typical-only views ask 50 ps of hold at every corner, and the
-# closest hold margin of release 1.0 was such an input (+7.7 ps at sign-off).
-# Hold repair treats their clock pins with 20 ps of uncertainty in place of
-# 8, so each input keeps about 12 ps more than the other ends. Their setup
-# slack is several hundred ps, which pays for the buffers.
-set memory_hold_uncertainty 20
+#---- Clock tree ----
+# Each SRAM's clock pin is moved about 40 ps (FF) ahead of its drivers, which
+# meets the SRAM's 50 ps hold without padding, and the chains are ordered
+# again by clock leaf, so that most scan hops join flops of one leaf.
+set memory_clock_lead   40
+set memory_leaf_masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set scan_order_by_leaf 1
+
+#---- Hold repair ----
+# The guard band is the largest amount by which the flow's extraction read
+# hold above sign-off's at any end within 60 ps of its aim, with what the
+# flat check adds, rounded up. Only hold repair may use the library's hold
+# buffers.
+set hold_margin  [expr {$level eq "cluster" ? 8 : 6}]
+set hold_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+#---- Electrical repair ----
+# With fewer hold buffers behind the ports, a port can drive a long wire
+# alone: a ring input of the cluster reached a 0.30 ns slew at sign-off. The
+# globally routed wires get electrical repair too.
+set design_repair_on_routes 1
 
 #---- Fill ----
 # A gap beside an SLVT cell takes a filler of the same implant.
@@ -39,4 +53,9 @@ foreach master $filler_masters {
 # which hold repair may not spend either.
 if {$level eq "cluster"} {
     set port_setup_uncertainty 45
+}
+
+#---- Outline ----
+if {$level eq "cluster"} {
+    set notch_at_half 1
 }

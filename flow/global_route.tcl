@@ -24,10 +24,15 @@ read_constraints
 reserve_memory_hold
 reserve_port_paths
 global_route -start_incremental
+if {[info exists design_repair_on_routes]} {
+    repair_design
+}
 with_setup_masters {
     repair_timing -setup -setup_margin $setup_margin_route
 }
-repair_hold 0
+with_hold_masters {
+    repair_hold 0
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt

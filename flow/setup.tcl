@@ -49,6 +49,18 @@ proc with_setup_masters {body} {
     return $result
 }
 
+# Hold buffers that only hold repair may choose, where a grade names them
+proc with_hold_masters {body} {
+    global hold_masters
+    if {![info exists hold_masters]} {
+        return [uplevel 1 $body]
+    }
+    unset_dont_use $hold_masters
+    set result [uplevel 1 $body]
+    set_dont_use $hold_masters
+    return $result
+}
+
 #---- Design ----
 # The first stage reads the netlist, and later ones continue from a checkpoint.
 if {[string match *.odb $::env(STAGE_IN)]} {

@@ -22,7 +22,9 @@ with_setup_masters {
 }
 
 #---- Hold at FF ----
-repair_hold $hold_margin
+with_hold_masters {
+    repair_hold $hold_margin
+}
 
 #---- Legalize ----
 detailed_placement

@@ -4,6 +4,7 @@
 #==============================================================================
 
 set corner      $::env(FLAT_CORNER)
+set check_of_corner [expr {$corner eq "ff" ? "min" : "max"}]
 set mode        $::env(FLAT_MODE)
 set report_path $::env(FLAT_REPORT)
 set started     [clock seconds]
@@ -366,5 +367,19 @@ lap "paths reported"
 
 #---- Clocks ----
 source [file join [file dirname [info script]] clock_report.tcl]
+
+#---- Endpoint slacks ----
+# Hold slack of every endpoint, for the guard band's correlation
+if {[info exists ::env(FLAT_ENDPOINTS)] && $check_of_corner eq "min"} {
+    set out [open $::env(FLAT_ENDPOINTS) w]
+    foreach pin [concat [all_registers -data_pins] [all_outputs] \
+                        [get_pins -of_objects [get_cells -hierarchical * -filter "is_memory == 1"] -filter "direction == input"]] {
+        set slack [get_property $pin slack_min]
+        if {$slack < 1e6} {
+            puts $out [format "%s %.3f" [get_full_name $pin] $slack]
+        }
+    }
+    close $out
+}
 
 finish

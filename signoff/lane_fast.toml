@@ -4,7 +4,7 @@
 #==============================================================================
 
 include = ["signoff/lane_fast.limits.toml", "signoff/lane_fast_power.toml",
-           "signoff/lane_common.toml"]
+           "signoff/lane_fast_ports.toml", "signoff/lane_common.toml"]
 design  = "build/fast/src/designs/lane.json"
 
 [files]
