@@ -1130,7 +1130,7 @@ threshold voltage                      LVT only           LVT base, SLVT where s
 ECO room (section 15.1)                kept               not kept, both changes are in
 hold at SRAM inputs                    as other ends      SRAM clock pins ahead of their
                                                           drivers (section 18.8.3)
-hold guard band of the flow            9 and 15 ps        6 and 8 ps (section 18.8.1)
+hold guard band of the flow            9 and 15 ps        6 and 10 ps (section 18.8.1)
 minimum delays of the lane's ports     0 ps               budgets of section 18.8.4
 scan inputs of the cluster in          timed at the       setup false, hold timed
 ``func``                               core clock         (section 18.7)
@@ -1332,37 +1332,40 @@ pass through an SRAM rest on its typical-only view and are estimates.
 ~~~~~~~~~~~~~~~~~
 
 Hold repair aims at the uncertainty plus a guard band that covers the
-difference between the flow's extraction and sign-off's. Run 13 read the
-hold slack of every endpoint of run 11's final layouts at FF twice with the
-same timer and constraints, once with the flow's parasitics and once with
-sign-off's, and took the difference, flow less sign-off. The result is
-given in the following table.
+difference between the flow's extraction and sign-off's. ``make
+hold-correlation`` reads the hold slack of every endpoint of the final
+layouts at FF twice with the same timer and constraints, once with the
+flow's parasitics and once with sign-off's, and takes the difference, flow
+less sign-off. It compares the flow's reading with the flat check's in the
+same way. Run 13 read run 11's layouts and then the first recovered layouts,
+with the results given in the following table.
 
-=========================================  ==========  ==========
-Flow less sign-off, hold at FF (ps)        Lane        Cluster
-=========================================  ==========  ==========
-endpoints with flow slack under 60 ps      11,009      12,690
-median                                     +0.5        +0.6
-99.9th percentile                          +3.4        +4.9
-largest                                    +5.03       +5.95
-flat check less the level alone, largest   +0.01       +1.76
-guard band                                 6           8
-=========================================  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========
+Flow less sign-off, hold at FF (ps)        Lane,       Cluster,    Lane,       Cluster,
+                                           run 11      run 11      recovered   recovered
+=========================================  ==========  ==========  ==========  ==========
+endpoints with flow slack under 60 ps      11,009      12,690      10,929      12,726
+median                                     +0.54       +0.56       +0.56       +0.60
+99.9th percentile                          +3.35       +4.88       +3.83       +5.77
+largest                                    +5.03       +5.95       +4.60       +7.70
+flat check less the level alone, largest   +0.01       +1.76       +0.01       +1.34
+sum, rounded up                            6           8           5           10
+=========================================  ==========  ==========  ==========  ==========
 
 The guard band must cover the largest optimism of the flow at any endpoint
 that repair leaves near its aim, not a share of them, because one endpoint
-below zero fails sign-off. The flat check reads a lane endpoint within
-0.01 ps of the lane alone and a top pin within 1.76 ps of the cluster read
-with the lanes' views, so that amount is added. Port endpoints are left out
-of that comparison, because the flat check counts their budgets from the
-mean of every register and reports them apart. The guard band is the sum
-rounded up to a whole ps: 6 ps in the lane (from 9) and 8 ps at the
-cluster (from 15). ``make hold-correlation`` gives these figures. Endpoints with more than 60 ps of flow slack, four times
-the cluster's old guard band, are left out because repair never ends them
-near its aim. Their wires are long and their error is larger (up to
-+17.8 ps at the cluster). The lane pins whose budgets rise below come
-down from above 60 ps, and their arrivals are checked apart in 18.8.4.
-Each new layout is read again the same way before sign-off.
+below zero fails sign-off. The flat check's reading of the same endpoint is
+compared too, and the larger gap is added. Paths from or to a cluster port
+are left out of that comparison, because the flat check counts their
+budgets from the mean of every register and reports them apart. Endpoints
+with more than 60 ps of flow slack, four times the cluster's old guard band,
+are left out because repair never ends them near its aim; their wires are
+long and their error larger (up to +17.8 ps at the cluster). The guard band
+is the larger sum of the two readings: 6 ps in the lane (from 9) and 10 ps
+at the cluster (from 15). The recovered cluster's largest difference lies at
+a lane pin (``u_lane2/fill_valid``, flow slack 57.4 ps), where the lane
+budgets of section 18.8.4 now bring the top's arrivals down from above
+60 ps.
 
 18.8.2 Scan hops
 ~~~~~~~~~~~~~~~~
@@ -1419,8 +1422,9 @@ t_d the shortest logic behind it (at least one inverter, about 6 ps, because
 every SDFH flop gives QN only and synthesis keeps register polarity), s the
 drivers' spread below their mean (4 ps in run 11's lane) and o the OCV of
 the two branches below the point where they part (5% early and late on
-about 60 ps each). Typical drivers keep 10 to 20 ps more, so the aim is
-L = 40 ps at FF. Repair pads the inputs of an SRAM whose lead falls short.
+about 60 ps each), with the lane's guard band; the cluster's asks 4 ps more.
+Typical drivers keep 10 to 20 ps more, so the aim is L = 40 ps at FF.
+Repair pads the inputs of an SRAM whose lead falls short.
 
 After the tree is built, each SRAM keeps the leaf buffer that the tree gave
 it, and the leaf's input is moved up to an ancestor net of the tree, with
@@ -1465,10 +1469,10 @@ copies less a margin of 10 ps, rounded down to a whole ps. An input's
 minimum input delay is its earliest arrival less the margin, and an output's
 minimum output delay is minus its latest need less the margin.
 
-The margin holds the guard band (6 ps), for the difference between the
-flow's extraction and sign-off's at the top, and 4 ps for the cluster's
-rebuild. Read with sign-off's extraction, run 11's extremes differ from the
-flow's by at most 3.4 ps (``qload_newset``), inside the guard band's share.
+The margin holds 6 ps for the difference between the flow's extraction and
+sign-off's at the top, and 4 ps for the cluster's rebuild. Read with
+sign-off's extraction, run 11's extremes differ from the flow's by at most
+3.4 ps (``qload_newset``), inside that share.
 Where the rebuilt cluster gives less, its own hold repair fixes the path
 against the requirement that the lane's timing view carries at the pin. The
 flat hold check at FF with every lane copy's parasitics is the proof of the
@@ -1521,7 +1525,7 @@ minimum of 0 ps binds every other port.
 
 The cluster's ports keep 0 ns of minimum external delay, as its limits
 state, counted from the mean clock arrival of its registers. Their buffers
-fall only by the smaller guard band (15 to 8 ps) and by the hold buffers'
+fall only by the smaller guard band (15 to 10 ps) and by the hold buffers'
 larger delays. What remains is the hold requirement of the registers
 behind the inputs, about 10 to 20 ps of delay on each input path with no
 logic of its own.

@@ -28,9 +28,9 @@ set scan_order_by_leaf 1
 #---- Hold repair ----
 # The guard band is the largest amount by which the flow's extraction read
 # hold above sign-off's at any end within 60 ps of its aim, with what the
-# flat check adds, rounded up. Only hold repair may use the library's hold
-# buffers.
-set hold_margin  [expr {$level eq "cluster" ? 8 : 6}]
+# flat check takes off, rounded up, over release 1.1's layouts and the
+# recovered ones. Only hold repair may use the library's hold buffers.
+set hold_margin  [expr {$level eq "cluster" ? 10 : 6}]
 set hold_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 #---- Electrical repair ----

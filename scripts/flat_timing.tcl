@@ -4,7 +4,6 @@
 #==============================================================================
 
 set corner      $::env(FLAT_CORNER)
-set check_of_corner [expr {$corner eq "ff" ? "min" : "max"}]
 set mode        $::env(FLAT_MODE)
 set report_path $::env(FLAT_REPORT)
 set started     [clock seconds]
@@ -251,6 +250,7 @@ proc endpoint_paths {check} {
 sta::set_report_path_format full_clock_expanded
 set summary {}
 set worst_path {}
+set endpoint_lines {}
 foreach check {max min} {
     set seen {}
     foreach place {inside crossing top ports} {
@@ -263,6 +263,9 @@ foreach check {max min} {
         dict set counted $endpoint 1
         set place [place_of $path_end]
         set slack [get_property $path_end slack]
+        if {$check eq "min"} {
+            lappend endpoint_lines [format "%s %.3f %s" $endpoint $slack $place]
+        }
         dict with seen $place {
             incr endpoints
             if {$worst eq "" || $slack < $worst} {
@@ -287,6 +290,13 @@ foreach check {max min} {
 }
 
 lap "paths found"
+
+# Hold slack and place of every endpoint, for the guard band's correlation
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+    set out [open $::env(FLAT_ENDPOINTS) w]
+    puts $out [join $endpoint_lines \n]
+    close $out
+}
 
 #---- Slack table ----
 note ""
@@ -367,19 +377,5 @@ lap "paths reported"
 
 #---- Clocks ----
 source [file join [file dirname [info script]] clock_report.tcl]
-
-#---- Endpoint slacks ----
-# Hold slack of every endpoint, for the guard band's correlation
-if {[info exists ::env(FLAT_ENDPOINTS)] && $check_of_corner eq "min"} {
-    set out [open $::env(FLAT_ENDPOINTS) w]
-    foreach pin [concat [all_registers -data_pins] [all_outputs] \
-                        [get_pins -of_objects [get_cells -hierarchical * -filter "is_memory == 1"] -filter "direction == input"]] {
-        set slack [get_property $pin slack_min]
-        if {$slack < 1e6} {
-            puts $out [format "%s %.3f" [get_full_name $pin] $slack]
-        }
-    }
-    close $out
-}
 
 finish

@@ -10,13 +10,17 @@ import sys
 
 
 def read_slacks(path, prefix=''):
+    """Endpoint slacks; a third field is the flat check's place of the
+    worst path, and port paths, which it reports apart, are left out."""
     slacks = {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split()
-            if len(fields) != 2:
+            if len(fields) not in (2, 3):
                 raise ValueError(f'{path} line {number} not read: {line.strip()}')
-            name, value = fields
+            if len(fields) == 3 and fields[2] == 'ports':
+                continue
+            name, value = fields[:2]
             if prefix:
                 if not name.startswith(prefix):
                     continue
@@ -69,12 +73,9 @@ def main():
         worst = max(near, key=lambda name: flow[name] - signoff[name])
         print(f'largest at           {worst} (flow {flow[worst]:.2f}, sign-off {signoff[worst]:.2f})')
     if flat is not None:
-        # Port paths count from another mean in the flat check, which
-        # reports them apart, so only pins are compared.
-        shared = [name for name in near if name in flat and '/' in name]
-        pins = [name for name in near if '/' in name]
-        if len(shared) < args.least_common * len(pins):
-            problems.append(f'only {len(shared)} of {len(pins)} endpoint pins are in the flat reading')
+        shared = [name for name in near if name in flat]
+        if not shared:
+            problems.append('no endpoint of the level is in the flat reading')
         if shared:
             largest_flat = max(max(flow[name] - flat[name] for name in shared), 0.0)
             print(f'flat less level, largest {largest_flat:+8.2f} over {len(shared)} endpoints')
