@@ -48,14 +48,45 @@ proc scan_driver {net} {
 }
 
 # The chain's end is the pin that takes the last flop's QN toward the scan
-# output port, a buffer's input or the port itself.
+# output port: the port itself, or the input of the buffer or inverter
+# nearest the flop that serves the port alone. A cell on the way whose
+# output also feeds logic stays where it is, so the rewiring never touches
+# a functional net.
 proc scan_end {block port} {
     set bterm [$block findBTerm $port]
-    lassign [scan_trace [$bterm getNet]] pin flop
-    if {$flop eq "NULL"} {
-        error "scan order: $port is not driven by a flop"
+    set end $bterm
+    set net [$bterm getNet]
+    set alone 1
+    while {1} {
+        set driver NULL
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 1} {
+            set alone 0
+        }
+        if {$driver eq "NULL"} {
+            error "scan order: $port is not driven by a flop"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list $end $inst]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            error "scan order: $port is driven by $master"
+        }
+        set input [$inst findITerm A]
+        if {$alone} {
+            set end $input
+        }
+        set net [$input getNet]
     }
-    list [expr {$pin eq "" ? $bterm : $pin}] $flop
 }
 
 set chains {}
