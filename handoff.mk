@@ -81,7 +81,7 @@ $(eval $(call handoff_level,eco,cluster,vse_cluster,build/eco2/cluster,cluster))
 
 # The 1.1 GHz grade, whose views hold its SLVT cells too
 $(eval $(call cluster_views,$(FAST)/cluster,$(FAST)/lane/views,fast/cluster,FAST_CLUSTER_LIBERTY))
-$(eval $(call handoff_level,fast,lane,vse_lane,$(FAST)/lane,lane_fast,lane_func.sdc lane_shift.sdc))
+$(eval $(call handoff_level,fast,lane,vse_lane,$(FAST)/lane,lane_fast,lane_func.sdc lane_shift.sdc lane_fast_budget.sdc))
 $(eval $(call handoff_level,fast,cluster,vse_cluster,$(FAST)/cluster,cluster_fast,cluster_func.sdc cluster_shift.sdc))
 
 $(HANDOFF_FILES):
