@@ -622,11 +622,12 @@ are listed in the following table.
        floor of an exact multiple came out one lower in floating point. The
        same holds for release 1.0 (182.466 for 182.52).
      - low
-     - Not changed, so that the 1.0 outline and its locked goals stay as
-       released and both grades draw the L by the same rule. The cut is
-       0.03% wider than a quarter of the box.
-     - floorplan check of both grades
-     - open, listed
+     - Not changed in release 1.1, so that the 1.0 outline and its locked
+       goals stay as released. Release 1.2 draws the grade's notch at
+       exactly half the box (x = 182.682 um, section 18.8.5); the 1.0
+       outline stays.
+     - floorplan check of the grade (run 13)
+     - fixed in the grade
    * - GF-5
      - Labels contradicted the figures: the count and weight row said met at
        -21.2 ps, the threshold path's 146 ps left out the top-k cycle at
@@ -637,3 +638,119 @@ are listed in the following table.
      - section 18.2
      - fixed
 
+6 Review of the hold recovery
+=============================
+
+The plan of release 1.2 (specification, section 18.8) was reviewed by a
+reviewer with no part in it, who read only the requirements, the
+specification and the kit's Liberty tables, and worked four cases through
+it: a scan hop between two leaves, an SRAM write at FF with its early
+clock, a lane input driven by the top's fastest register, and a cluster
+port input at 0 ns outside. It reported eleven faults (HR-1 to HR-11),
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - HR-1
+     - The guard band's sample (flow slack under 60 ps) left out the lane
+       pins, whose arrivals the new budgets bring near the aim, and whose
+       long wires may carry a larger extraction error.
+     - high
+     - The lane pins' arrivals were read with sign-off's extraction as
+       well: run 11's extremes differ from the flow's by at most 3.4 ps,
+       inside the margin's 6 ps share. The guard band was read again on
+       the recovered layouts, where the lane pins do lie under 60 ps; the
+       cluster's largest difference (+7.70 ps) is at a lane pin and sets
+       its 10 ps.
+     - ``make lane-pin-budget``, ``make hold-correlation`` (run 13)
+     - fixed
+   * - HR-2
+     - The cluster's guard band of 6 ps had no room for the flat check's
+       difference (6.0 + 0.51 > 6).
+     - medium
+     - The flat check's difference is added to the extraction's, and the
+       guard band is the larger sum over run 11's layouts and the recovered
+       ones: 6 ps lane, 10 ps cluster.
+     - ``make hold-correlation`` (run 13)
+     - fixed
+   * - HR-3
+     - Lane pins driven by another lane (ring pins, ``scan_in[9]``) had
+       budgets at the two ends that contradict each other, and the plan
+       said every input was driven by a top register.
+     - medium
+     - The ring pins and ``scan_in[9]``/``scan_out[9]`` keep 0 ps at both
+       ends. The text names ``scan_in[8:0]``, driven by the cluster's scan
+       ports.
+     - flat check at FF (run 13)
+     - fixed
+   * - HR-4
+     - A reordered chain ended wherever the walk ended, and could lengthen
+       the path to the cluster's scan outputs, whose setup is short in
+       ``func``.
+     - medium
+     - The group nearest the chain's end is walked last, backwards from
+       the end. The cluster's scan outputs meet setup at sign-off.
+     - sign-off of the cluster (run 13)
+     - fixed
+   * - HR-5
+     - The 36 ps clock to QN is not in the library: SDFHx1 gives 25.5 to
+       33.2 ps at FF with the early derate, so the one-leaf hop and the
+       SRAM lead rest on too large a figure.
+     - medium
+     - Library figures used: a one-leaf hop keeps -3.2 ps at the tables'
+       worst corner and +4 to +8 ps as usually loaded; the lead's bound is
+       42.5 ps and the aim 40 ps.
+     - hold causes (run 13)
+     - fixed
+   * - HR-6
+     - The count of hops between leaves assumed every leaf on one chain.
+     - low
+     - The tree stage counts them: 648 of 5,689 in the lane, 556 of 6,443
+       at the cluster.
+     - tree stage's report (run 13)
+     - fixed
+   * - HR-7
+     - The SS-to-FF ratio of 1.7 is not supported; the kit's buffers give
+       1.6 to 2.0.
+     - low
+     - The setup cost at the SRAM inputs is stated at 2.0 (80 ps at SS).
+       The cluster's query buffer inputs meet setup at sign-off.
+     - sign-off of the cluster (run 13)
+     - fixed
+   * - HR-8
+     - The hold buffers' setup cost was understated (27 to 62 ps); the
+       library gives 18 to 95 ps at SS.
+     - low
+     - Figures corrected.
+     - section 18.8.2
+     - fixed
+   * - HR-9
+     - Sections 18.1, 18.6 and 18.7 still stated the 20 ps SRAM
+       uncertainty and the unchanged stitching and tree.
+     - medium
+     - Table row and sentences brought up to date.
+     - sections 18.1, 18.6, 18.7
+     - fixed
+   * - HR-10
+     - The notch move changes the polygon stated in section 18.4
+       (115,851.0 to 115,862.4 um^2).
+     - low
+     - Section 18.4 names both notches; the die and the box are the goals.
+     - floorplan check and goals (run 13)
+     - fixed
+   * - HR-11
+     - Arithmetic and wording: the one-leaf margin left out the skew, the
+       60 ps window is four times the cluster's old guard band only, the
+       lane's rounding, and read figures without their new values.
+     - low
+     - Corrected in section 18.8.
+     - section 18.8
+     - fixed

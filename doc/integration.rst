@@ -184,9 +184,11 @@ The 1.1 GHz grade is the eco revision's function, with its margin and flag
 registers, implemented from synthesis with ``clk`` at 0.909 ns (Sabik-VSE
 cluster specification, section 18). Its hand-off views are built by ``make
 handoff`` into ``build/handoff/fast/LEVEL``, with the same files as the
-release's and, beside the mode constraints, the 1.0 files that they read.
-It is signed off at both levels (run 11), but it is not yet part of a
-release.
+release's and, beside the mode constraints, the files that they read. The
+grade was released in release 1.1 (run 12, commit 896b48f), and its layout
+stays buildable from that commit. The recovered layout of section 18.8,
+with far fewer hold buffers, is signed off at both levels (run 13) and is
+to be released as release 1.2; the figures below are run 13's.
 
 The grade keeps the 1.0 floorplan's structure and pin order, and its outline
 follows from its own netlist, so it is a little larger, as the following
@@ -198,8 +200,10 @@ Figure                             Release 1.0             1.1 GHz grade
 =================================  ======================  ======================
 lane die                           113.184 x 179.820 um    113.508 x 180.360 um
 cluster bounding box               365.04 x 422.28 um      365.364 x 422.820 um
-notch from                         x = 182.466 um,         x = 182.628 um,
-                                   y = 211.14 um           y = 211.41 um
+notch from                         x = 182.466 um,         x = 182.682 um
+                                   y = 211.14 um           (182.628 um in
+                                                           release 1.1),
+                                                           y = 211.41 um
 channels between lanes             6.696 um                6.372 um
 =================================  ======================  ======================
 
@@ -207,23 +211,34 @@ Timing at the ports is as at 1.0 GHz, with the same external delays in ns
 (0.35 ns fill, 0.55 ns query, 0.50 ns result, 2.0 ns ring), so the block
 uses 91 ps less of each core port's period inside. The insertion delay of
 ``clk`` inside the block, which the chip's tree must allow for as in section
-5, is given in the following table (run 11, sign-off's mean arrival at the
-registers of the port paths).
+5, is given in the following table (run 13, sign-off's mean arrival at the
+registers of the port paths; release 1.1 in brackets).
 
-============  =========  =========  =========
-Clock         SS (ps)    TT (ps)    FF (ps)
-============  =========  =========  =========
-``clk``       458        343        277
-``ring_clk``  349        256        204
-============  =========  =========  =========
+============  ==============  ==============  ==============
+Clock         SS (ps)         TT (ps)         FF (ps)
+============  ==============  ==============  ==============
+``clk``       496 (458)       377 (343)       310 (277)
+``ring_clk``  391 (349)       292 (256)       237 (204)
+============  ==============  ==============  ==============
 
-The registers of the port paths see their clock within 7.2 ps of that
-mean at SS.
+The registers of the port paths see their clock within 10.4 ps of that mean
+at SS (release 1.1: 7.2 ps).
 
-Power at 1.1 GHz with every SRAM at 5.5 mW (estimate) is 198.9 mW
-for the cluster with its lanes, and the static drop is 1.26% (VDD) and 1.64% (VSS) at the
-cluster and 0.46% in a lane (run 11), inside the shares of 2.0% and 1.0%.
-The grade uses SLVT cells where setup repair needed them: 0.6% of the lane's
-cells and 3.8% of the cluster's own, against at most 25%. Sign-off's leakage
-at its power corner rose from 0.305 to 0.321 mW at the cluster and stayed
-0.550 mW in a lane.
+Inside the grade each SRAM's clock pin is scheduled ahead of the registers
+that drive it, by 20 to 44 ps at FF, which the hold of its typical-only view
+asks for. A lane's pins carry minimum delays, the hold budget between lane
+and cluster: each input expects its earliest data 4 to 68 ps after the
+lane's reference register's clock edge, and the score and core scan
+outputs are held 17 ps past it (section 18.8.4 of the specification). The
+lane's timing views carry the resulting hold requirement at each pin, so a
+parent other than this cluster must meet it. The ring pins keep 0 ps.
+
+Power at 1.1 GHz with every SRAM at 5.5 mW (estimate) is 198.35 mW for the
+cluster with its lanes (release 1.1: 198.9 mW) and 42.63 mW in a lane
+(42.76 mW). The leakage at sign-off's power corner is 0.322 mW at the
+cluster's own cells and 0.547 mW in a lane, and the cell area 4,799.4 um^2
+and 3,808.8 um^2 (release 1.1: 4,988.8 and 4,067.2 um^2). The static drop
+is 1.26% (VDD) and 1.64% (VSS) at the cluster and 0.50% in a lane, inside the
+shares of 2.0% and 1.0%. The grade uses SLVT cells where setup repair needed
+them: 0.8% of the lane's cells and 8.5% of the cluster's own, against at most
+25%.

@@ -1559,5 +1559,7 @@ Hold buffers at most 7% of the lane's placed cells, and at most 10,000 over
 the four lanes and the top, half of release 1.1's 20,079, counted by
 ``make hold-causes`` on each level's final DEF. The expected result, before
 the first layout of release 1.2, was about 900 in the lane and 2,300 at the
-cluster, some 5,900 in the chip. Every other bar of the grade stays as
-release 1.1 met it, with the changes of this section.
+cluster, some 5,900 in the chip. Run 13 reached 340 in the lane (1.6% of
+21,017 placed cells) and 1,330 at the cluster, 2,690 in the chip, with both
+levels signed off. Every other bar of the grade stays as release 1.1 met it,
+with the changes of this section.

@@ -46,6 +46,11 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 12   fast lane, release PASS        +89.5      0           +7.7      0          0         24260  20472 die
 12   fast cluster, release PASS     +44.1      0           +12.7     0          0         33975  154483 box
 12   fast both levels flat          +38.7      0           +9.1      n/a        n/a       n/a    n/a
+13   fast lane, first recovered     +94.6      0           +3.7      n/a        n/a       21019  20472 die
+13   fast cluster, first recovered  +28.5      0           +5.2      n/a        n/a       29344  154483 box
+13   fast lane, hold recovery PASS  +94.6      0           +3.7      0          0         21017  20472 die
+13   fast cluster, recovery PASS    +38.7      0           +6.0      0          0         29647  154483 box
+13   fast both levels flat          +61.5      0           +6.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -67,3 +72,5 @@ Records:
   (11_fast_grade.rst)
 - Run 12, release run of both 1.0 revisions and the grade from a clean
   clone, release 1.1 (12_release.rst)
+- Run 13, hold recovery of the 1.1 GHz grade, both levels signed off
+  (13_hold_recovery.rst)

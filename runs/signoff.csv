@@ -56,19 +56,19 @@ cluster_fast,bench_lines_per_cycle_interleaved,0.985
 cluster_fast,bench_lines_per_cycle_lane_order,0.985
 cluster_fast,bench_window_end_ns,12351.9
 cluster_fast,bench_window_start_ns,1074.3
-cluster_fast,cell_area_um2,4988.75
+cluster_fast,cell_area_um2,4799.42
 cluster_fast,core_area_um2,84630.2
 cluster_fast,die_area_um2,154483
 cluster_fast,excepted_endpoints,311
 cluster_fast,exceptions,11
-cluster_fast,hold_slack_ns,0.012741
+cluster_fast,hold_slack_ns,0.006016
 cluster_fast,max_delays_ns,0.909
 cluster_fast,period_ns,0.909
-cluster_fast,power_mw,198.86
-cluster_fast,setup_slack_ns,0.044068
-cluster_fast,synth_cells,22066
+cluster_fast,power_mw,198.352
+cluster_fast,setup_slack_ns,0.038687
+cluster_fast,synth_cells,21987
 cluster_fast,timed_endpoints,31625
-cluster_fast,wire_length_um,501656
+cluster_fast,wire_length_um,493262
 lane,bench_cycles,14014
 lane,bench_drop_fill_lines_per_cycle,3.923
 lane,bench_drop_lines_per_cycle,7.38
@@ -126,16 +126,16 @@ lane_fast,bench_lines_per_cycle_interleaved,0.985
 lane_fast,bench_lines_per_cycle_lane_order,0.985
 lane_fast,bench_window_end_ns,12351.9
 lane_fast,bench_window_start_ns,1074.3
-lane_fast,cell_area_um2,4067.21
+lane_fast,cell_area_um2,3808.81
 lane_fast,core_area_um2,19842.2
 lane_fast,die_area_um2,20472.3
 lane_fast,excepted_endpoints,340
 lane_fast,exceptions,10
-lane_fast,hold_slack_ns,0.00767
+lane_fast,hold_slack_ns,0.003667
 lane_fast,max_delays_ns,0.909
 lane_fast,period_ns,0.909
-lane_fast,power_mw,42.7567
-lane_fast,setup_slack_ns,0.089458
+lane_fast,power_mw,42.6304
+lane_fast,setup_slack_ns,0.094646
 lane_fast,synth_cells,17288
 lane_fast,timed_endpoints,24084
-lane_fast,wire_length_um,230247
+lane_fast,wire_length_um,239940
