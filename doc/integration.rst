@@ -187,8 +187,9 @@ handoff`` into ``build/handoff/fast/LEVEL``, with the same files as the
 release's and, beside the mode constraints, the files that they read. The
 grade was released in release 1.1 (run 12, commit 896b48f), and its layout
 stays buildable from that commit. The recovered layout of section 18.8,
-with far fewer hold buffers, is signed off at both levels (run 13) and is
-to be released as release 1.2; the figures below are run 13's.
+with far fewer hold buffers, is signed off at both levels (run 13) and was
+released in release 1.2 (run 14, commit 3b6cd17, whose release run repeated
+run 13's figures); the figures below are run 13's.
 
 The grade keeps the 1.0 floorplan's structure and pin order, and its outline
 follows from its own netlist, so it is a little larger, as the following

@@ -51,6 +51,13 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 13   fast lane, hold recovery PASS  +94.6      0           +3.7      0          0         21017  20472 die
 13   fast cluster, recovery PASS    +38.7      0           +6.0      0          0         29647  154483 box
 13   fast both levels flat          +61.5      0           +6.1      n/a        n/a       n/a    n/a
+14   lane, release PASS             +64.8      0           +7.7      0          0         25180  20353 die
+14   cluster, release PASS          +29.1      0           +10.4     0          0         33625  154149 box
+14   eco lane, release PASS         +59.8      0           +7.5      0          0         25393  20353 die
+14   eco cluster, release PASS      +29.2      0           +10.4     0          0         33625  154149 box
+14   fast lane, release PASS        +94.6      0           +3.7      0          0         21017  20472 die
+14   fast cluster, release PASS     +38.7      0           +6.0      0          0         29647  154483 box
+14   fast both levels flat          +61.5      0           +6.1      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -74,3 +81,5 @@ Records:
   clone, release 1.1 (12_release.rst)
 - Run 13, hold recovery of the 1.1 GHz grade, both levels signed off
   (13_hold_recovery.rst)
+- Run 14, release run of both 1.0 revisions and the recovered grade from a
+  clean clone, release 1.2 (14_release.rst)
