@@ -244,7 +244,7 @@ The cluster's register map is given in the following table.
 =======  ==========  ====  =======  ================================================
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
-0x00     ID          RO    0x5A01   block identifier
+0x00     ID          RO    0x5A01   block identifier; 0x5A02 in the grade's ECO 3 revision
 0x01     STATUS      RO    0x0000   [1:0] phase (0 load, 1 scan, 2 scan after the end-of-scan mark, 3 output), [6:2] queries loaded, [7] end-of-scan seen
 0x02     SETS        RO    0x0000   block sets started in this search
 0x03     SCRATCH     RW    0x0000   no function
@@ -265,13 +265,13 @@ specification, sections 15.2 and 15.3).
 =======  ==========  ====  =======  ================================================
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
-0x00     ID          RO    0x5A10   lane identifier
+0x00     ID          RO    0x5A10   lane identifier; 0x5A11 in the grade's ECO 3 revision
 0x01     STATUS      RO    0x0000   [7:0] passes finished in this search
 0x02     FINISHED    RO    0x0000   lines that reached plane 0 and passed, bits [15:0]
 0x03     DROPPED     RO    0x0000   lines dropped, bits [15:0]
 0x04     SCRATCH     RW    0x0000   no function
 0x05     SCRATCH2    RW    0x0000   no function
-0x06     MARGIN      RW    0x0000   eco revision: [7:0] drop-test margin M for planes 5 to 0, [15:8] read 0; base: reads 0
+0x06     MARGIN      RW    0x0000   eco revision: [7:0] drop-test margin M for planes 5 to 0, [15:8] read 0; ECO 3 revision: [8] DROP_OFF, [15:9] read 0; base: reads 0
 0x07     FLAG        RC    0x0000   eco revision: [0] a block ended with every line dropped after its sign plane, [15:1] read 0; base: reads 0
 =======  ==========  ====  =======  ================================================
 
@@ -279,6 +279,15 @@ Type RC means that any write clears the register, whatever the data, and the
 write reply carries the value written. A write to MARGIN applies from the
 planes whose weight stage follows the write, so it should be made between
 searches. Both registers take the core reset like the others.
+
+The grade's ECO 3 revision adds DROP_OFF, bit 8 of MARGIN, written and read
+with the margin. While it is 1 the lane drops no line: every line is scored
+to plane 0, DROPPED stays, FINISHED counts every line and FLAG is not set. A
+write applies from the drop tests whose register stage follows it, so it
+should be made between searches, like the margin (Sabik-VSE cluster
+specification, section 18.9.5). With DROP_OFF set in every lane before the
+first pass of a search, the lists are exact whatever MARGIN holds. The
+revision's identifiers read 0x5A11 in every lane and 0x5A02 at the cluster.
 
 The counters wrap. They keep their values after a search and are cleared when
 the first pass of the next search is committed to the lane.

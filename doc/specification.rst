@@ -1563,3 +1563,242 @@ cluster, some 5,900 in the chip. Run 13 reached 340 in the lane (1.6% of
 21,017 placed cells) and 1,330 at the cluster, 2,690 in the chip, with both
 levels signed off. Every other bar of the grade stays as release 1.1 met it,
 with the changes of this section.
+
+18.9 Spare cells and ECO 3 (release 1.3)
+----------------------------------------
+
+Release 1.3 carries spare cells in both levels of the grade, so that a fault
+found after tapeout can be fixed in the metal layers alone, and proves them
+with a metal-only change, ECO 3. It also fixes three findings of the review
+of release 1.2 (``doc/design_review.rst``, RR-11 to RR-13). The grade keeps
+its configuration names, function, netlist from synthesis, clock, outline,
+budgets of section 18.2, Vt plan and the hold recovery of section 18.8.
+
+18.9.1 Lane clock balance at the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's tree builder takes each lane's insertion delay from the lane's
+timing view. Its clock tree paths run from the earliest sink to the latest,
+and with the SRAM clock pins ahead (section 18.8.3) the earliest sink is an
+SRAM tap: the FF view of release 1.2 gives 80.3 to 134.7 ps, while the
+lane's registers average 123.9 ps. The builder set the lanes' clock pins so
+that their latest sinks met the cluster's registers, and the lanes'
+registers came about 16 ps ahead of the cluster's own at FF (run 13). Every
+path from a lane output into the top then needed 16 ps more hold, and the
+top paid 311 lane-pin hold buffers for it.
+
+The cluster's tree therefore balances each lane on its registers. The
+routed lane gives the mean clock latency of its registers at SS and FF
+(``reports/register_latency.txt``, with the lane's own extraction). Once the
+tree stands, each lane's error is its clock pin's arrival plus that mean,
+less the mean of the cluster's own registers, at each corner. A lane that
+comes early gets one or two buffers between its leaf and its clock pin,
+placed at the pin, and the choice with the smallest error at the worse
+corner wins (``reports/lane_clock_balance.txt``). Buffers scale between the
+corners as the lane's own tree does, so one choice serves both. The target
+is the lanes' register mean within 5 ps of the cluster's own at FF and at
+SS, read by the flat check.
+
+18.9.2 Port paths in the flat check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's port budgets count from the register nearest the mean clock
+arrival of the cluster's own registers, which is what sign-off sees with the
+lanes as hardened blocks and what ``doc/integration.rst`` gives chip
+integration. The flat check read the same constraints with the lanes flat,
+so its reference also averaged every lane register, and it reported the
+port paths without judging them. It now takes the reference from the
+cluster's own registers at the same corner and judges the port paths with
+the rest: setup at SS, hold at SS and FF, in both modes.
+
+18.9.3 Spare cells
+~~~~~~~~~~~~~~~~~~
+
+Every spare group holds the cells given in the following table, all LVT.
+The mix follows the gates that the lane's two ECOs took (ECO 1: 183 cells,
+ECO 2: 46, section 15.4) and those that ECO 3 takes (section 18.9.5).
+
+=============  ======  =====  ===================================================
+Kind           Cell    Count  Reason
+=============  ======  =====  ===================================================
+inverter       INVx1   3      the most used cell of both ECOs (43 and 12), and
+                              with NAND2 or NOR2 every AND and OR
+NAND2, NOR2    x1      2 + 2  two-input logic of any kind; ECO 1 used 15 NOR2
+                              and 18 OR2, ECO 3 gates each bank's drop
+AOI22, OAI22   x1      1 + 1  the and-or merges of read multiplexers and
+                              enables (ECO 1 and 2: 42 AO21, AO32, AO221,
+                              AO332 and OA cells), a register's reset and
+                              write-enable multiplexer
+XOR2, XNOR2    x1      1 + 1  sums and compares (ECO 1's subtractor: 14 FAx1 and
+                              14 XOR and XNOR cells)
+buffer         BUFx4f  1      a repeater for a wire across a bank strip (ECO 1's
+                              margin wires reach about 170 um)
+scan flop      SDFHx1  1      a register bit (ECO 1: 8, ECO 2: 10, ECO 3: 1 per
+                              lane)
+tie cells      TIEHI,  1 + 1  the group's own inputs; a used gate takes its
+               TIELO          constants from them
+=============  ======  =====  ===================================================
+
+A group therefore has 15 cells (12 gates, one flop, two ties) in one row,
+6.26 um wide and 1.69 um^2. The kit has no scan flop with a reset, so a used
+spare flop takes its synchronous reset from the group's gates, as synthesis
+builds every other register of the design.
+
+Groups are placed in two ways. A grid of groups is fixed before global
+placement: one group at each point of a grid whose pitch is 24.0 x 22.3 um
+in the lane and 26.0 x 26.0 um at the cluster, taking the nearest free row
+span within a third of the pitch. A span must be clear of macros, halos,
+placement blockages, taps and other groups by 0.54 um, so no group stands
+in an SRAM halo or in a channel between lanes, and points that have no
+such span nearby are skipped. No clock trunk is drawn before the tree, and
+the tree builder routes around the fixed cells. Every standard cell then
+lies within about 25 um of a group: half the diagonal of the grid cell is
+16.3 um in the lane and 18.4 um at the cluster, and the spare inventory
+reports the largest distance of the final layout. One more group stands
+beside each control unit: in the lane the read scheduler, the drop test of
+each bank (its ``drop`` and ``bound_q`` registers) and the register block,
+and at the cluster the ring node, the register block, the top-k unit and
+the result writer. No unit has a region, so these groups are placed after
+global placement, at the free span nearest the mean place of the unit's
+registers, and fixed before detailed placement, which moves the unit's cells
+off them.
+
+The counts are given in the following table, against the placed cells of
+release 1.2 (run 13).
+
+===========================  ==========  ==========
+Figure                       Lane        Cluster
+===========================  ==========  ==========
+grid groups                  26          39
+control-unit groups          4           4
+spare cells                  450         645
+share of release 1.2 cells   2.1%        2.2%
+spare area (um^2)            50.7        72.7
+===========================  ==========  ==========
+
+The outlines and their die goals stay. The lane's starting utilization
+rises from 45.96% to (3,501.1 + 5,617.9 + 50.7) / 19,842.2 = 46.21%.
+
+Each gate input is tied to the group's TIEHI or TIELO cell in turn, and each
+output is left open. The ties, the gates and their tie nets are marked
+don't-touch, so repair neither buffers nor removes them. The flop's D is
+tied low, its SE is on ``scan_en``, and its clock pin joins the ungated core
+clock net before the tree, so the tree builder puts it on the nearest leaf
+of that clock as it does every register; it is not marked don't-touch,
+because the builder cannot move a don't-touch sink. Stitching takes it into
+the chain of its stripe like any scan flop, and the chains are ordered
+again behind the tree (section 18.8.2), so using the flop later changes
+neither the tree nor the chains. The chain count stays 10 in the lane and
+40 at the cluster, and each chain gains at most a few flops.
+
+The checks treat the spares as follows. The scan shift check reads the
+chain report and shifts through the spare flops like any other. The reset
+check sees a spare flop take its tied D at the first clock edge, and its
+output reaches only the next SI pin, so no control output depends on it.
+The placement check's ``check_setup`` sees the flops' D pins driven by tie
+cells, which are constants, and their clock on ``clk``. The equivalence
+proof compares in functional mode, where a spare flop feeds only a
+deselected SI pin and an open gate feeds nothing, so neither reaches an
+output or a register. Spares are counted apart in the hold-cause, Vt and
+size reports, and inside the power and leakage figures.
+
+18.9.4 Spare inventory
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-inventory`` reads each level's final DEF and lists every spare
+by group, kind and place, free or used, and the largest distance from any
+standard cell to the nearest group with a free cell of each kind. It fails
+on a DEF whose groups are incomplete or unreadable. The inventory is the
+input of the ECO stage.
+
+18.9.5 ECO 3
+~~~~~~~~~~~~
+
+ECO 3 adds DROP_OFF, bit 8 of each lane's MARGIN register (address 0x06),
+which read 0 until now (host software writes reserved bits as 0). It is
+reset to 0 by the core reset and kept through a ring reset, like MARGIN.
+While it is 1, that lane's drop test drops nothing: the lane scores every
+line to plane 0, DROPPED does not count, FINISHED counts every line, and the
+all-dropped flag of section 15.3 is not set. It lets silicon validation
+tell a fault of the drop test from one of the scoring.
+
+The bit gates the drop register of each bank, where the test's result is
+registered in stage S5. A drop that the register does not take is no drop
+anywhere: the scheduler then finishes the line or issues its next plane,
+the counters and the score port see a finished line, and the survival
+record of ECO 2 sees a line that survived its sign plane. The register
+takes DROP_OFF as it stands in the cycle of its S5 stage. A ring write to
+MARGIN done in core cycle w therefore applies to every test whose S5 stage
+falls in cycle w + 1 or later, so a line in flight may be dropped at an
+earlier plane and not at a later one, or the reverse. The host writes
+DROP_OFF between searches, like MARGIN.
+
+With DROP_OFF set in every lane before a search's first pass, no line is
+dropped, every line is scored exactly and enters its list on merit, so the
+list is the exact one whatever MARGIN holds. With DROP_OFF set in some lanes
+only, or written during a search, the other lanes still drop against T + M,
+and the list is bounded as section 15.2 bounds it: every returned score is
+exact, and every vector missing from it scores below T_final + M, or equal
+to T_final and left out by the order of equal scores, with M the largest
+MARGIN of any lane during the search.
+
+The revision identifiers change to 0x5A11 in the lane and 0x5A02 at the
+cluster. SCRATCH2 stays a scratch register, because host code may use it.
+
+In the RTL the change is a patch of the grade's sources, applied after ECO 1
+and ECO 2 (``eco/eco3_dropoff.patch``), with its tests
+(``eco/eco3_tests.patch``). It adds to each lane one flop (DROP_OFF), its
+next state (reset, write of MARGIN with bit 8 of the data, hold), bit 8 of
+MARGIN's read word, a gate on each bank's drop register input, and bit 0 of
+the ID's read word. At the cluster it changes bits 1 and 0 of the ID's read
+word. About 6 to 12 gates per lane and 2 to 4 at the cluster come from the
+spares, within one or two groups.
+
+18.9.6 Metal-only method
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 is a scripted stage on each level's routed database of the grade with
+spares. Synthesis of the patched RTL is restricted to the spare kinds. The
+patch script compares the new netlist with the routed one, reuses every net
+of the routed netlist that is functionally equal to a net of the new one,
+and lists the remaining gates and the one new flop. Each is mapped onto a
+free spare of its kind, the nearest to the pins it connects, in the order of
+the patch's fan-in, and the longest wire to a mapped spare is reported. A
+used spare leaves its tie nets and takes its functional nets. Only the
+changed nets lose their wires and are routed again, in incremental global
+and detailed routing. No base cell is added, removed, moved or resized, and
+no filler changes. The stage writes the netlist, DEF and GDS beside the
+grade's (``build/fast/lane_eco3`` and ``build/fast/cluster_eco3``).
+
+The sign-off configurations ``signoff/lane_fast-eco3.toml`` and
+``signoff/cluster_fast-eco3.toml`` include the grade's locked limits and
+have a ``[frozen]`` table whose start is the grade's final layout and which
+keeps base layers, pins, pin order, outline and clock tree, with a goal of
+zero on cells added, removed, moved and resized. They report spares used and
+nets rerouted.
+
+18.9.7 Timing of ECO 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drop register's input path (stage S5, ``bound_q`` against the
+threshold) is the only ECO 3 path inside the bound loop. It gains an
+inverter and a NOR2 (or one gate, where synthesis folds the inversion) and
+the wire to their group. With the drop test's own group beside the bank's
+``drop`` and ``bound_q`` registers the wire adds a few um. With the
+farthest spare allowed, 25 um away, the wire there and back is about 50 um,
+about 15 ps at SS on M2 and M3 behind an x1 cell, and both gates about
+35 ps, some 50 ps in all against the +115 ps that section 18.2 left on the
+drop test at 0.909 ns. DROP_OFF's own flop feeds the gates through a wire
+of up to about 60 um from the register block's group, with a whole cycle
+and no logic ahead of it. The identifier bits sit behind the address
+decode of the read multiplexer, whose paths keep over 200 ps.
+
+Hold of the new connections at FF: the flop's clock to QN is at least
+25.5 ps with the early derate (section 18.8.2), the gate adds at least
+6 ps, and the drop register needs its hold plus 8 ps of uncertainty and the
+skew between the two leaves, up to about 20 ps between leaves that part
+high in the tree. Where that leaves a path short, a spare buffer or an
+inverter pair of the same group is added in the path. The ECO stage
+reports setup and hold of every changed path at both corners, and a path
+that fails is mended with spares or a better route, never by moving or
+resizing a base cell.
