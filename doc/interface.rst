@@ -289,6 +289,20 @@ specification, section 18.9.5). With DROP_OFF set in every lane before the
 first pass of a search, the lists are exact whatever MARGIN holds. The
 revision's identifiers read 0x5A11 in every lane and 0x5A02 at the cluster.
 
+Software writes every reserved bit as 0 on every revision. A bit that is
+reserved in one revision can be given a function in a later one, as bit 8
+of MARGIN is, and a 1 written there would then change the function. The
+identifiers and the read-back of a write of 0x01FF to MARGIN tell the
+revisions apart, as the following table gives.
+
+=====================  ==========  ==========  =========================
+Revision               Lane ID     Cluster ID  MARGIN after 0x01FF
+=====================  ==========  ==========  =========================
+base                   0x5A10      0x5A01      0x0000
+eco, 1.1 GHz grade     0x5A10      0x5A01      0x00FF
+grade with ECO 3       0x5A11      0x5A02      0x01FF
+=====================  ==========  ==========  =========================
+
 The counters wrap. They keep their values after a search and are cleared when
 the first pass of the next search is committed to the lane.
 

@@ -1570,7 +1570,7 @@ with the changes of this section.
 Release 1.3 carries spare cells in both levels of the grade, so that a fault
 found after tapeout can be fixed in the metal layers alone, and proves them
 with a metal-only change, ECO 3. It also fixes three findings of the review
-of release 1.2 (``doc/design_review.rst``, RR-11 to RR-13). The grade keeps
+of release 1.2 (Sabik-VSE design review, findings RR-11 to RR-13). The grade keeps
 its configuration names, function, netlist from synthesis, clock, outline,
 budgets of section 18.2, Vt plan and the hold recovery of section 18.8.
 
@@ -1604,8 +1604,8 @@ SS, read by the flat check.
 
 The cluster's port budgets count from the register nearest the mean clock
 arrival of the cluster's own registers, which is what sign-off sees with the
-lanes as hardened blocks and what ``doc/integration.rst`` gives chip
-integration. The flat check read the same constraints with the lanes flat,
+lanes as hardened blocks and what Sabik-VSE cluster integration notes give
+chip integration. The flat check read the same constraints with the lanes flat,
 so its reference also averaged every lane register, and it reported the
 port paths without judging them. It now takes the reference from the
 cluster's own registers at the same corner and judges the port paths with
@@ -1615,8 +1615,10 @@ the rest: setup at SS, hold at SS and FF, in both modes.
 ~~~~~~~~~~~~~~~~~~
 
 Every spare group holds the cells given in the following table, all LVT.
-The mix follows the gates that the lane's two ECOs took (ECO 1: 183 cells,
-ECO 2: 46, section 15.4) and those that ECO 3 takes (section 18.9.5).
+The mix follows the gates that the lane's two routed ECOs took (ECO 1: 183
+cells, ECO 2: 46, by the patch reports of release 1.0; section 15.4 gives
+189 and 50 from trial synthesis) and those that ECO 3 takes (section
+18.9.5).
 
 =============  ======  =====  ===================================================
 Kind           Cell    Count  Reason
@@ -1642,7 +1644,10 @@ tie cells      TIEHI,  1 + 1  the group's own inputs; a used gate takes its
 A group therefore has 15 cells (12 gates, one flop, two ties) in one row,
 6.26 um wide and 1.69 um^2. The kit has no scan flop with a reset, so a used
 spare flop takes its synchronous reset from the group's gates, as synthesis
-builds every other register of the design.
+builds every other register of the design. The flop of a group is clocked
+by ``clk``, except in the group beside each ring node, whose flop is clocked
+by ``ring_clk`` so that a fix on the ring side of a node has a register of
+its own domain.
 
 Groups are placed in two ways. A grid of groups is fixed before global
 placement: one group at each point of a grid whose pitch is 24.0 x 22.3 um
@@ -1653,12 +1658,15 @@ in an SRAM halo or in a channel between lanes, and points that have no
 such span nearby are skipped. No clock trunk is drawn before the tree, and
 the tree builder routes around the fixed cells. Every standard cell then
 lies within about 25 um of a group: half the diagonal of the grid cell is
-16.3 um in the lane and 18.4 um at the cluster, and the spare inventory
-reports the largest distance of the final layout. One more group stands
+16.4 um in the lane and 18.4 um at the cluster, and a group may stand up
+to a third of the pitch off its point, so the straight-line distance from a
+cell to the nearest group stays under 25 um (24.4 um at worst in the lane).
+A route between them is up to about 1.4 times longer. The spare inventory
+measures the distance on the final layout and fails above 25 um. One more group stands
 beside each control unit: in the lane the read scheduler, the drop test of
-each bank (its ``drop`` and ``bound_q`` registers) and the register block,
-and at the cluster the ring node, the register block, the top-k unit and
-the result writer. No unit has a region, so these groups are placed after
+each bank (its ``drop`` and ``bound_q`` registers), the register block and
+the ring node, and at the cluster the ring node, the register block, the
+top-k unit and the result writer. No unit has a region, so these groups are placed after
 global placement, at the free span nearest the mean place of the unit's
 registers, and fixed before detailed placement, which moves the unit's cells
 off them.
@@ -1670,14 +1678,17 @@ release 1.2 (run 13).
 Figure                       Lane        Cluster
 ===========================  ==========  ==========
 grid groups                  26          39
-control-unit groups          4           4
-spare cells                  450         645
-share of release 1.2 cells   2.1%        2.2%
-spare area (um^2)            50.7        72.7
+control-unit groups          5           4
+spare cells                  465         645
+share of release 1.2 cells   2.2%        2.2%
+spare area (um^2)            52.4        72.7
 ===========================  ==========  ==========
 
-The outlines and their die goals stay. The lane's starting utilization
-rises from 45.96% to (3,501.1 + 5,617.9 + 50.7) / 19,842.2 = 46.21%.
+The outlines and their die goals stay, so the chip keeps the lane's
+footprint, and the spares are counted in the utilization like any cell. The
+lane's starting utilization rises from 45.96% to (3,501.1 + 5,617.9 +
+52.4) / 19,842.2 = 46.22%. Keeping 46% with spares would need a core of
+about 111.6 x 178.6 um and a new die goal, which the grade does not take.
 
 Each gate input is tied to the group's TIEHI or TIELO cell in turn, and each
 output is left open. The ties, the gates and their tie nets are marked
@@ -1706,17 +1717,21 @@ size reports, and inside the power and leakage figures.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make spare-inventory`` reads each level's final DEF and lists every spare
-by group, kind and place, free or used, and the largest distance from any
-standard cell to the nearest group with a free cell of each kind. It fails
-on a DEF whose groups are incomplete or unreadable. The inventory is the
-input of the ECO stage.
+by group, kind and place, free or used, the largest distance from any
+standard cell to the nearest group with a free cell of each kind, and the
+distance from each control unit's registers to its group. It fails on a DEF
+whose groups are incomplete or unreadable, and where a standard cell lies
+more than 25 um from every group. The inventory is the input of the ECO
+stage.
 
 18.9.5 ECO 3
 ~~~~~~~~~~~~
 
 ECO 3 adds DROP_OFF, bit 8 of each lane's MARGIN register (address 0x06),
-which read 0 until now (host software writes reserved bits as 0). It is
-reset to 0 by the core reset and kept through a ring reset, like MARGIN.
+which read 0 until now. Host software writes reserved bits as 0 on every
+revision (Sabik-VSE cluster interfaces, section 6.4), so a write of the
+margin alone leaves DROP_OFF at 0. The margin M stays bits [7:0]. DROP_OFF
+is reset to 0 by the core reset and kept through a ring reset, like M.
 While it is 1, that lane's drop test drops nothing: the lane scores every
 line to plane 0, DROPPED does not count, FINISHED counts every line, and the
 all-dropped flag of section 15.3 is not set. It lets silicon validation
@@ -1730,17 +1745,23 @@ record of ECO 2 sees a line that survived its sign plane. The register
 takes DROP_OFF as it stands in the cycle of its S5 stage. A ring write to
 MARGIN done in core cycle w therefore applies to every test whose S5 stage
 falls in cycle w + 1 or later, so a line in flight may be dropped at an
-earlier plane and not at a later one, or the reverse. The host writes
-DROP_OFF between searches, like MARGIN.
+earlier plane and not at a later one, or the reverse. DROPPED, FINISHED and
+the all-dropped flag follow the tests as they were made: after a write that
+sets DROP_OFF during a pass, DROPPED can still rise by the drops of up to
+two tests already registered, and a pass whose lines of a bank were all
+dropped after plane 7 before the write still sets the flag at its end. The
+host writes DROP_OFF between searches, like MARGIN.
 
 With DROP_OFF set in every lane before a search's first pass, no line is
 dropped, every line is scored exactly and enters its list on merit, so the
 list is the exact one whatever MARGIN holds. With DROP_OFF set in some lanes
 only, or written during a search, the other lanes still drop against T + M,
-and the list is bounded as section 15.2 bounds it: every returned score is
-exact, and every vector missing from it scores below T_final + M, or equal
-to T_final and left out by the order of equal scores, with M the largest
-MARGIN of any lane during the search.
+and the list is bounded lane by lane as section 15.2 bounds it: every
+returned score is exact, and every vector of lane i missing from it scores
+below T_final + M_i, or equal to T_final and left out by the order of equal
+scores. M_i is the largest margin, bits [7:0], that lane i held during the
+search while its DROP_OFF was 0, and 0 for a lane whose DROP_OFF was 1 for
+the whole search.
 
 The revision identifiers change to 0x5A11 in the lane and 0x5A02 at the
 cluster. SCRATCH2 stays a scratch register, because host code may use it.
@@ -1751,8 +1772,11 @@ and ECO 2 (``eco/eco3_dropoff.patch``), with its tests
 next state (reset, write of MARGIN with bit 8 of the data, hold), bit 8 of
 MARGIN's read word, a gate on each bank's drop register input, and bit 0 of
 the ID's read word. At the cluster it changes bits 1 and 0 of the ID's read
-word. About 6 to 12 gates per lane and 2 to 4 at the cluster come from the
-spares, within one or two groups.
+word. Mapped onto the spare kinds this is about 13 to 16 gates and the flop
+per lane and 2 to 4 gates at the cluster. The drop gates of each bank come
+from the bank's own drop-test group, the flop and its next state from the
+register block's group, and the read bits from the groups nearest the
+read multiplexer, so a lane uses at least four groups.
 
 18.9.6 Metal-only method
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1782,23 +1806,33 @@ nets rerouted.
 
 The drop register's input path (stage S5, ``bound_q`` against the
 threshold) is the only ECO 3 path inside the bound loop. It gains an
-inverter and a NOR2 (or one gate, where synthesis folds the inversion) and
-the wire to their group. With the drop test's own group beside the bank's
-``drop`` and ``bound_q`` registers the wire adds a few um. With the
-farthest spare allowed, 25 um away, the wire there and back is about 50 um,
-about 15 ps at SS on M2 and M3 behind an x1 cell, and both gates about
-35 ps, some 50 ps in all against the +115 ps that section 18.2 left on the
-drop test at 0.909 ns. DROP_OFF's own flop feeds the gates through a wire
-of up to about 60 um from the register block's group, with a whole cycle
-and no logic ahead of it. The identifier bits sit behind the address
-decode of the read multiplexer, whose paths keep over 200 ps.
+inverter and a NOR2 and their wires, and the test's last gate drives the
+added wire as well. From the kit's SS tables, with an x1 gate driving the
+test result: INVx1 and NOR2x1 take about 19 and 36 ps, the driver slows
+from 13 to 34 ps behind 25 um of route each way, and the register's setup
+rises by about 7 ps, so a spare 25 um away costs 78 to 87 ps and one 35 um
+away on the diagonal up to 113 ps. Section 18.2 expected +115 ps on the
+drop test at 0.909 ns, which such a spare would spend. The drop gates
+therefore come from the bank's own drop-test group, placed beside its
+``drop`` and ``bound_q`` registers (within a few um, section 18.9.3), which
+costs about 50 ps. The ECO stage maps them there and reports the slack of
+the path on the grade's final layout before and after.
+
+DROP_OFF's own register feeds both banks' gates. Mapped onto the register
+block's group it drives about 40 to 60 um to each bank, and an SDFHx1 at SS
+gives a slow edge on 20 fF or more, so the group's BUFx4f drives the net
+where the electrical check asks for it. The path has a whole cycle and no
+other logic. The identifier bits sit behind the address decode of the read
+multiplexer, whose paths keep over 200 ps.
 
 Hold of the new connections at FF: the flop's clock to QN is at least
-25.5 ps with the early derate (section 18.8.2), the gate adds at least
-6 ps, and the drop register needs its hold plus 8 ps of uncertainty and the
-skew between the two leaves, up to about 20 ps between leaves that part
-high in the tree. Where that leaves a path short, a spare buffer or an
-inverter pair of the same group is added in the path. The ECO stage
-reports setup and hold of every changed path at both corners, and a path
-that fails is mended with spares or a better route, never by moving or
-resizing a base cell.
+25.5 ps with the early derate (section 18.8.2) and the gate adds at least
+6 ps, about 31.5 ps with a short wire. The drop register needs its hold
+plus 8 ps of uncertainty, the flow's guard band of 6 ps, and the skew
+between the two leaves, 10 to 30 ps in the grade's tree, up to about 51 ps
+in all. Where the path is short, the group's inverter pair and its buffer
+are added in it (about 12 ps each at FF). The next-state loop of the
+DROP_OFF register keeps about +14 ps on one leaf. The ECO stage reports
+setup and hold of every changed path at both corners, and a path that fails
+is mended with spares or a better route, never by moving or resizing a base
+cell.
