@@ -101,10 +101,16 @@ build/$(1)/2_5_grid.odb: build/$(1)/2_4_taps.odb flow/$(2)_grid.tcl
 build/$(1)/2_6_scan_swap.odb: build/$(1)/2_5_grid.odb flow/scan_swap.tcl
 	$$(call layout,$(1),flow/scan_swap.tcl,$$<,$$@)
 
-build/$(1)/3_1_global.odb: build/$(1)/2_6_scan_swap.odb flow/global_place.tcl
+# A level with spare cells places its grid of groups before global
+# placement.
+build/$(1)/2_7_spares.odb: build/$(1)/2_6_scan_swap.odb flow/spare_grid.tcl flow/spares.tcl
+	$$(call layout,$(1),flow/spare_grid.tcl,$$<,$$@)
+
+build/$(1)/3_1_global.odb: build/$(1)/$$(if $$(SPARES_$(1)),2_7_spares,2_6_scan_swap).odb flow/global_place.tcl
 	$$(call layout,$(1),flow/global_place.tcl,$$<,$$@)
 
-build/$(1)/3_2_stitch.odb: build/$(1)/3_1_global.odb flow/$(2)_scan_stitch.tcl flow/scan_procs.tcl
+build/$(1)/3_2_stitch.odb: build/$(1)/3_1_global.odb flow/$(2)_scan_stitch.tcl flow/scan_procs.tcl \
+                           $$(if $$(SPARES_$(1)),flow/spare_units.tcl flow/spares.tcl)
 	$$(call layout,$(1),flow/$(2)_scan_stitch.tcl,$$<,$$@,build/$(1)/reports/scan_chains.txt)
 
 build/$(1)/3_3_detail.odb: build/$(1)/3_2_stitch.odb flow/detail_place.tcl

@@ -72,6 +72,10 @@ $(FAST)/cluster/1_synth.v: $(FAST)/src/patches.txt $(FAST_SDC_cluster) tools/syn
 	$(call synthesize,$(FAST)/cluster,vse_cluster,constraints/cluster_fast_func.sdc,vse_lane,$(FAST_SYNTH_cluster))
 
 #---- Layout ----
+# Both levels carry spare cell groups.
+SPARES_fast/lane    := 1
+SPARES_fast/cluster := 1
+
 $(eval $(call level_stages,fast/lane,lane))
 $(eval $(call level_stages,fast/cluster,cluster))
 
@@ -112,6 +116,13 @@ $(FAST)/lane/views/vse_lane_ff.lib: $(FAST)/lane/6_final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(call layout,fast/lane,flow/abstract.tcl,$<,$(FAST)/lane/logs/view_ff.done,$@,$(LIBERTY_fast/lane_ff),ff)
 
+#---- Lane registers' latency ----
+# The cluster's tree balances each lane on it.
+$(FAST)/lane/reports/register_latency.txt: $(FAST)/lane/6_final.odb flow/register_latency.tcl
+	$(call layout,fast/lane,flow/register_latency.tcl,$<,$(FAST)/lane/logs/register_latency.done,$@)
+
+$(FAST)/cluster/4_1_tree.odb: $(FAST)/lane/reports/register_latency.txt flow/lane_clock_balance.tcl
+
 #---- Supply sources for the drop analysis ----
 # As for release 1.0: the lane is fed where the cluster's straps land on it,
 # and the cluster at its bumps.
@@ -139,8 +150,23 @@ early-signoff-fast: early-fast
 	signoff run signoff/lane_fast.toml --early $(FAST)/lane/3_2_stitch.def --out $(SIGNOFF_OUT)/lane_fast_early
 	signoff run signoff/cluster_fast.toml --early $(FAST)/cluster/1_synth.v --out $(SIGNOFF_OUT)/cluster_fast_early
 
+#---- Pictures of the spare groups ----
+# The placed levels with every spare cell highlighted
+doc/fast_lane_spares.png: $(FAST)/lane/3_3_detail.odb flow/picture.tcl
+	env LEF_FILES="$(LEF_fast/lane)" PICTURE_DEF=$(FAST)/lane/3_3_detail.def PICTURE_WIDTH=$(PICTURE_WIDTH_lane) \
+	    PICTURE_MARK='spare_*' PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	    > $(FAST)/lane/logs/picture_spares.log 2>&1
+	test -s $@
+
+doc/fast_cluster_spares.png: $(FAST)/cluster/3_3_detail.odb flow/picture.tcl
+	env LEF_FILES="$(LEF_fast/cluster)" PICTURE_DEF=$(FAST)/cluster/3_3_detail.def PICTURE_WIDTH=$(PICTURE_WIDTH_cluster) \
+	    PICTURE_MARK='spare_*' PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	    > $(FAST)/cluster/logs/picture_spares.log 2>&1
+	test -s $@
+
 #---- Both levels ----
 .PHONY: fast
-fast: fast-lane fast-cluster doc/fast_lane_routed.png doc/fast_cluster_routed.png
+fast: fast-lane fast-cluster doc/fast_lane_routed.png doc/fast_cluster_routed.png \
+      doc/fast_lane_spares.png doc/fast_cluster_spares.png
 
 .DEFAULT_GOAL := $(FAST_GOAL)

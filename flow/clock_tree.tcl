@@ -12,13 +12,17 @@ source flow/setup.tcl
 build_clock_trees $tree_max_skew $tree_max_slew
 
 #---- Behind the tree ----
-# A grade may move the SRAMs' clock pins ahead of their drivers and order
-# the scan chains by clock leaf.
+# A grade may move the SRAMs' clock pins ahead of their drivers, order the
+# scan chains by clock leaf and balance the lanes' registers with the
+# cluster's own.
 if {[info exists memory_clock_lead]} {
     source flow/clock_lead.tcl
 }
 if {[info exists scan_order_by_leaf]} {
     source flow/scan_order.tcl
+}
+if {[info exists lane_balance_clock]} {
+    source flow/lane_clock_balance.tcl
 }
 
 #---- Legalize ----

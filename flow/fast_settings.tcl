@@ -24,6 +24,13 @@ unset -nocomplain room_registers
 set memory_clock_lead   40
 set memory_leaf_masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set scan_order_by_leaf 1
+# The cluster's tree sets each lane's clock pin so that the lane's registers
+# meet the cluster's own, from their mean latency in the routed lane.
+if {$level eq "cluster"} {
+    set lane_balance_clock    clk
+    set lane_balance_masters  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set lane_register_latency build/[file dirname $::env(LEVEL)]/lane/reports/register_latency.txt
+}
 
 #---- Hold repair ----
 # The guard band is the largest amount by which the flow's extraction read
@@ -58,4 +65,45 @@ if {$level eq "cluster"} {
 #---- Outline ----
 if {$level eq "cluster"} {
     set notch_at_half 1
+}
+
+#---- Spare cells ----
+# Each group holds the gates that the lane's ECOs used most, a flop and its
+# own ties, all LVT. A grid of groups is fixed before global placement, and
+# one group beside each control unit after it.
+set spare_kinds {
+    flop   SDFHx1_ASAP7_75t_L   1
+    tiehi  TIEHIx1_ASAP7_75t_L  1
+    tielo  TIELOx1_ASAP7_75t_L  1
+    inv    INVx1_ASAP7_75t_L    3
+    nand2  NAND2x1_ASAP7_75t_L  2
+    nor2   NOR2x1_ASAP7_75t_L   2
+    aoi22  AOI22x1_ASAP7_75t_L  1
+    oai22  OAI22x1_ASAP7_75t_L  1
+    xor2   XOR2x1_ASAP7_75t_L   1
+    xnor2  XNOR2x1_ASAP7_75t_L  1
+    buf    BUFx4f_ASAP7_75t_L   1
+}
+set spare_clock_port clk
+# The ring node's group holds a flop of the ring clock's own domain.
+set spare_unit_clocks {ring ring_clk}
+set spare_clearance  0.54
+set spare_unit_reach 30.0
+if {$level eq "cluster"} {
+    set spare_grid_pitch {26.0 26.0}
+    set spare_units {
+        ring     {^u_ring_node\.}
+        regs     {^u_cluster_regs\.}
+        topk     {^u_topk\.}
+        results  {^u_result_writer\.}
+    }
+} else {
+    set spare_grid_pitch {24.0 22.3}
+    set spare_units {
+        scheduler {^u_scheduler\.}
+        drop0     {^g_bank\[0\]\.u_bank\.(drop|bound_q)}
+        drop1     {^g_bank\[1\]\.u_bank\.(drop|bound_q)}
+        regs      {^u_regs\.}
+        ring      {^u_ring_node\.}
+    }
 }

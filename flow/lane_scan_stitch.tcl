@@ -6,6 +6,11 @@
 source flow/setup.tcl
 source flow/scan_procs.tcl
 
+# A grade with spare cells places the control units' groups first.
+if {[info exists spare_units]} {
+    source flow/spare_units.tcl
+}
+
 set library [$block getDataBase]
 set units   [scan_units $block $sync_first_stage $sync_last_stage]
 

@@ -30,7 +30,7 @@ LAYOUT_PREFIXES = [
 ]
 
 CLASS_ORDER = ['synthesized logic', 'scan stitching', 'clock tree', 'port buffers', 'repair buffers',
-               'repair logic', 'hold buffers', 'tie cells', 'taps', 'row ends', 'decaps', 'fillers', 'SRAMs', 'lanes']
+               'repair logic', 'hold buffers', 'tie cells', 'spare cells', 'taps', 'row ends', 'decaps', 'fillers', 'SRAMs', 'lanes']
 
 
 def unit_of(name, top):
@@ -168,6 +168,8 @@ def classify(design, masters, synthesized, clock):
         kind = master.kind if master else ''
         if kind.startswith('BLOCK'):
             classes[name] = 'SRAMs' if component.master.startswith('fakeram') else 'lanes'
+        elif name.startswith('spare_'):
+            classes[name] = 'spare cells'
         elif component.master.startswith('FILLER'):
             classes[name] = 'fillers'
         elif component.master.startswith('DECAP'):
