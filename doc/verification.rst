@@ -66,8 +66,9 @@ Each run is selected with ``+test=NAME``, and the random run also takes
        drops after its sign plane, all filled back to back
      - ``FIGURE drop_lines_per_cycle`` 7.0 to 8.0,
        ``FIGURE drop_fill_lines_per_cycle`` 3.5 to 4.0, FINISHED and
-       DROPPED of every lane, and ``fill_tready`` 1 in every cycle of the
-       first two sets (``FIGURE fill_beats_per_cycle`` 1.000)
+       DROPPED of every lane, ``fill_tready`` 1 in every cycle of the
+       first two sets (``FIGURE fill_beats_per_cycle`` 1.000), and the
+       port closed only behind the held descriptors of sets 2 and 3
      - 5,927
    * - ``random``
      - Two overlapping searches of 1 to 16 queries and 1 to 3 sets, with
@@ -123,12 +124,31 @@ Each run is selected with ``+test=NAME``, and the random run also takes
      - register map and reset values, error replies, counters
      - 25,212
 
+The ``drop`` run judges ``fill_tready`` in every cycle from the first beat
+of its search to the last beat of set 3, and its source offers a beat in
+every cycle. Sets 0 and 1 find a free memory pair in every lane, so the port
+must take every beat at once. The first descriptor of sets 2 and 3 finds both
+pairs of its lane in use and is held (Sabik-VSE cluster interfaces, section
+4.4). The port must then take at most one more beat, stay closed in a single
+run of cycles and take a beat again no later than 19 cycles after the last
+beat of the set before. It must take the offered beat in every other cycle.
+
+The interface does not give the time that a pair takes to return, so the 19
+cycles are those of the RTL. In this run the pair that returns has no pass
+left, and it waits only for the commit of the first pass of the next set.
+The set is ready 5 cycles after its last beat and that pass is committed 9
+cycles later. The lane's return pulse and the fill credit let the held
+descriptor go 4 cycles after the commit, and the port opens in the next
+cycle. Each held descriptor thus closes the port for 16 cycles. A change to
+this path needs a new value of ``HELD_REOPEN`` in the testbench.
+
 3 Mutants
 =========
 
 The sign-off mutants check injects one fault at a time into the RTL and runs
 every run against it. The mutants in the table below survived it before the
-pair-reuse search was added to the ``scales`` run. Each was applied again by
+pair-reuse search was added to the ``scales`` run, and mutant 106 until the
+check of held descriptors was added to ``drop``. Each was applied again by
 hand to a copy of the RTL, and every run was repeated on it. A mutant named
 for one instance was applied through a copy of its module used by that
 instance alone, and mutant 1 was applied to both banks of lane 1. A lane
@@ -237,14 +257,21 @@ The outcome for each mutant is given in the following table.
      - cluster
      - The fill port stays closed for one more cycle after a held
        descriptor leaves
-     - Survives. The port is then closed in a cycle in which no
+     - Killed by ``drop``. The port is then closed in a cycle in which no
        descriptor is held, which Sabik-VSE cluster interfaces, section 4.4
-       does not allow, but the ports do not show when a held descriptor
-       leaves, because the return of a memory pair is not visible there.
-       The check of ``fill_tready`` in ``drop`` covers only the first two
-       sets of a search, which are never held. The lost cycle per held
-       descriptor lowers ``drop_fill_lines_per_cycle`` from 3.923 to 3.920,
-       far above its limit. This is a listed weakness.
+       does not allow: ``BENCH FAIL fill_tready 0 at cycle 2213, 19 cycles
+       after the last beat of set 1, with no descriptor held: the
+       descriptor of set 2 can go by cycle 2212``. It fails the same way on
+       the eco RTL and at the grade's period (cycle 2227). The ports alone
+       cannot tell this mutant from a design whose pairs return one cycle
+       later, so the check rests on the return time of the RTL (section 2).
+       The lost cycle per held descriptor lowers
+       ``drop_fill_lines_per_cycle`` from 3.923 to 3.920, far above its
+       limit, and the earlier check of ``fill_tready`` covered only the
+       first two sets, which are never held.
+
+With the check of held descriptors, the mutants check of the cluster catches
+28 of 30 and 18 of 20, and its survivors are mutants 1, 9, 99 and 100.
 
 4 Eco revision
 ==============
@@ -265,8 +292,10 @@ listed in the following table.
      - Checks of the eco revision
    * - ``ring``
      - MARGIN's reset value, its width (the upper byte reads 0), a
-       different value in each lane, the unmapped neighbours of 0x06, and
-       FLAG at 0 after reset with a write answered
+       different value in each lane, the unmapped neighbours of 0x06,
+       FLAG at 0 after reset with a write answered, and FLAG at 0 after the
+       small search, in which bank 0 of lanes 1 and 2 is empty in passes of
+       slot 0 and no line drops
    * - ``drop``
      - An exact search with a margin of 1, 0, 255 and 200 in lanes 0 to 3,
        written between sets: lists compared with the model, a line at
@@ -274,7 +303,10 @@ listed in the following table.
        time that fails a margin applied from plane 6 or from plane 4. Flags
        after a wholly dropped block, a surviving line beside an empty block,
        a block of 5 lines, and a block dropped against half the queries,
-       with 17 clearing writes while the cold sets are scanned
+       with 17 clearing writes while the cold sets are scanned. Then a
+       search of two queries whose second set has an empty bank 0 in every
+       lane and a bank 1 that keeps one line past the sign plane, so that a
+       pass of slot 0 meets it: every FLAG reads 0
    * - ``random +seed=2 +margin=40``
      - MARGIN raised in mid-scan; every returned score exact, and every
        missing vector below T_final + M or tied with T_final (Sabik-VSE
@@ -292,9 +324,9 @@ plane 6, from plane 4 or at every plane, read as signed, doubled, or written
 from the wrong byte; MARGIN kept through a core reset or cleared by a ring
 reset; the flag never set, set on drops at any plane, set by an empty bank,
 set only when both banks qualify, not cleared by a write, kept through a core
-reset or cleared by a ring reset; and the pass records cleared at the marker
-instead of the commit. Seven faults planted in the model each fail one of its
-14 new unit tests.
+reset or cleared by a ring reset; the pass records cleared at the marker
+instead of the commit; and bank 0's pass-admitted flop of slot 0 stuck at 1.
+Eight faults planted in the model each fail one of its 15 new unit tests.
 
 Two limits remain. A setting event and a clearing write in the same core
 cycle cannot be placed from the ports, so a copy of the RTL in which the write
@@ -305,16 +337,33 @@ cycles) rests on a measured overhead of 85 cycles, not on a figure of the
 specification.
 
 The mutants check of the eco lane (run 09) drew one mutant in the changed
-logic that survives: bank 0's pass-admitted flop of slot 0 stuck at 1. With
-it, a pass whose bank-0 block is empty and whose bank-1 lines do not all drop
-at the sign plane would set the flag. The drop run's empty block is not in
-bank 0 of a slot-0 pass, so no run reaches the case. It is a listed weakness
-until a run places an empty block there.
+logic that survived: bank 0's pass-admitted flop of slot 0 stuck at 1
+(mutant 2 of the lane's draw). With it, a pass of slot 0 whose bank-0 block
+is empty sets the flag, whatever bank 1 does. The empty blocks of the margin
+search and of the search after the cut pass are in bank 1, so no run reached
+the case. The search with an empty bank 0 in ``drop`` and the FLAG read at
+the end of ``ring`` now kill it, on the eco RTL and at the grade's period:
+``BENCH FAIL empty bank 0 in a pass of slot 0: FLAG of lane 0 reads 0001,
+expected 0000`` and ``BENCH FAIL ring counters: FLAG of lane 0 reads 0001,
+expected 0000``. The mutants check of the eco lane catches it in ``drop``.
 
 On the eco RTL coverage reaches 1,151 of 1,151 lines and 498 of 499
-branches, and the mutants check catches 28 of 30 and 17 of 20, with the
-base's survivors only (``build/signoff/eco_bench_mut``, at the commit that
-added the test patches).
+branches. The results of the mutants check on the eco RTL are given in the
+following table.
+
+=================  ==========  ===========  ===================================
+Configuration      All         Control      Survivors
+=================  ==========  ===========  ===================================
+eco cluster        27 of 30    18 of 20     1, 9, 23, 99, 100
+eco lane           27 of 30    17 of 20     11, 12, 18, 95, 104, 109
+=================  ==========  ===========  ===================================
+
+The eco lane's mutant 18 is the base lane's mutant 17. The other survivors,
+but for mutant 23, keep their numbers and reasons from section 3. Mutant 23
+of the eco cluster's draw is bit 10 of the weight-stage sum stuck at 0 in the
+run of zeros above the margin's byte (lane 0, bank 1). It changes a bound
+only when the margin's borrow passes bits 8 and 9 of the sum. Its cases have
+not been examined, and it stays a listed survivor.
 
 5 The 1.1 GHz grade
 ===================
@@ -327,6 +376,8 @@ revision: 0.992 lines per cycle with nothing dropped, 7.38 and 3.92 with
 every line dropped after its sign plane, and one fill beat per cycle. The
 throughput per cycle does not depend on the period, so the grade scans 1.09
 lines per ns. Coverage and mutants draw the same sites from the same RTL:
-the lane's run catches 26 of 30 and 17 of 20, and its seven survivors are
-those of the eco revision (section 4 and section 3), among them bank 0's
+the lane's run catches 27 of 30 and 17 of 20, and its six survivors are
+those of the eco lane (section 4 and section 3). The check of held
+descriptors in ``drop`` and both FLAG checks of section 4 pass at the
+grade's period and fail there with mutant 106 and with bank 0's
 pass-admitted flop stuck at 1.

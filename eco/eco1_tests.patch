@@ -162,7 +162,7 @@
      function int threshold(int q);
 --- a/tb/vse_bench_tests_pkg.sv
 +++ b/tb/vse_bench_tests_pkg.sv
-@@ -38,6 +38,16 @@ package vse_bench_tests_pkg;
+@@ -45,6 +45,16 @@ package vse_bench_tests_pkg;
    localparam int     REG_DROPPED   = 'h03;
    localparam int     REG_SCRATCH   = 'h04;
    localparam int     REG_SCRATCH2  = 'h05;
@@ -179,7 +179,7 @@
  
    //---- Bench ----
  
-@@ -65,6 +75,7 @@ package vse_bench_tests_pkg;
+@@ -72,6 +82,7 @@ package vse_bench_tests_pkg;
      prng     data_rng;
      prng     gap_rng;
      prng     ready_rng;
@@ -187,7 +187,7 @@
  
      function void fail(string reason);
        if (!failed) begin
-@@ -319,9 +330,15 @@ package vse_bench_tests_pkg;
+@@ -400,9 +411,15 @@ package vse_bench_tests_pkg;
        q        = expect_index / LIST_SIZE;
        rank     = expect_index % LIST_SIZE;
        expected = search.beat(q, rank);
@@ -204,7 +204,7 @@
        if (vof.result_tlast !== (rank == LIST_SIZE - 1))
          fail($sformatf("%s: beat %0d: result_tlast %0d at rank %0d", search.label, expect_index, vof.result_tlast, rank));
  
-@@ -329,6 +346,10 @@ package vse_bench_tests_pkg;
+@@ -410,6 +427,10 @@ package vse_bench_tests_pkg;
        if (hold_index > 0 && expect_index == hold_index)
          ready_hold = 100;
        if (expect_index == LIST_SIZE * search.queries) begin
@@ -215,7 +215,7 @@
          search.done      = 1'b1;
          search.last_beat = vif.cycle;
          void'(expect_refs.pop_front());
-@@ -415,7 +436,7 @@ package vse_bench_tests_pkg;
+@@ -496,7 +517,7 @@ package vse_bench_tests_pkg;
  
      //---- Ring host ----
  
@@ -224,7 +224,7 @@
      int          ring_count  [NODES];
      realtime     core_fall;
      realtime     core_rise;
-@@ -477,11 +498,21 @@ package vse_bench_tests_pkg;
+@@ -558,11 +579,21 @@ package vse_bench_tests_pkg;
      endfunction
  
      function bit writable(int hop, int address);
@@ -248,7 +248,7 @@
      endfunction
  
      // Value of a register that does not follow the scan: IDs, scratch, reserved.
-@@ -513,7 +544,7 @@ package vse_bench_tests_pkg;
+@@ -594,7 +625,7 @@ package vse_bench_tests_pkg;
        ring_request(KIND_WRITE, hop, address, value, reply);
        ring_check(reply, KIND_REPLY, address, value, 1'b1, $sformatf("write of node %0d address %02h", hop, address));
        if (writable(hop, address))
@@ -257,7 +257,7 @@
      endtask
  
      task ring_expect_error(int kind, int hop, int address, logic [15:0] value);
-@@ -544,9 +575,21 @@ package vse_bench_tests_pkg;
+@@ -625,9 +656,21 @@ package vse_bench_tests_pkg;
        for (int hop = 0; hop < NODES; hop++) begin
          scratch[hop][0] = 16'h0000;
          scratch[hop][1] = 16'h0000;
@@ -279,7 +279,7 @@
      //---- Stimulus ----
  
      function reference new_search(string label, int queries);
-@@ -1268,15 +1311,23 @@ package vse_bench_tests_pkg;
+@@ -1356,15 +1399,23 @@ package vse_bench_tests_pkg;
      // Reply to a request that overlapped a core reset: a reply or an error
      // reply to its own address, exactly once.
      task ring_either(int kind, int hop, int address, logic [15:0] data, string what);
@@ -306,7 +306,7 @@
        if (reply.data !== expected)
          fail($sformatf("%s: ring reply %04h %04h, expected data %04h", what, reply.header, reply.data, expected));
      endtask
-@@ -1506,9 +1557,9 @@ package vse_bench_tests_pkg;
+@@ -1594,9 +1645,9 @@ package vse_bench_tests_pkg;
        ring_wait("read in the first cycle after ring reset", reply);
        ring_check(reply, KIND_REPLY, address, 16'h0000, 1'b0, "read in the first cycle after ring reset");
        value = reply.data;
@@ -318,7 +318,7 @@
        scratch[hop][scratch_slot(hop, address)] = value;
        ring_quiet(40);
        ring_read_expect(hop, address, value);
-@@ -1553,6 +1604,7 @@ package vse_bench_tests_pkg;
+@@ -1641,6 +1692,7 @@ package vse_bench_tests_pkg;
        logic [15:0] value;
        int          lines [LANES];
        int          unknown [4] = '{'h08, 'h09, 'h7F, 'hFF};
@@ -326,7 +326,7 @@
  
        // reset values and scratch registers
        for (int hop = 0; hop < NODES; hop++)
-@@ -1565,6 +1617,10 @@ package vse_bench_tests_pkg;
+@@ -1653,6 +1705,10 @@ package vse_bench_tests_pkg;
        end
        ring_check_scratch();
  
@@ -337,7 +337,7 @@
        // writes to read-only registers are answered and ignored
        for (int hop = 0; hop < NODES; hop++)
          for (int address = 0; address < ((hop == 0) ? CLUSTER_REGS : LANE_REGS); address++)
-@@ -1591,6 +1647,10 @@ package vse_bench_tests_pkg;
+@@ -1679,6 +1735,10 @@ package vse_bench_tests_pkg;
            ring_expect_error(KIND_WRITE, hop, address, 16'(data_rng.range(1, 16'hFFFF)));
            ring_read_expect(hop, target, scratch[hop][scratch_slot(hop, target)]);
          end
@@ -348,7 +348,7 @@
  
        // requests past the last node, and replies, pass unchanged but for the hop
        for (int hop = NODES; hop < 8; hop++)
-@@ -1670,6 +1730,315 @@ package vse_bench_tests_pkg;
+@@ -1758,6 +1818,315 @@ package vse_bench_tests_pkg;
        end
      endtask
  
@@ -664,7 +664,7 @@
      //---- Progress ----
  
      // With +verbose, read the progress registers every 2000 cycles.
-@@ -1706,6 +2075,8 @@ package vse_bench_tests_pkg;
+@@ -1794,6 +2163,8 @@ package vse_bench_tests_pkg;
        failed          = 1'b0;
        void'($value$plusargs("test=%s", test_name));
        void'($value$plusargs("seed=%d", seed));
@@ -673,7 +673,7 @@
        verbose = $test$plusargs("verbose");
        void'($value$plusargs("period_ns=%f", period_ns));
        if (period_ns <= 0.0)
-@@ -1760,6 +2131,7 @@ package vse_bench_tests_pkg;
+@@ -1849,6 +2220,7 @@ package vse_bench_tests_pkg;
        accept_open       = 1'b0;
        for (int hop = 0; hop < NODES; hop++)
          ring_count[hop] = 0;
@@ -681,7 +681,7 @@
        clear_scratch();
        clear_marks();
  
-@@ -1779,8 +2151,15 @@ package vse_bench_tests_pkg;
+@@ -1868,8 +2240,15 @@ package vse_bench_tests_pkg;
  
        case (test_name)
          "workload":   test_workload();
@@ -699,7 +699,7 @@
          "burst":      test_burst();
          "short":      test_short();
          "scales": begin
-@@ -1789,8 +2168,14 @@ package vse_bench_tests_pkg;
+@@ -1878,8 +2257,14 @@ package vse_bench_tests_pkg;
          end
          "onequery":   test_onequery();
          "fillorder":  test_fillorder();
@@ -749,7 +749,7 @@
      """
      accumulator = 0
      for m in range(SIGN_PLANE, -1, -1):
-@@ -92,7 +102,7 @@ def scan_line(line_planes, query_planes, positive, threshold):
+@@ -92,7 +102,7 @@ def scan_line(line_planes, query_planes,
          else:
              accumulator = 2 * accumulator + product
          bound = (accumulator << m) + remainder_bound(positive, m)

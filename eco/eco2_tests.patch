@@ -40,7 +40,7 @@
    //---- Clocks ----
 --- a/tb/vse_bench_tests_pkg.sv
 +++ b/tb/vse_bench_tests_pkg.sv
-@@ -39,6 +39,7 @@ package vse_bench_tests_pkg;
+@@ -46,6 +46,7 @@ package vse_bench_tests_pkg;
    localparam int     REG_SCRATCH   = 'h04;
    localparam int     REG_SCRATCH2  = 'h05;
    localparam int     REG_MARGIN    = 'h06;
@@ -48,7 +48,7 @@
  
    // Margin of the lane of the near lines in the exact margin search, bit 7
    // set so that a signed margin shows, and the queries of that search
-@@ -438,6 +439,12 @@ package vse_bench_tests_pkg;
+@@ -519,6 +520,12 @@ package vse_bench_tests_pkg;
  
      logic [15:0] scratch     [NODES][3];
      int          ring_count  [NODES];
@@ -61,7 +61,7 @@
      realtime     core_fall;
      realtime     core_rise;
  
-@@ -515,10 +522,13 @@ package vse_bench_tests_pkg;
+@@ -596,10 +603,13 @@ package vse_bench_tests_pkg;
        return (hop != 0 && address == REG_MARGIN) ? {8'h00, value[7:0]} : value;
      endfunction
  
@@ -76,7 +76,7 @@
        if (writable(hop, address))
          return scratch[hop][scratch_slot(hop, address)];
        return 16'h0000;
-@@ -590,6 +600,30 @@ package vse_bench_tests_pkg;
+@@ -671,6 +681,30 @@ package vse_bench_tests_pkg;
          ring_write(hop, REG_MARGIN, {8'(gap_rng.next()), 8'(margin)});
      endtask
  
@@ -107,7 +107,7 @@
      //---- Stimulus ----
  
      function reference new_search(string label, int queries);
-@@ -882,6 +916,8 @@ package vse_bench_tests_pkg;
+@@ -963,6 +997,8 @@ package vse_bench_tests_pkg;
        batch_closed = 1'b0;
        eos_taken    = 1'b0;
        clear_scratch();
@@ -116,7 +116,18 @@
      endtask
  
      task core_reset_release();
-@@ -1730,7 +1766,41 @@ package vse_bench_tests_pkg;
+@@ -1804,6 +1840,10 @@ package vse_bench_tests_pkg;
+ 
+       // the counters keep their values after the search
+       ring_check_counters(lines);
++
++      // Bank 0 of lanes 1 and 2 is empty in passes of slot 0, and no line
++      // drops without a threshold.
++      ring_check_flags("ring counters");
+     endtask
+ 
+     // Counters of the three-query search of test_ring: every line enters its
+@@ -1818,7 +1858,41 @@ package vse_bench_tests_pkg;
        end
      endtask
  
@@ -159,7 +170,7 @@
  
      // Small lines and queries put many scores within the margin of the 16th
      // entry. MARGIN starts at a random value and is raised to limit in
-@@ -1808,6 +1878,7 @@ package vse_bench_tests_pkg;
+@@ -1896,6 +1970,7 @@ package vse_bench_tests_pkg;
      // between the two sets while the passes of set 0 may still run.
      task test_margin_exact();
        reference search  = new_search("margin", MARGIN_QUERIES);
@@ -167,7 +178,7 @@
        block_set warm    = new();
        block_set test    = new();
        int       margin [LANES] = '{1, 0, 255, MARGIN_EXACT};
-@@ -1848,12 +1919,21 @@ package vse_bench_tests_pkg;
+@@ -1936,12 +2011,21 @@ package vse_bench_tests_pkg;
        test.field[3][1] = 8;
  
        search.add_set(warm);
@@ -189,16 +200,75 @@
        clear_marks();
        expect_refs.push_back(search);
        push_queries(search, 1'b1);
-@@ -1877,6 +1957,8 @@ package vse_bench_tests_pkg;
+@@ -1965,6 +2049,67 @@ package vse_bench_tests_pkg;
        if (window > search.most_reads() + SCAN_SLACK)
          fail($sformatf("margin: %0d cycles for %0d plane reads in one bank, so lines read past plane 5",
                         window, search.most_reads()));
 +      note_flags(4'b1101);
 +      ring_check_flags("margin");
++    endtask
++
++    // Two queries over two sets, so that set 1 meets query 0 in a pass of
++    // slot 0. Set 0 holds 16 lines that fill both lists. Bank 0 of set 1 is
++    // empty in every lane, and bank 1 holds 31 lines that drop after the sign
++    // plane and one that drops after plane 6, whatever the margin. No bank
++    // meets the rule, so every flag stays clear.
++    task empty_bank_search();
++      reference search  = new_search("empty bank 0", 2);
++      reference earlier = new_search("empty bank 0 warm", 2);
++      block_set warm    = new();
++      block_set test    = new();
++      block_set sets [$];
++      int       order [LANES];
++      int       kept;
++
++      for (int q = 0; q < search.queries; q++)
++        for (int d = 0; d < DIMS; d++)
++          search.query[q][d] = byte'(data_rng.range(1, 127));
++      warm.number('hBA_0000);
++      test.number('hBA_0800);
++      for (int j = 0; j < LANES; j++) begin
++        warm.field[j] = '{2, 2};
++        test.field[j] = '{0, BLOCK_LINES};
++        kept = data_rng.range(0, BLOCK_LINES - 1);
++        for (int d = 0; d < DIMS; d++) begin
++          for (int n = 0; n < 4; n++)
++            warm.elem[j][n / 2][n % 2][d] = byte'(data_rng.range(100, 127));
++          for (int l = 0; l < BLOCK_LINES; l++)
++            test.elem[j][1][l][d] = byte'((l == kept) ? data_rng.range(0, 63) : data_rng.range(-128, -1));
++        end
++      end
++
++      search.add_set(warm);
++      earlier.copy_queries(search);
++      earlier.add_set(warm);
++      for (int q = 0; q < search.queries; q++)
++        for (int j = 0; j < LANES; j++)
++          for (int l = 0; l < BLOCK_LINES; l++)
++            for (int margin = 0; margin < 256; margin += 255)
++              if (search.drop_plane(test, j, 1, l, q, search.threshold(q), 1'b1, margin) < 6)
++                fail($sformatf("empty bank 0: bench data let lane %0d line %0d pass plane 6", j, l));
++      search.add_set(test);
++      if (search.sign_flags(earlier, test) != 0)
++        fail("empty bank 0: bench data set a flag");
++
++      ring_clear_flags();
++      clear_marks();
++      expect_refs.push_back(search);
++      push_queries(search, 1'b1);
++      sets = {warm};
++      push_sets(sets, 1'b0, 1'b0, 1'b0);
++      wait_mark(MARK_SET);
++      repeat (200) @(posedge vif.clk);
++      lane_order(order, 1'b1);
++      push_set(test, order, 1'b0, MARK_SET + 1, 1'b0);
++      push_end();
++      wait_search(search);
++      ring_check_flags("empty bank 0 in a pass of slot 0");
      endtask
  
      int probe_count;
-@@ -1990,15 +2072,23 @@ package vse_bench_tests_pkg;
+@@ -2078,15 +2223,23 @@ package vse_bench_tests_pkg;
        wait_mark(MARK_SET + 1);
      endtask
  
@@ -224,18 +294,15 @@
  
        cut_search("cut by a core reset");
        value = 16'(data_rng.range(1, 16'hFFFF));
-@@ -2022,18 +2112,45 @@ package vse_bench_tests_pkg;
+@@ -2110,18 +2263,45 @@ package vse_bench_tests_pkg;
          scratch[1][2] = written_value(1, REG_MARGIN, value);
        wait_core_settled();
        ring_check_margins();
 +      ring_check_flags("after a core reset");
 +      pass_after_cut();
 +      ring_check_flags("after a pass in the slot of the cut pass");
-     endtask
- 
--    // MARGIN through a ring reset alone, while a search holds its results:
--    // unchanged, apart from a write outstanding at the reset, which is done at
--    // most once.
++    endtask
++
 +    // Two queries over one set without a threshold, with one line in bank 0
 +    // of every lane and bank 1 empty. Its second pass takes the slot of the
 +    // pass that the core reset cut.
@@ -254,8 +321,11 @@
 +      end
 +      sets = {s};
 +      run_search(search, sets, 1'b1, 1'b0, 1'b0);
-+    endtask
-+
+     endtask
+ 
+-    // MARGIN through a ring reset alone, while a search holds its results:
+-    // unchanged, apart from a write outstanding at the reset, which is done at
+-    // most once.
 +    // MARGIN and FLAG through a ring reset alone, while a search holds its
 +    // results: unchanged, apart from a MARGIN write outstanding at the reset,
 +    // which is done at most once.
@@ -273,7 +343,7 @@
        ring_check_margins();
        ready_block = 1'b0;
        wait_search(probe);
-@@ -2132,6 +2249,10 @@ package vse_bench_tests_pkg;
+@@ -2221,6 +2401,10 @@ package vse_bench_tests_pkg;
        for (int hop = 0; hop < NODES; hop++)
          ring_count[hop] = 0;
        probe_count       = 0;
@@ -284,7 +354,7 @@
        clear_scratch();
        clear_marks();
  
-@@ -2152,7 +2273,11 @@ package vse_bench_tests_pkg;
+@@ -2241,8 +2425,13 @@ package vse_bench_tests_pkg;
        case (test_name)
          "workload":   test_workload();
          "drop": begin
@@ -294,8 +364,10 @@
            test_drop();
 +          check_drop_flags();
            test_margin_exact();
++          empty_bank_search();
          end
          "random": begin
+           test_random();
 --- a/model/vse_model.py
 +++ b/model/vse_model.py
 @@ -26,6 +26,7 @@ PLANE_MASK   = (1 << DIMS) - 1
@@ -378,7 +450,7 @@
      def results(self, drop=True, rng=None):
 --- a/model/test_vse_model.py
 +++ b/model/test_vse_model.py
-@@ -428,6 +428,97 @@ class Margin(unittest.TestCase):
+@@ -428,6 +428,107 @@ class Margin(unittest.TestCase):
                  self.assertGreater(dropped, 0)
  
  
@@ -446,6 +518,16 @@
 +                 (1, 0): [negative + negative] * 20 + [positive + negative, negative + positive]}
 +        cluster = flag_search(self.rng, queries, lines)
 +        self.assertEqual(cluster.flags, [True, False, False, False])
++
++    def test_empty_bank_0_sets_nothing(self):
++        """Bank 0 empty beside a bank 1 that keeps one line past the sign
++        plane, with a threshold and without one."""
++        lines = {(lane, 1): self.cold(31) + [self.six()] for lane in range(vm.LANES)}
++        cluster = flag_search(self.rng, [self.query, self.query[::-1]], lines)
++        self.assertGreater(cluster.stats["dropped"], 0)
++        self.assertEqual(cluster.flags, [False] * vm.LANES)
++        _, cluster = vm.run_search([self.query], [flag_set(self.rng, {(1, 1): self.cold(3)})])
++        self.assertEqual(cluster.flags, [False] * vm.LANES)
 +
 +    def test_no_threshold_sets_nothing(self):
 +        _, cluster = vm.run_search([self.query], [flag_set(self.rng, {(0, 0): self.cold(15)})])

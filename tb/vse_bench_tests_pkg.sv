@@ -20,6 +20,13 @@ package vse_bench_tests_pkg;
   localparam int     RING_TIMEOUT  = 400;
   localparam int     RING_SETTLE   = 20;
 
+  // Cycles from the last beat of a set to the first beat taken behind the
+  // next set's held descriptor, when the pair that returns has no pass
+  // left. The interface leaves this time open, so the value is the RTL's:
+  // the set's ready delay, the commit of its first pass, the lane's return
+  // pulse and the fill credit.
+  localparam int     HELD_REOPEN   = 19;
+
   localparam int     KIND_READ     = 0;
   localparam int     KIND_WRITE    = 1;
   localparam int     KIND_REPLY    = 2;
@@ -119,6 +126,8 @@ package vse_bench_tests_pkg;
         taken = vif.fill_tvalid && (vof.fill_tready === 1'b1) && (vif.rst_n === 1'b1);
         if (accept_close != 0)
           judge_acceptance(taken);
+        if (held_last != 0)
+          judge_held(taken);
         if (taken) begin
           if (fill_queue.size() == 0)
             fail("fill beat taken with nothing offered");
@@ -250,6 +259,78 @@ package vse_bench_tests_pkg;
       if (fill_queue.size() > 0 && fill_queue[0].mark == accept_close) begin
         accept_open  = 1'b0;
         accept_close = 0;
+      end
+    endfunction
+
+    //---- Held descriptors ----
+    // The window runs from the last beat of the set before held_set to the
+    // last beat of held_last, and the source offers a beat in every cycle.
+    // The first descriptor of each of these sets finds both memory pairs of
+    // its lane in use. The port takes it and at most one more beat, is then
+    // closed in one run of cycles that ends before HELD_REOPEN, and takes a
+    // beat in every other cycle.
+
+    int      held_last;
+    int      held_set;
+    longint  held_start;
+    int      held_extra;
+    bit      held_shut;
+    bit      held_reopened;
+    int      held_cycles [$];
+
+    function void open_held(int first_set, int last_set);
+      held_set   = first_set;
+      held_last  = last_set;
+      held_start = -1;
+      held_cycles.delete();
+    endfunction
+
+    function void start_held();
+      held_start    = vif.cycle;
+      held_extra    = 0;
+      held_shut     = 1'b0;
+      held_reopened = 1'b0;
+      held_cycles.push_back(0);
+    endfunction
+
+    function void judge_held(bit taken);
+      longint since = vif.cycle - held_start;
+      int     mark;
+
+      if (held_start >= 0) begin
+        if (vif.fill_tvalid !== 1'b1)
+          fail("fill source left a cycle without a beat while held descriptors were judged");
+        if (!taken) begin
+          held_cycles[held_cycles.size() - 1]++;
+          if (since == 1)
+            fail($sformatf("fill_tready 0 in the cycle after the last beat of set %0d, before a descriptor of set %0d was taken",
+                           held_set - 1, held_set));
+          if (held_reopened || since >= HELD_REOPEN)
+            fail($sformatf("fill_tready 0 at cycle %0d, %0d cycles after the last beat of set %0d, with no descriptor held: the descriptor of set %0d can go by cycle %0d",
+                           vif.cycle, since, held_set - 1, held_set, held_start + HELD_REOPEN - 1));
+          held_shut = 1'b1;
+        end else if (held_shut) begin
+          held_reopened = 1'b1;
+        end else if (since > 1) begin
+          held_extra++;
+          if (held_extra > 1)
+            fail($sformatf("fill port took %0d beats behind the held descriptor of set %0d", held_extra, held_set));
+        end
+      end
+
+      if (!taken || fill_queue.size() == 0)
+        return;
+      mark = fill_queue[0].mark;
+      if (held_start < 0 && mark == MARK_SET + held_set - 1) begin
+        start_held();
+      end else if (held_start >= 0 && mark == MARK_SET + held_set) begin
+        if (held_set == held_last) begin
+          held_last  = 0;
+          held_start = -1;
+        end else begin
+          held_set++;
+          start_held();
+        end
       end
     endfunction
 
@@ -916,6 +997,7 @@ package vse_bench_tests_pkg;
       push_queries(search, 1'b1);
       push_sets(sets, 1'b0, 1'b0, 1'b0);
       open_acceptance(0, MARK_SET + 1);
+      open_held(2, 3);
       push_end();
       wait_search(search);
 
@@ -951,6 +1033,12 @@ package vse_bench_tests_pkg;
       if (accept_stalls != 0)
         fail($sformatf("fill_tready 0 in %0d of %0d cycles with a beat offered and a free pair in every lane, first at cycle %0d",
                        accept_stalls, accept_cycles, accept_first_stall));
+
+      // Sets 2 and 3 each wait for the pair of the set two before.
+      if (held_last != 0 || held_cycles.size() != 2)
+        fail($sformatf("held descriptors judged for %0d of sets 2 and 3", held_cycles.size()));
+      $display("fill: the held descriptors of sets 2 and 3 closed the port for %0d and %0d cycles",
+               held_cycles[0], held_cycles[1]);
     endtask
 
     // The no-drop figure must not depend on the order of fill packets.
@@ -1757,6 +1845,7 @@ package vse_bench_tests_pkg;
       core_fall         = 0.0;
       core_rise         = 0.0;
       accept_close      = 0;
+      held_last         = 0;
       accept_open       = 1'b0;
       for (int hop = 0; hop < NODES; hop++)
         ring_count[hop] = 0;
