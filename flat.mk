@@ -32,8 +32,8 @@ flat_session = env FLAT_TOP=vse_cluster FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC
 
 .PHONY: flat-timing flat-timing-test
 
-# Setup at the slow corner, hold at the fast one, and shift hold. Every
-# session runs, and the target fails if any of them failed.
+# Each session judges setup and hold, so both modes run at both corners.
+# Every session runs, and the target fails if any of them failed.
 flat_run = echo "flat timing: $(1) $(2)"; \
     $(call flat_session,$(1),$(2),$(3),$(FLAT)/$(1)_$(2),$(FLAT_BLOCK_SPEF)) || status=1; \
     cat $(FLAT)/$(1)_$(2).rpt
@@ -43,11 +43,13 @@ flat-timing:
 	@status=0; \
 	$(call flat_run,func,ss,$(FLAT_SDC_func)); \
 	$(call flat_run,func,ff,$(FLAT_SDC_func)); \
+	$(call flat_run,shift,ss,$(FLAT_SDC_shift)); \
 	$(call flat_run,shift,ff,$(FLAT_SDC_shift)); \
 	exit $$status
 
-# The check must fail on a core clock 150 ps shorter, and on a lane copy
-# whose SPEF was left out.
+# The check must fail on a core clock 150 ps shorter, on a fill input
+# delay that leaves the port paths too little of the period, and on a lane
+# copy whose SPEF was left out.
 FLAT_TEST         := $(FLAT)/test
 FLAT_SPEF_MISSING := $(foreach lane,$(filter-out u_lane2,$(FLAT_LANES)),$(lane) $(LANE)/6_final.spef)
 
@@ -56,6 +58,10 @@ flat-timing-test:
 	sed -f tests/cases/flat_short_period.sed constraints/cluster_func.sdc > $(FLAT_TEST)/cluster_short.sdc
 	! $(call flat_session,func,ss,$(FLAT_TEST)/cluster_short.sdc,$(FLAT_TEST)/short_period,$(FLAT_BLOCK_SPEF))
 	grep '^FAIL  setup: .* inside' $(FLAT_TEST)/short_period.rpt
+	sed -f tests/cases/flat_fill_delay.sed constraints/cluster_func.sdc > $(FLAT_TEST)/cluster_fill_delay.sdc
+	grep -q '^set_input_delay  {\*}$$outside -max 900 $$fill_inputs$$' $(FLAT_TEST)/cluster_fill_delay.sdc
+	! $(call flat_session,func,ss,$(FLAT_TEST)/cluster_fill_delay.sdc,$(FLAT_TEST)/fill_delay,$(FLAT_BLOCK_SPEF))
+	grep '^FAIL  setup: .* ports' $(FLAT_TEST)/fill_delay.rpt
 	! $(call flat_session,func,ff,constraints/cluster_func.sdc,$(FLAT_TEST)/lane_spef_missing,$(FLAT_SPEF_MISSING))
 	grep '^FAIL  .* loaded drivers without parasitics: u_lane2/' $(FLAT_TEST)/lane_spef_missing.rpt
 

@@ -3,9 +3,10 @@
 # Clock latency and skew across the lane boundary
 #==============================================================================
 
-# Sourced by flat_timing.tcl after the timing, which provides blocks, note,
-# fail and the session's corner. Latency is taken at a register's clock pin,
-# midway between its early and late arrival, as the port budgets take it.
+# Sourced by flat_timing.tcl after the timing, which provides blocks,
+# block_of, clock_latency, note, fail and the session's corner. Latency is
+# taken at a register's clock pin, midway between its early and late
+# arrival, as the port budgets take it.
 
 #---- Register latency ----
 set memories {}
@@ -69,6 +70,82 @@ if {![llength $pairs]} {
     fail "no register pair found across the lane boundary"
 }
 
+#---- Register groups ----
+# Latencies of each clock's registers, at the top and in each lane
+set groups {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    dict set groups $clock_name cluster {}
+    foreach block $blocks {
+        dict set groups $clock_name $block {}
+    }
+}
+dict for {instance time} $latency {
+    set block [block_of $instance]
+    set group [expr {$block eq "" ? "cluster" : $block}]
+    dict set groups [dict get $clock_of $instance] $group \
+        [linsert [dict get $groups [dict get $clock_of $instance] $group] end $time]
+}
+
+proc mean_of {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+#---- Port reference ----
+# The register that the constraints took for each clock's port budgets, and
+# the mean latency of each group of registers against the cluster's own
+note ""
+note "Port reference and mean register latency against the cluster's own (ps)"
+note [format "%-9s %-56s %7s %9s %9s" Clock Registers Count Mean Offset]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set own [dict get $groups $clock_name cluster]
+    if {![llength $own]} {
+        fail "$clock_name reaches no register of the cluster's own"
+        continue
+    }
+    set own_mean [mean_of $own]
+    set nearest ""
+    dict for {instance time} $latency {
+        if {[dict get $clock_of $instance] ne $clock_name || [block_of $instance] ne ""} continue
+        if {$nearest eq "" || abs($time - $own_mean) < $nearest} {
+            set nearest [expr {abs($time - $own_mean)}]
+            set nearest_name $instance
+        }
+    }
+    set references [array names ::clock_arrival::chosen $clock_name,*]
+    if {[llength $references] != 1} {
+        fail "$clock_name has [llength $references] port references, not one"
+    }
+    foreach key $references {
+        set pin $::clock_arrival::chosen($key)
+        set name [get_full_name $pin]
+        if {[block_of $name] ne "" || [get_property [lindex [get_cells -of_objects $pin] 0] is_memory]} {
+            fail "port reference of $clock_name is no register of the cluster's own: $name"
+        }
+        set time [clock_latency $pin]
+        note [format "%-9s %-56s %7d %9.1f %+9.1f" $clock_name "reference $name" 1 $time [expr {$time - $own_mean}]]
+
+        # The constraints and this report must agree on the registers that
+        # the mean covers. The tolerance covers rounding only.
+        if {abs($time - $own_mean) > $nearest + 0.01} {
+            fail [format "port reference of %s lies %.2f ps from the mean of the cluster's own registers, %s %.2f ps" \
+                $clock_name [expr {abs($time - $own_mean)}] $nearest_name $nearest]
+        }
+    }
+    note [format "%-9s %-56s %7d %9.1f %+9.1f" $clock_name "cluster's own registers" [llength $own] $own_mean 0.0]
+    foreach block $blocks {
+        set values [dict get $groups $clock_name $block]
+        if {![llength $values]} {
+            note [format "%-9s %-56s %7d %9s %9s" $clock_name "$block registers" 0 - -]
+            continue
+        }
+        set block_mean [mean_of $values]
+        note [format "%-9s %-56s %7d %9.1f %+9.1f" $clock_name "$block registers" [llength $values] \
+            $block_mean [expr {$block_mean - $own_mean}]]
+    }
+}
+
 #---- Table ----
 proc spread_line {clock label values} {
     if {![llength $values]} {
@@ -87,20 +164,11 @@ note "Clock latency at register clock pins, and skew of lane port paths (ps, $ch
 note [format "%-9s %-36s %7s %9s %9s %9s" Clock Registers Count Min Max Mean]
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set groups [dict create cluster {}]
-    foreach block $blocks {
-        dict set groups $block {}
-    }
-    dict for {instance time} $latency {
-        if {[dict get $clock_of $instance] ne $clock_name} continue
-        set block [block_of $instance]
-        dict lappend groups [expr {$block eq "" ? "cluster" : $block}] $time
-    }
-    spread_line $clock_name "cluster registers" [dict get $groups cluster]
+    spread_line $clock_name "cluster registers" [dict get $groups $clock_name cluster]
     set lane_all {}
     foreach block $blocks {
-        spread_line $clock_name "$block registers" [dict get $groups $block]
-        lappend lane_all {*}[dict get $groups $block]
+        spread_line $clock_name "$block registers" [dict get $groups $clock_name $block]
+        lappend lane_all {*}[dict get $groups $clock_name $block]
     }
     if {![spread_line $clock_name "all lane registers" $lane_all]} {
         fail "$clock_name reaches no lane register"

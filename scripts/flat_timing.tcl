@@ -107,6 +107,11 @@ if {![llength $blocks]} {
     fail "no hardened block is linked"
 }
 
+proc block_of {name} {
+    set head [lindex [split $name /] 0]
+    expr {$head in $::blocks && $head ne $name ? $head : ""}
+}
+
 lap "linked"
 
 #---- Parasitics ----
@@ -169,12 +174,40 @@ lap "parasitics read"
 # The SDC's arrival helper measures the registers' clock arrival once the
 # tree is built, which is what makes the port budgets count from it.
 set ::clock_tree_built 1
+
+# The helper takes the register nearest the mean clock arrival of the
+# registers that it sees, and sign-off, which times the lanes and SRAMs as
+# macros, leaves theirs out. Here they are leaf cells, so their clock pins
+# are held at 0 while the constraints are read (a disabled pin still gets
+# its arrival). The clock gates' SE pins are held at 0 too, or in shift mode
+# the gated registers would get no rising edge (see below) and drop out of
+# the mean. Every mode's constraint file then counts its port budgets from
+# the register that sign-off takes.
+set hidden {}
+foreach pin [all_registers -clock_pins] {
+    set cell [lindex [get_cells -of_objects $pin] 0]
+    if {[block_of [get_full_name $pin]] ne "" || [get_property $cell is_memory]} {
+        lappend hidden $pin
+    }
+}
+set gate_enables [get_pins -of_objects [get_cells -hierarchical * -filter "is_clock_gate == 1"] -filter "name == SE"]
+set_case_analysis 0 [concat $hidden $gate_enables]
+
+set held {}
+foreach pin $gate_enables {
+    dict set held [get_full_name $pin] 1
+}
 set text [messages_of read_sdc [list read_sdc $::env(FLAT_SDC)]]
 foreach line [split $text \n] {
+    # Shift mode drives scan_en against the 0 held at the gates above.
+    if {[regexp {^Warning 1521: .* on pin (\S+)\.$} $line -> pin] && [dict exists $held $pin]} continue
     if {[regexp {^(Warning|Error)} $line]} {
         fail "constraints: $line"
     }
 }
+
+unset_case_analysis [concat $hidden $gate_enables]
+note "[llength $hidden] lane and SRAM registers hidden from the port reference"
 
 # The helper has propagated the clocks already. Setting them again would
 # recompute every delay, so only an ideal clock is changed.
@@ -211,21 +244,14 @@ if {$held_gates} {
 lap "constraints read"
 
 #---- Paths by place ----
-# A path stays inside a lane when both ends are in the same block, stays at
-# the top when neither is, and crosses the boundary otherwise. A path from
-# or to a cluster port counts apart, because its budget is taken from the
-# mean clock arrival of every register here, lane registers included, where
-# sign-off takes the cluster's own registers. It is reported and not judged.
-proc block_of {name} {
-    set head [lindex [split $name /] 0]
-    expr {$head in $::blocks && $head ne $name ? $head : ""}
-}
-
 # Midway between the early and late arrival of a rising clock edge
 proc clock_latency {pin} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
+# A path stays inside a lane when both ends are in the same block, stays at
+# the top when neither is, and crosses the boundary otherwise. A path from
+# or to a cluster port is a place of its own.
 proc place_of {path_end} {
     set start [get_full_name [get_property $path_end startpoint]]
     set end   [get_full_name [get_property $path_end endpoint]]
@@ -314,7 +340,6 @@ foreach check {max min} {
                 continue
             }
             note [format "%-6s %-9s %9d %9.1f %11.1f %8d" $name $place $endpoints $worst $total $failing]
-            if {$place eq "ports"} continue
             if {$worst_all eq "" || $worst < $worst_all} {
                 set worst_all $worst
             }
@@ -332,23 +357,6 @@ foreach check {max min} {
 }
 foreach miss $misses {
     fail $miss
-}
-
-# Where the port budgets count from, against the cluster's own registers
-note ""
-foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    set own {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {[block_of [get_full_name $pin]] ne "" || [get_property [lindex [get_cells -of_objects $pin] 0] is_memory]} continue
-        lappend own [clock_latency $pin]
-    }
-    foreach key [array names ::clock_arrival::chosen $clock_name,*] {
-        set reference $::clock_arrival::chosen($key)
-        note [format "Port budgets of %s count from %s at %.1f ps, the cluster's own registers average %.1f ps" \
-            $clock_name [get_full_name $reference] [clock_latency $reference] \
-            [expr {[tcl::mathop::+ {*}$own] / max(1, [llength $own])}]]
-    }
 }
 
 #---- Worst paths ----
