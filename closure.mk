@@ -100,8 +100,9 @@ HOLD_lane        ?= $(LANE)
 HOLD_cluster     ?= $(CLUSTER)
 HOLD_TOP_lane    := vse_lane
 HOLD_TOP_cluster := vse_cluster
-HOLD_LEF_lane    ?= $(LEF_lane)
-HOLD_LEF_cluster ?= $(patsubst $(LANE)/%,$(HOLD_lane)/%,$(LEF_cluster))
+# The SLVT LEF serves the grade's layouts and does no harm to the base's.
+HOLD_LEF_lane    ?= $(LEF_lane) $(SLVT_LEF)
+HOLD_LEF_cluster ?= $(patsubst $(LANE)/%,$(HOLD_lane)/%,$(LEF_cluster)) $(SLVT_LEF)
 
 # $(1) level, $(2) netlist, $(3) report
 hold_causes = python3 scripts/hold_causes.py --top $(HOLD_TOP_$(1)) --def $(HOLD_$(1))/6_final.def \
@@ -116,17 +117,20 @@ hold-causes:
 	exit $$status
 
 # The report must fail on a lane netlist in which one hold buffer has a
-# master that no LEF file holds and another is cut from its driver.
+# master that no LEF file holds, another is cut from its driver, and a port
+# buffer is a hold cell that the DEF does not have.
 HOLD_TEST := $(CLOSURE)/hold_causes_test
 
 hold-causes-test:
 	@mkdir -p $(HOLD_TEST)
-	sed -f tests/cases/lane_hold_cut.sed $(HOLD_lane)/6_final.v > $(HOLD_TEST)/lane.v
+	sed -f tests/cases/lane_hold_cut.sed -f tests/cases/lane_port_hold_cell.sed $(HOLD_lane)/6_final.v > $(HOLD_TEST)/lane.v
 	grep -q '^ BUFx2_ASAP7_75t_Z hold10000 ' $(HOLD_TEST)/lane.v
 	grep -q '^ BUFx2_ASAP7_75t_L hold10001 (\.A([^)]*_cut)' $(HOLD_TEST)/lane.v
+	grep -q '^ HB1xp67_ASAP7_75t_L input[0-9]* (\.A(fill_data\[0\])' $(HOLD_TEST)/lane.v
 	! $(call hold_causes,lane,$(HOLD_TEST)/lane.v,$(HOLD_TEST)/lane.rpt)
 	grep '^FAIL  cell BUFx2_ASAP7_75t_Z has no pin directions' $(HOLD_TEST)/lane.rpt
 	grep '^FAIL  hold10001 is fed by net .*_cut, which has no driver' $(HOLD_TEST)/lane.rpt
+	grep '^FAIL  input[0-9]* is HB1xp67_ASAP7_75t_L in the netlist and BUFx2_ASAP7_75t_L in the DEF' $(HOLD_TEST)/lane.rpt
 
 #---- Hold budget at the lane's pins ----
 # Earliest arrival at each pin group of the four lane copies, and the

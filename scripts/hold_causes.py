@@ -14,6 +14,8 @@ import layout_data
 import scan_netlist
 
 HOLD       = re.compile(r'hold\d+$')
+PORT_NAME  = re.compile(r'(input|output)\d+$')
+HOLD_CELL  = re.compile(r'HB\d+xp\d+')
 SEQUENTIAL = re.compile(r'(DFF|SDF|DHL|DLL)')
 CAUSES     = ['scan hop', 'SRAM input', 'port', 'lane pin', 'other']
 SHOWN      = 50
@@ -176,6 +178,12 @@ def main():
     if not placed:
         problems.append(f'no hold<N> instances in {args.def_file}')
 
+    # Hold repair may size a port buffer to a hold cell in place of adding a
+    # buffer. Such a cell keeps its input<N> or output<N> name, and inserted
+    # hold buffers may stand between it and its port.
+    sized_in_def = {name for name, component in design.components.items()
+                    if PORT_NAME.match(name) and HOLD_CELL.match(component.master)}
+
     #---- Causes ----
     chains = Chains(netlist, masters)
     lanes = 'lane' in chains.kind.values()
@@ -203,14 +211,46 @@ def main():
     if total != len(placed):
         problems.append(f'{total} hold buffers were classified, but the DEF holds {len(placed)}')
 
-    print(f'{"Cause":20s} {"Buffers":>8s} {"Share":>7s}')
+    #---- Port buffers sized for hold ----
+    sized = Counter()
+    sized_names = set()
+    for name, cell in netlist.cells.items():
+        if not PORT_NAME.match(name) or not HOLD_CELL.match(cell):
+            continue
+        try:
+            source, _ = chains.start(name)
+            at_port = source is None or any(load is None for load, _ in chains.ends(name))
+        except TraceError as error:
+            problems.append(str(error))
+            continue
+        if not at_port:
+            problems.append(f'{name} is a {cell} with a port buffer name, but joins no port')
+            continue
+        sized[cell] += 1
+        sized_names.add(name)
+    for name in sorted(sized_names ^ sized_in_def):
+        component = design.components.get(name)
+        problems.append(f'{name} is {netlist.cells.get(name)} in the netlist and '
+                        f'{component.master if component else None} in the DEF')
+
+    print(f'{"Cause":28s} {"Buffers":>8s} {"Share":>7s}')
     for cause in CAUSES:
         if cause == 'lane pin' and not lanes:
             continue
         share = 100.0 * causes[cause] / total if total else 0.0
-        print(f'{cause:20s} {causes[cause]:8d} {share:6.1f}%')
-    print(f'{"total":20s} {total:8d}')
-    print(f'{"hold<N> in the DEF":20s} {len(placed):8d}')
+        print(f'{cause:28s} {causes[cause]:8d} {share:6.1f}%')
+    print(f'{"total":28s} {total:8d}')
+    print(f'{"hold<N> in the DEF":28s} {len(placed):8d}')
+    print(f'{"port buffer sized for hold":28s} {sum(sized.values()):8d}')
+
+    print()
+    print('A port buffer sized for hold is an input<N> or output<N> buffer whose master is a hold')
+    print('cell (HB*xp*) and which reaches a port through buffers and inverters only. Hold repair')
+    print('resized it in place, so it is not in the total.')
+    if sized:
+        print(f'{"Master":28s} {"Buffers":>8s}')
+        for cell, count in sorted(sized.items()):
+            print(f'{cell:28s} {count:8d}')
 
     print()
     if mixed:
