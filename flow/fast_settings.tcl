@@ -29,6 +29,7 @@ set scan_order_by_leaf 1
 if {$level eq "cluster"} {
     set lane_balance_clock    clk
     set lane_balance_masters  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set lane_balance_wire_layer M6
     set lane_register_latency build/[file dirname $::env(LEVEL)]/lane/reports/register_latency.txt
 }
 

@@ -64,6 +64,13 @@ foreach scene {ss ff} {
     }
 }
 
+#---- Wires ----
+# The router takes the long clock wires of the cluster to M6 and M7, whose
+# resistance is about 60% of M5's, on which the tree is estimated. The
+# lanes' leaf nets are the longest, so the balance reads them on M6 to
+# avoid a lane that looks later than it will be.
+set_wire_rc -clock -layer $lane_balance_wire_layer
+
 #---- Cluster registers ----
 set clock_tree_built 1
 estimate_parasitics -placement
@@ -269,3 +276,4 @@ foreach inst [$block getInsts] {
 }
 close $balance_report
 
+set_wire_rc -clock -layer M5

@@ -5,6 +5,10 @@
 
 set both_corners     1
 set clock_tree_built 1
+# The parent drives the clock pin with its own tree, so the latency is read
+# as the timing views are written, without the boundary driving cells. With
+# a BUFx2 on the pin the lane's registers read about 8 ps later at SS.
+set timing_view_corner latency
 source flow/setup.tcl
 
 # The parent's tree balances a hardened level on the mean latency of its
