@@ -1589,15 +1589,29 @@ top paid 311 lane-pin hold buffers for it.
 
 The cluster's tree therefore balances each lane on its registers. The
 routed lane gives the mean clock latency of its registers at SS and FF
-(``reports/register_latency.txt``, with the lane's own extraction). Once the
-tree stands, each lane's error is its clock pin's arrival plus that mean,
-less the mean of the cluster's own registers, at each corner. A lane that
-comes early gets one or two buffers between its leaf and its clock pin,
-placed at the pin, and the choice with the smallest error at the worse
-corner wins (``reports/lane_clock_balance.txt``). Buffers scale between the
-corners as the lane's own tree does, so one choice serves both. The target
-is the lanes' register mean within 5 ps of the cluster's own at FF and at
-SS, read by the flat check.
+(``reports/register_latency.txt``), read with the lane's own extraction and
+without the boundary driving cell, as the views are written, because the
+cluster drives the pin with its own tree: with a BUFx2 on the pin the mean
+reads 12.6 ps later at SS and 6.3 ps at FF. Once the tree stands, each
+lane's error is its clock pin's arrival plus that mean, less the mean of
+the cluster's own registers, at each corner (``reports/lane_clock_balance.txt``).
+The choices for each lane are one or two buffers between its leaf and its
+clock pin, placed at the pin, for a lane that comes early, and a leaf of
+its own fed from the shared leaf's input or the net above it, placed at the
+shared leaf or at the pin, for one that comes late. The choice with the
+smallest error at the worse corner wins. A choice that moves a sample of
+the cluster's registers (every 32nd by name) by more than 1 ps is refused,
+because a load on an upper net moves the whole tree and the lanes balanced
+before it. The router takes the lanes' long leaf nets to M6 and M7, whose
+resistance is about 60% of M5's, on which the tree is estimated, so the
+balance reads clock wires on M6.
+
+The target is the lanes' register mean within 5 ps of the cluster's own at
+FF and at SS, read by the flat check. A buffer or a tree level scales by
+about 1.7 to 1.9 from FF to SS, while a long clock wire scales by about 1,
+so a lane behind a longer wire than the others is later at FF than at SS
+and no choice brings both corners in. Lanes 2 and 3 share a leaf at the
+east end of the south arm and keep such a spread, as run 15 gives.
 
 18.9.2 Port paths in the flat check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
