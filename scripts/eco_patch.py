@@ -14,7 +14,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_data import read_settings, tcl_list  # noqa: E402
+from layout_data import read_lef, read_settings, tcl_list  # noqa: E402
 from scan_netlist import NetlistError, read_netlist  # noqa: E402
 
 
@@ -323,6 +323,16 @@ class Design:
             self.disconnect(instance, pin)
         del self.cells[instance]
         del self.pins[instance]
+
+    def rename(self, instance, name):
+        if name in self.cells:
+            raise PatchError(f'instance {name} exists already')
+        pins = dict(self.pins[instance])
+        cell = self.cells[instance]
+        self.remove(instance)
+        self.add(name, cell)
+        for pin, net in pins.items():
+            self.connect(name, pin, net)
 
     def function(self, instance):
         return self.library[self.cells[instance]]
@@ -801,6 +811,446 @@ class Patch:
 
 
 #==============================================================================
+# Spare cells
+#==============================================================================
+
+SPARE_ROW = re.compile(r'^(spare_\S+)\s+(spare_\S+)\s+(\w+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S+)\s+'
+                       r'(free|used|tie)\b')
+
+
+class Spare:
+    def __init__(self, name, group, kind, master, x, y, clock, state):
+        self.name = name
+        self.group = group
+        self.kind = kind
+        self.master = master
+        self.place = (x, y)
+        self.clock = clock
+        self.state = state
+
+
+def read_spares(path):
+    """Spares of a level from its inventory, which must have passed."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != 'PASS  spare inventory':
+        raise PatchError(f'{path}: the spare inventory did not pass')
+    spares = {}
+    inside = False
+    for number, line in enumerate(lines, 1):
+        if line == '#---- Spares ----':
+            inside = True
+            continue
+        if not inside or line.startswith('spare '):
+            continue
+        if not line.strip():
+            break
+        match = SPARE_ROW.match(line)
+        if not match:
+            raise PatchError(f'{path} line {number}: spare not read: {line}')
+        name, group, kind, master, x, y, clock, state = match.groups()
+        spares[name] = Spare(name, group, kind, master, float(x), float(y), clock, state)
+    if not spares:
+        raise PatchError(f'{path}: no spares listed')
+    return spares
+
+
+class SpareDesign(Design):
+    """The start netlist, whose spare flops are no registers of the function."""
+
+    def __init__(self, path, library, top, spares):
+        super().__init__(path, library, top)
+        self.spares = {name for name in self.cells if name.replace('\\', '') in spares}
+        missing = set(spares) - {name.replace('\\', '') for name in self.spares}
+        if missing:
+            raise PatchError(f'spares missing from the start netlist: {", ".join(sorted(missing)[:5])}')
+
+    def registers(self):
+        return {key: name for key, name in super().registers().items() if name not in self.spares}
+
+
+class SparePatch(Patch):
+    """A patch whose new gates and flops take free spare cells of their kind. Gates are copied as in
+    the plain patch, under provisional names, and then mapped onto spares, each nearest to the pins
+    that it connects, in the order in which the cones were copied."""
+
+    def __init__(self, start, new, prefix, scan_swap, first_patterns, second_patterns, spares, places):
+        super().__init__(start, new, prefix, scan_swap, first_patterns, second_patterns)
+        self.spares = spares
+        self.places = places
+        self.kind_of = {}
+        for spare in spares.values():
+            if spare.kind not in ('tiehi', 'tielo'):
+                self.kind_of.setdefault(spare.master, spare.kind)
+        self.kind_masters = {kind: master for master, kind in self.kind_of.items()}
+        self.ties = {}
+        self.mapped = {}
+        self.uses = {}
+        self.net_alias = {}
+        self.rewired = []
+        self.rewire_count = 0
+        self.built = {}
+        self.clocks = {}
+
+    def constant(self, bit):
+        """A gate takes a constant from the ties of the group it lands in, which is chosen later."""
+        net = f'{self.prefix}tie_{"high" if bit else "low"}'
+        self.ties[net] = bit
+        return net
+
+    #---- Rewiring ----
+    # A new net that differs from a start net only where another start net
+    # is set, as a read word whose constant bit changed, is built from the two
+    # with one or two gates, where copying its cone would take more.
+    def resolve(self, net):
+        if net not in self.resolved and net not in CONSTANTS and self.rewirable(net):
+            built = self.rewire(net)
+            if built is not None:
+                return built
+        return super().resolve(net)
+
+    def rewirable(self, net):
+        driver = self.new.driver.get(net)
+        if driver is None or not driver[0]:
+            return False
+        function = self.new.function(driver[0])
+        if function.cell.sequential or not function.outputs or function.constant() is not None:
+            return False
+        return self.equal_start_net(net) is None
+
+    def copy_cost(self, net, seen):
+        """Gates that copying the cone of a new net would add."""
+        if net in seen or net in self.resolved or net in CONSTANTS:
+            return 0
+        seen.add(net)
+        driver = self.new.driver.get(net)
+        if driver is None or not driver[0] or not self.rewirable(net):
+            return 0
+        instance = driver[0]
+        return 1 + sum(self.copy_cost(self.new.pins[instance][pin], seen)
+                       for pin in self.new.function(instance).pins if pin in self.new.pins[instance])
+
+    def literals(self):
+        """Start nets and their complements by first signature, a net before a complement."""
+        if not hasattr(self, 'literal_table'):
+            mask = self.first.mask
+            table = {}
+            for word, nets in self.by_value.items():
+                net = min(nets, key=lambda candidate: (self.start.driver.get(candidate, ('x',))[0] == '',
+                                                       self.levels.get(candidate, 0), candidate))
+                table[word] = (net, False)
+            for word, (net, inverted) in list(table.items()):
+                if not inverted and mask ^ word not in table:
+                    table[mask ^ word] = (net, True)
+            self.literal_table = table
+        return self.literal_table
+
+    def literal_node(self, literal, complement):
+        """The literal, or its complement, from a start net: an equal net where there is one, else an
+        inverter."""
+        net, inverted = literal
+        if inverted == complement:
+            return ('net', net)
+        match = self.literals().get(self.first.mask ^ self.start_value[net])
+        if match is not None and not match[1]:
+            return ('net', match[0])
+        return ('inv', [('net', net)])
+
+    def structures(self, word):
+        """Small structures of spare kinds over start nets whose first signature is the word."""
+        mask = self.first.mask
+        table = self.literals()
+        found = []
+        if mask ^ word in table and not table[mask ^ word][1]:
+            found.append(('inv', [('net', table[mask ^ word][0])]))
+        for other, (net, inverted) in table.items():
+            if inverted:
+                continue
+            partner = table.get(word ^ other)
+            if partner is not None and not partner[1]:
+                found.append(('xor2', [('net', net), ('net', partner[0])]))
+            partner = table.get(mask ^ word ^ other)
+            if partner is not None and not partner[1]:
+                found.append(('xnor2', [('net', net), ('net', partner[0])]))
+        for target, inverted_output in ((word, False), (mask ^ word, True)):
+            outside = mask ^ target
+            covers = sorted(((bin(other).count('1'), other, literal) for other, literal in table.items()
+                             if other and not other & outside), key=lambda item: -item[0])
+            for _count, first, first_literal in covers[:64]:
+                rest = target & ~first
+                if not rest:
+                    continue
+                for _other_count, second, second_literal in covers:
+                    if second & rest != rest:
+                        continue
+                    if inverted_output:
+                        found.append(('nor2', [self.literal_node(first_literal, False),
+                                               self.literal_node(second_literal, False)]))
+                    else:
+                        found.append(('nand2', [self.literal_node(first_literal, True),
+                                                self.literal_node(second_literal, True)]))
+                        found.append(('inv', [('nor2', [self.literal_node(first_literal, False),
+                                                        self.literal_node(second_literal, False)])]))
+                    break
+        return found
+
+    def merges(self, word):
+        """Structures of one literal or-ed with the and of two, E | X & Y, or the complement of that, as
+        an AOI22 with both B inputs on E."""
+        mask = self.first.mask
+        table = self.literals()
+        found = []
+        for target, inverted_output in ((word, False), (mask ^ word, True)):
+            outside = mask ^ target
+            inside = sorted(((bin(other).count('1'), other, literal) for other, literal in table.items()
+                             if other and not other & outside), key=lambda item: -item[0])
+            for _count, first, first_literal in inside[:16]:
+                rest = target & ~first
+                if not rest:
+                    continue
+                over = sorted(((bin(other).count('1'), other, literal) for other, literal in table.items()
+                               if other & rest == rest and other != mask), key=lambda item: item[0])
+                for _x_count, second, second_literal in over[:16]:
+                    spill = second & outside
+                    if not spill:
+                        continue
+                    third = next((literal for _y_count, other, literal in over if not other & spill), None)
+                    if third is None:
+                        continue
+                    product = [self.literal_node(second_literal, False), self.literal_node(third, False)]
+                    term = self.literal_node(first_literal, False)
+                    aoi = ('aoi22', product + [term, term])
+                    if inverted_output:
+                        found.append(aoi)
+                    else:
+                        found.append(('inv', [aoi]))
+                        found.append(('nand2', [self.literal_node(first_literal, True), ('nand2', product)]))
+                    break
+        return found
+
+    def evaluate(self, node, values, mask):
+        if node[0] == 'net':
+            return values[node[1]]
+        function = self.library_function(node[0])
+        inputs = [self.evaluate(child, values, mask) for child in node[1]]
+        return next(iter(function.outputs.values()))(inputs, mask) & mask
+
+    def library_function(self, kind):
+        master = self.kind_masters.get(kind)
+        if master is None:
+            raise PatchError(f'no spare kind {kind}')
+        return self.start.library[master]
+
+    def gate_count(self, node):
+        return 0 if node[0] == 'net' else 1 + sum(self.gate_count(child) for child in node[1])
+
+    def rewire(self, net):
+        word = self.new_value.get(net)
+        if word is None:
+            return None
+        limit = self.copy_cost(net, set())
+        if limit < 2:
+            return None
+        candidates = self.structures(word)
+        if limit > 2 and min((self.gate_count(node) for node in candidates), default=limit) > 1:
+            candidates += self.merges(word)
+        best = None
+        for node in candidates:
+            cost = self.gate_count(node)
+            if cost >= limit or (best is not None and cost >= best[0]):
+                continue
+            if self.evaluate(node, self.start_value, self.first.mask) != word:
+                continue
+            if self.evaluate(node, self.start_check, self.second.mask) != self.new_check.get(net):
+                continue
+            best = (cost, node)
+        if best is None:
+            return None
+        self.rewired.append((net, best[0], limit))
+        return self.build(best[1], net)
+
+    def build(self, node, net=None):
+        if node[0] == 'net':
+            self.reused.add(node[1])
+            return node[1]
+        key = repr(node)
+        if net is None and key in self.built:
+            return self.built[key]
+        inputs = [self.build(child) for child in node[1]]
+        master = self.kind_masters[node[0]]
+        self.rewire_count += 1
+        name = self.cell_name(f'rewire_{self.rewire_count}')
+        self.start.add(name, master)
+        self.added_cells.append((name, master))
+        for pin, source in zip(self.start.library[master].pins, inputs):
+            self.start.connect(name, pin, source)
+        output = next(iter(self.start.library[master].outputs))
+        if net is None:
+            target = self.net_name(f'rewire_{self.rewire_count}')
+            self.added_nets.append(target)
+        else:
+            target = self.output_net_name(net)
+        self.start.connect(name, output, target)
+        self.built[key] = target
+        return target
+
+    def output_net_name(self, net):
+        name = self.net_name(net)
+        self.resolved[net] = name
+        self.added_nets.append(name)
+        return name
+
+    def add_register(self, instance):
+        """A new register takes a spare flop on the same clock port, with no gate or inversion between."""
+        source = self.clock_source(instance)
+        if source[0] != 'port' or source[2]:
+            raise PatchError(f'new register {instance} is clocked from {source[0]} {source[1]}, and spare flops '
+                             f'only from a clock port')
+        self.clocks[instance] = source[1]
+        super().add_register(instance)
+
+    #---- Places ----
+    def place_of(self, instance, targets):
+        if instance in targets:
+            return targets[instance]
+        if instance in self.mapped:
+            return self.spares[self.mapped[instance]].place
+        return self.places.get(instance.replace('\\', ''))
+
+    def connected_pins(self, instance):
+        """The driver of each input of a cell and the loads of each output."""
+        function = self.start.function(instance)
+        pins = []
+        for pin, net in self.start.pins[instance].items():
+            if net in self.ties or net in CONSTANTS:
+                continue
+            if function.cell.directions.get(bus_of(pin)) == 'output':
+                pins += sorted(self.start.loads.get(net, ()))
+            elif net in self.start.driver:
+                pins.append(self.start.driver[net])
+        return pins
+
+    def pull_points(self, instance, targets):
+        """Places of the pins that a new cell connects."""
+        points = []
+        for other, other_pin in self.connected_pins(instance):
+            if other == '':
+                point = self.places.get(f'port:{other_pin}')
+            else:
+                point = self.place_of(other, targets)
+            if point is not None:
+                points.append(point)
+        return points
+
+    def targets(self, cells):
+        """Each new cell at the mean place of the pins it connects, the new ones at their place of the round
+        before."""
+        xs = [point[0] for point in self.places.values()]
+        ys = [point[1] for point in self.places.values()]
+        middle = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        targets = {instance: middle for instance in cells}
+        for _round in range(100):
+            for instance in cells:
+                points = self.pull_points(instance, targets)
+                if points:
+                    targets[instance] = (sum(point[0] for point in points) / len(points),
+                                         sum(point[1] for point in points) / len(points))
+        return targets
+
+    #---- Mapping ----
+    def map_spares(self):
+        flops = [name for name, _master in self.added_cells if self.start.function(name).cell.register]
+        gates = [name for name, _master in self.added_cells if name not in flops]
+        for name in gates:
+            if self.start.cells[name] not in self.kind_of:
+                raise PatchError(f'new gate {name} is {self.start.cells[name]}, of which there is no spare')
+        targets = self.targets(flops + gates)
+        taken = {spare.name for spare in self.spares.values() if spare.state != 'free'}
+        for name in flops + gates:
+            master = self.start.cells[name]
+            kind = 'flop' if name in flops else self.kind_of[master]
+            del targets[name]
+            points = self.pull_points(name, targets)
+            best = None
+            for spare in self.spares.values():
+                if spare.kind != kind or spare.name in taken:
+                    continue
+                if kind == 'flop' and spare.clock != self.clocks[name]:
+                    continue
+                if spare.master != master:
+                    raise PatchError(f'spare {spare.name} is {spare.master}, and {name} needs {master}')
+                cost = sum(abs(spare.place[0] - x) + abs(spare.place[1] - y) for x, y in points)
+                if best is None or (cost, spare.name) < best[0]:
+                    best = ((cost, spare.name), spare)
+            if best is None:
+                clock = f' on clock {self.clocks[name]}' if kind == 'flop' else ''
+                raise PatchError(f'no free spare {kind}{clock} is left for {name}')
+            taken.add(best[1].name)
+            self.mapped[name] = best[1].name
+        for name in flops + gates:
+            self.take_spare(name, self.mapped[name])
+
+    def start_name(self, spare):
+        """The spare's instance as the start netlist writes it."""
+        for name in (spare, '\\' + spare):
+            if name in self.start.cells:
+                return name
+        raise PatchError(f'spare {spare} is not in the start netlist')
+
+    def take_spare(self, copy, spare):
+        """Moves the provisional cell's connections onto the spare, which leaves its tie nets."""
+        target = self.start_name(spare)
+        group = self.spares[spare].group
+        function = self.start.function(copy)
+        connections = {}
+        for pin, net in list(self.start.pins[copy].items()):
+            self.start.disconnect(copy, pin)
+            if pin in function.outputs:
+                present = self.start.pins[target].get(pin)
+                if present is not None:
+                    # The spare flop's output keeps its scan net, which takes the new loads.
+                    for load in list(self.start.loads.get(net, ())):
+                        self.start.disconnect(*load)
+                        self.start.connect(load[0], load[1], present)
+                    self.net_alias[net] = present
+                    self.added_nets.remove(net)
+                    continue
+            elif net in self.ties:
+                net = f'{group}_{"hi" if self.ties[net] else "lo"}'
+            if pin in self.start.pins[target]:
+                self.start.disconnect(target, pin)
+            self.start.connect(target, pin, net)
+            connections[pin] = net
+        self.start.remove(copy)
+        self.uses[spare] = connections
+
+    def final_net(self, net):
+        return self.net_alias.get(net, net)
+
+    def wire_lengths(self):
+        """For each used spare, the farthest pin that it connects: drivers of its inputs, loads of its
+        outputs."""
+        result = {}
+        for spare in self.uses:
+            here = self.spares[spare].place
+            farthest = (0.0, '')
+            for other, other_pin in self.connected_pins(self.start_name(spare)):
+                plain = other.replace('\\', '')
+                if other == '':
+                    point = self.places.get(f'port:{other_pin}')
+                elif plain in self.spares:
+                    point = self.spares[plain].place
+                else:
+                    point = self.places.get(plain)
+                if point is None:
+                    continue
+                distance = abs(point[0] - here[0]) + abs(point[1] - here[1])
+                if distance > farthest[0]:
+                    farthest = (distance, f'{plain or "port"}/{other_pin}')
+            result[spare] = farthest
+        return result
+
+
+#==============================================================================
 # Output
 #==============================================================================
 
@@ -923,6 +1373,131 @@ def write_report(path, arguments, patch, changed, added, macro_pins, removed, st
     Path(path).write_text('\n'.join(lines) + '\n')
 
 
+def write_spare_edits(path, patch, kinds):
+    lines = [
+        '#' + '=' * 78,
+        f'# {Path(path).name}',
+        f'# Database edits of {patch.prefix.rstrip("_")} on spare cells',
+        '#' + '=' * 78,
+        '',
+        'set block [ord::get_db_block]',
+        '',
+        '#---- Edit commands ----',
+        'proc edit_inst {name} {',
+        '    set inst [$::block findInst $name]',
+        '    if {$inst eq "NULL"} {',
+        '        error "eco: no instance $name"',
+        '    }',
+        '    return $inst',
+        '}',
+        '',
+        'proc edit_net {name} {',
+        '    set net [$::block findNet $name]',
+        '    if {$net eq "NULL"} {',
+        '        error "eco: no net $name"',
+        '    }',
+        '    return $net',
+        '}',
+        '',
+        "# Spare gates and their tie nets are don't-touch, which bars any change of",
+        '# their connections, so the flags are lifted around each change and set',
+        '# again after it.',
+        'proc connect_pin {inst pin net} {',
+        '    set iterm [$inst findITerm $pin]',
+        '    if {$iterm eq "NULL"} {',
+        '        error "eco: [$inst getName] has no pin $pin"',
+        '    }',
+        '    set old [$iterm getNet]',
+        '    if {$old ne "NULL"} {',
+        '        set held [$old isDoNotTouch]',
+        '        $old setDoNotTouch 0',
+        '        $iterm disconnect',
+        '        $old setDoNotTouch $held',
+        '    }',
+        '    set held [$net isDoNotTouch]',
+        '    $net setDoNotTouch 0',
+        '    $iterm connect $net',
+        '    $net setDoNotTouch $held',
+        '}',
+        '',
+        'proc use_spare {name connections} {',
+        '    set inst [edit_inst $name]',
+        '    set held [$inst isDoNotTouch]',
+        '    $inst setDoNotTouch 0',
+        '    foreach {pin net} $connections {',
+        '        connect_pin $inst $pin [edit_net $net]',
+        '    }',
+        '    $inst setDoNotTouch $held',
+        '}',
+        '',
+        'proc move_pin {name pin net} {',
+        '    connect_pin [edit_inst $name] $pin [edit_net $net]',
+        '}',
+        '',
+        f'#---- Nets added ({len(patch.added_nets)}) ----',
+    ]
+    for net in patch.added_nets:
+        lines.append(f'odb::dbNet_create $block {word(net)}')
+    lines += ['', f'#---- Spares used ({len(patch.uses)}) ----']
+    for spare, connections in patch.uses.items():
+        pins = ' '.join(f'{pin} {word(patch.final_net(net))}' for pin, net in sorted(connections.items()))
+        lines.append(f'use_spare {word(spare)} {{{pins}}}')
+    lines += ['', f'#---- Pins moved ({len(patch.moves)}) ----']
+    for instance, pin, _old, target in patch.moves:
+        lines.append(f'move_pin {word(instance)} {pin} {word(patch.final_net(target))}')
+    lines += ['', '#---- For the layout stage ----',
+              f'set eco_prefix {patch.prefix}',
+              'set eco_spares {']
+    for spare in patch.uses:
+        lines.append(f'    {{{word(spare)} {patch.spares[spare].group} {kinds[spare]}}}')
+    lines.append('}')
+    lines.append('set eco_changed {')
+    for instance, pin, _old, _target in patch.moves:
+        if pin == 'D':
+            lines.append(f'    {word(instance)}')
+    lines.append('}')
+    Path(path).write_text('\n'.join(lines) + '\n')
+
+
+def write_spare_report(path, arguments, patch, changed, added, macro_pins, wires, idle, start_count):
+    by_group = Counter((patch.spares[spare].group, patch.spares[spare].kind) for spare in patch.uses)
+    longest = max(wires.items(), key=lambda item: item[1][0]) if wires else None
+    lines = [
+        f'start netlist   {arguments.start}',
+        f'new netlist     {arguments.new}',
+        f'inventory       {arguments.spares}',
+        f'patterns        {patch.first.width} to find, {patch.second.width} to confirm',
+        f'start cells     {start_count}',
+        f'cells added     0',
+        f'cells removed   0',
+        f'spares used     {len(patch.uses)}',
+        f'nets added      {len(patch.added_nets)}',
+        f'nets reused     {len(patch.reused)}',
+        f'longest wire    ' + (f'{longest[1][0]:.2f} um, {longest[0]} to {longest[1][1]}' if longest else 'none'),
+        '',
+        f'registers changed ({len(changed)})',
+    ]
+    lines += [f'    {name}' for name in changed]
+    lines += ['', f'registers added ({len(added)}), on spare flops']
+    lines += [f'    {name:<40} {patch.mapped[patch.new.registers()[name]]}' for name in added]
+    if macro_pins:
+        lines += ['', f'macro pins changed ({len(macro_pins)})']
+        lines += [f'    {instance}/{pin}' for instance, pin in macro_pins]
+    lines += ['', 'spares used by group and kind']
+    lines += [f'    {group:<18} {kind:<6} {count:3d}' for (group, kind), count in sorted(by_group.items())]
+    lines += ['', f'{"spare":<26} {"kind":<6} {"wire (um)":>9}  {"farthest pin":<50} in place of']
+    copies = {spare: copy for copy, spare in patch.mapped.items()}
+    for spare in patch.uses:
+        distance, pin = wires[spare]
+        lines.append(f'{spare:<26} {patch.spares[spare].kind:<6} {distance:9.2f}  {pin:<50} '
+                     f'{copies[spare].replace(patch.prefix, "", 1).replace(chr(92), "")}')
+    lines += ['', f'nets built from start nets in place of their cones ({len(patch.rewired)})']
+    lines += [f'    {net.replace(chr(92), ""):<40} {gates} gates for {cone}' for net, gates, cone in patch.rewired]
+    lines += ['', f'start nets left without loads ({len(idle)}), their drivers kept in place']
+    lines += [f'    {net.replace(chr(92), "")}' for net in idle]
+    Path(path).write_text('\n'.join(lines) + '\n')
+
+
 #==============================================================================
 # Check
 #==============================================================================
@@ -946,6 +1521,64 @@ def check_patched(patch, seed, block_bits, constants):
 # Main
 #==============================================================================
 
+def spare_main(arguments, constants, scan_swap, library):
+    """The patch on spare cells: no cell is added or removed."""
+    from spare_inventory import InventoryError, centre, read_layout
+    spares = read_spares(arguments.spares)
+    try:
+        layout = read_layout(arguments.def_file)
+    except InventoryError as error:
+        raise PatchError(str(error)) from error
+    masters = read_lef(arguments.lef)
+    places = {name: centre(layout, masters, name) for name in layout.components}
+    places.update({f'port:{name}': (x / layout.dbu, y / layout.dbu) for name, (x, y) in layout.ports.items()})
+
+    start = SpareDesign(arguments.start, library, arguments.top, spares)
+    new = Design(arguments.new, library, arguments.top)
+    start_count = len(start.cells)
+    first = Patterns(arguments.seed, arguments.block_bits, constants)
+    second = Patterns(arguments.seed + 1, arguments.block_bits, constants)
+    patch = SparePatch(start, new, arguments.prefix, scan_swap, first, second, spares, places)
+
+    changed, added, start_registers, new_registers = patch.changed_registers()
+    macro_pins = patch.changed_macro_pins()
+    outputs = patch.changed_outputs(arguments.skip_output)
+    if outputs:
+        raise PatchError(f'outputs whose function changed, which this patch cannot rewire: '
+                         f'{", ".join(outputs[:10])}')
+
+    for name in added:
+        patch.add_register(new_registers[name])
+    lost = []
+    for name in added:
+        patch.connect_register_data(new_registers[name])
+    for name in changed:
+        lost.append(patch.reconnect(start_registers[name], 'D', new.pins[new_registers[name]]['D']))
+    for instance, pin in macro_pins:
+        lost.append(patch.reconnect(instance, pin, new.pins[instance][pin]))
+    idle = sorted({net for net in lost if not start.loads.get(net) and net not in CONSTANTS})
+
+    patch.map_spares()
+    wires = patch.wire_lengths()
+    kinds = {spare: spares[spare].kind for spare in patch.uses}
+    write_spare_edits(arguments.output, patch, kinds)
+    write_spare_report(arguments.report, arguments, patch, changed, added, macro_pins, wires, idle, start_count)
+
+    # The used spare flop takes the new register's name for the check, so
+    # that both netlists draw its state alike.
+    for name in added:
+        register = new_registers[name]
+        start.rename(patch.start_name(patch.mapped[register]), register)
+    wrong = check_patched(patch, arguments.seed + 2, arguments.block_bits, constants)
+    if wrong:
+        Path(arguments.output).unlink()
+        raise PatchError(f'the patched netlist differs from the new one at {len(wrong)} registers or pins, '
+                         f'such as {", ".join(wrong[:5])}')
+    longest = max(wires.values(), default=(0.0, ''))
+    print(f'eco_patch: {len(changed)} registers changed, {len(added)} added, {len(macro_pins)} macro pins; '
+          f'{len(patch.uses)} spares used, {len(patch.reused)} nets reused, longest wire {longest[0]:.2f} um')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Database edits that give a routed netlist the function of '
                                                  'a new synthesis')
@@ -963,7 +1596,12 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--report', required=True)
     parser.add_argument('-o', '--output', required=True, help='Tcl file of database edits')
+    parser.add_argument('--spares', help='spare inventory of the start layout: new logic takes spare cells')
+    parser.add_argument('--def', dest='def_file', help='start layout, for the places of the cells')
+    parser.add_argument('--lef', nargs='+', help='cell and macro LEF files, for their sizes')
     arguments = parser.parse_args()
+    if arguments.spares and not (arguments.def_file and arguments.lef):
+        parser.error('--spares needs --def and --lef')
 
     try:
         settings = read_settings(arguments.settings)
@@ -975,6 +1613,9 @@ def main():
             constants[f'port:{port}'] = int(bit)
 
         library = FunctionLibrary(read_liberty(arguments.liberty))
+        if arguments.spares:
+            spare_main(arguments, constants, scan_swap, library)
+            return
         start = Design(arguments.start, library, arguments.top)
         new = Design(arguments.new, library, arguments.top)
         start_count = len(start.cells)
