@@ -258,9 +258,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model-test rtl-signoff rtl-signoff-lane rtl-signoff-cluster rtl-signoff-lane_eco \
         rtl-signoff-cluster_eco early-signoff
-model-test: build/eco2/src/patches.txt
+model-test: build/eco2/src/patches.txt build/fast/eco3/src/patches.txt
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s build/eco2/src/model
+	python3 -m unittest discover -s build/fast/eco3/src/model
 
 rtl-signoff: rtl-signoff-lane rtl-signoff-cluster rtl-signoff-lane_eco rtl-signoff-cluster_eco
 
@@ -283,8 +284,8 @@ early-signoff: early build/eco2/lane/1_synth.v build/eco2/lane/views/vse_lane_ss
 
 # The test command of the repository
 ci: model-test
-	$(MAKE) -j 4 rtl-signoff rtl-signoff-fast early-fast
-	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast
+	$(MAKE) -j 4 rtl-signoff rtl-signoff-fast rtl-signoff-eco3 early-fast
+	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast early-signoff-eco3
 
 #---- Whole sign-off ----
 # Every level of both revisions and of the 1.1 GHz grade to GDS, the sign-off
@@ -328,6 +329,7 @@ signoff:
 	$(call timed,flow eco2,$(MAKE) eco2 eco2-cluster); \
 	$(call timed,flow fast,$(MAKE) fast fast-lane-check fast-cluster-check); \
 	$(call timed,equivalence fast,$(MAKE) fast-equivalence); \
+	$(call timed,flow eco3,$(MAKE) eco3 spare-inventory); \
 	$(call timed,hand-off views,$(MAKE) handoff); \
 	$(call timed,sign-off lane,signoff run signoff/lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane); \
 	$(call timed,sign-off cluster,signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster); \
@@ -341,6 +343,17 @@ signoff:
 	$(call timed,sign-off lane fast,signoff run signoff/lane_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_fast); \
 	$(call timed,sign-off cluster fast,signoff run signoff/cluster_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_fast); \
 	$(call own_checks,fast,build/fast/lane,build/fast/cluster,build/fast/src/rtl,$(FAST_FLAT)); \
+	$(call timed,hold causes fast,$(MAKE) hold-causes CLOSURE=build/closure/fast HOLD_lane=build/fast/lane \
+	    HOLD_cluster=build/fast/cluster); \
+	$(call timed,sign-off lane fast eco3,signoff run signoff/lane_fast_eco3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/lane_fast_eco3); \
+	$(call timed,sign-off cluster fast eco3,signoff run signoff/cluster_fast_eco3.toml $(SIGNOFF_FLAGS) \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_fast_eco3); \
+	$(call timed,eco3 checks,$(MAKE) eco3-checks eco3-hold-causes); \
+	$(call timed,eco3 flat timing,$(MAKE) flat-timing FLAT=build/flat/eco3 LANE=build/fast/lane_eco3 \
+	    CLUSTER=build/fast/cluster_eco3 $(FAST_FLAT)); \
+	$(call timed,eco3 vt mix,python3 scripts/vt_mix.py build/fast/lane_eco3/6_final.def --max-slvt 25 && \
+	    python3 scripts/vt_mix.py build/fast/cluster_eco3/6_final.def --max-slvt 25); \
 	exit $$status
 
 #---- Checks of ECO 1 alone ----

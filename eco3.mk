@@ -114,6 +114,10 @@ spare-inventory-test:
 	grep -q '^    - spare_g05_nor2_0 NOR2x1_ASAP7_75t_L + FIXD (' $(SPARE_TEST)/line_garbled.def
 	! $(call spare_inventory,lane,$(SPARE_TEST)/line_garbled.def,$(SPARE_LEF_lane),$(SPARE_TEST)/line_garbled.txt)
 	grep '^FAIL  .* line [0-9]*: component not read: - spare_g05_nor2_0 ' $(SPARE_TEST)/line_garbled.txt
+	sed -f tests/cases/spare_cell_far.sed $(FAST)/lane/6_final.def > $(SPARE_TEST)/cell_far.def
+	grep -q '^    - scan_out_buffer_3 BUFx2_ASAP7_75t_L + PLACED ( 1000 90000 )' $(SPARE_TEST)/cell_far.def
+	! $(call spare_inventory,lane,$(SPARE_TEST)/cell_far.def,$(SPARE_LEF_lane),$(SPARE_TEST)/cell_far.txt)
+	grep '^FAIL  scan_out_buffer_3 lies .* from the nearest group, over 25.0 um$$' $(SPARE_TEST)/cell_far.txt
 
 #---- Change of a level ----
 # $(1) level, $(2) top, $(3) folder of its ECO, $(4) Liberty of the patch,
@@ -273,6 +277,19 @@ eco3-signoff-lane: eco3-lane $(ECO3)/lane/1_synth.v
 
 eco3-signoff-cluster: eco3-cluster $(ECO3)/cluster/1_synth.v $(ECO3_LANE_VIEWS)
 	$(call signoff_only,signoff/cluster_fast_eco3.toml,$(ECO3_SIGNOFF_CHECKS),$(SIGNOFF_OUT)/eco3_cluster_partial)
+
+#---- Continuous integration ----
+# The ECO 3 revision's sources and bench, and the early sign-off of its
+# lane's netlist from synthesis. Its cluster synthesizes against the
+# changed lane's views, which need the routed grade, so it is judged in
+# make signoff alone.
+.PHONY: rtl-signoff-eco3 early-signoff-eco3
+rtl-signoff-eco3: $(ECO3)/src/patches.txt
+	signoff run signoff/lane_fast_eco3.toml --only lock,design -j 4 --out $(SIGNOFF_OUT)/lane_fast_eco3_rtl
+	signoff run signoff/cluster_fast_eco3.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/cluster_fast_eco3_rtl
+
+early-signoff-eco3: $(ECO3)/lane/1_synth.v
+	signoff run signoff/lane_fast_eco3.toml --early $(ECO3)/lane/1_synth.v --out $(SIGNOFF_OUT)/lane_fast_eco3_early
 
 #---- Both levels ----
 .PHONY: eco3

@@ -408,6 +408,25 @@ def reach_by_kind(layout, masters, spares, kinds):
     return result, len(names)
 
 
+def group_reach(layout, masters, spares, groups):
+    """The standard cell farthest from the centre of its nearest group."""
+    names = logic_cells(layout, masters)
+    places = numpy.array([centre(layout, masters, name) for name in names])
+    centres = []
+    for members in groups.values():
+        xs = [spares[name].x for name in members]
+        ys = [spares[name].y for name in members]
+        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+    targets = numpy.array(centres)
+    nearest = numpy.empty(len(places))
+    for start in range(0, len(places), 4096):
+        block = places[start:start + 4096]
+        distance = numpy.hypot(block[:, None, 0] - targets[None, :, 0], block[:, None, 1] - targets[None, :, 1])
+        nearest[start:start + 4096] = distance.min(axis=1)
+    far = int(nearest.argmax())
+    return float(nearest[far]), names[far]
+
+
 def unit_reach(layout, masters, spares, units, register_pattern):
     """Distance from each control unit's registers to its group."""
     result = {}
@@ -499,6 +518,8 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True, help='cell and macro LEF files')
     parser.add_argument('--level', required=True, choices=('lane', 'cluster'))
     parser.add_argument('--settings', nargs='+', required=True, help="the level's and the grade's settings, in order")
+    parser.add_argument('--max-group-distance', type=float, default=25.0,
+                        help='largest distance in um from a standard cell to the centre of its nearest group')
     parser.add_argument('-o', '--output', help='report, else standard output')
     arguments = parser.parse_args()
 
@@ -512,12 +533,18 @@ def main():
             faults.append('no spare cells')
         reach, cell_count = reach_by_kind(layout, masters, spares, dict.fromkeys(cells.values()))
         unit_figures = unit_reach(layout, masters, spares, units, register_pattern)
+        group_distance, group_far = group_reach(layout, masters, spares, groups)
+        if group_distance > arguments.max_group_distance:
+            faults.append(f'{group_far} lies {group_distance:.2f} um from the nearest group, '
+                          f'over {arguments.max_group_distance:.1f} um')
         for unit, figures in unit_figures.items():
             if figures is None:
                 faults.append(f'no registers of control unit {unit} match {units[unit]}')
     except (InventoryError, OSError, KeyError, ValueError) as error:
         stream.write(f'FAIL  {error}\nFAIL  spare inventory: not taken\n')
         sys.exit(1)
+    stream.write(f'group reach {group_distance:.2f} um at most, from {group_far} '
+                 f'(limit {arguments.max_group_distance:.1f} um)\n')
     write_report(stream, arguments, spares, groups, faults, reach, cell_count, unit_figures)
     if stream is not sys.stdout:
         stream.close()
