@@ -1808,8 +1808,8 @@ and detailed routing. No base cell is added, removed, moved or resized, and
 no filler changes. The stage writes the netlist, DEF and GDS beside the
 grade's (``build/fast/lane_eco3`` and ``build/fast/cluster_eco3``).
 
-The sign-off configurations ``signoff/lane_fast-eco3.toml`` and
-``signoff/cluster_fast-eco3.toml`` include the grade's locked limits and
+The sign-off configurations ``lane_fast-eco3`` and ``cluster_fast-eco3``
+(``signoff/lane_fast_eco3.toml`` and ``signoff/cluster_fast_eco3.toml``) include the grade's locked limits and
 have a ``[frozen]`` table whose start is the grade's final layout and which
 keeps base layers, pins, pin order, outline and clock tree, with a goal of
 zero on cells added, removed, moved and resized. They report spares used and
@@ -1827,10 +1827,11 @@ from 13 to 34 ps behind 25 um of route each way, and the register's setup
 rises by about 7 ps, so a spare 25 um away costs 78 to 87 ps and one 35 um
 away on the diagonal up to 113 ps. Section 18.2 expected +115 ps on the
 drop test at 0.909 ns, which such a spare would spend. The drop gates
-therefore come from the bank's own drop-test group, placed beside its
-``drop`` and ``bound_q`` registers (within a few um, section 18.9.3), which
-costs about 50 ps. The ECO stage maps them there and reports the slack of
-the path on the grade's final layout before and after.
+must therefore come from a group beside the bank's drop register, the
+bank's own drop-test group (section 18.9.3) or a grid group as near, which
+costs about 50 ps. The ECO stage maps each gate onto the nearest free spare
+of its kind and reports the slack of the path on the grade's final layout
+before and after.
 
 DROP_OFF's own register feeds both banks' gates. Mapped onto the register
 block's group it drives about 40 to 60 um to each bank, and an SDFHx1 at SS
