@@ -107,6 +107,70 @@ set start_pins   [pin_nets $block]
 global_route -start_incremental
 source $::env(ECO_EDITS)
 
+#---- Fanout ----
+# A reused net takes the new gates' inputs on top of its own loads. Where
+# that passes the constraints' fanout limit, a free spare buffer near the
+# new loads takes them, and the base loads nearest it as well where the net
+# is still over. Only wires change.
+set fanout_limit 32
+set fanout_nets 0
+foreach name [changed_nets $start_pins [pin_nets $block]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= $fanout_limit} continue
+
+    set added [lmap iterm $loads { expr {[string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $added {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / max(1, [llength $added])}]
+    set y [expr {$sum_y / max(1, [llength $added])}]
+
+    set buffer NULL
+    set best Inf
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_buf [$inst getName]] || [[$inst findITerm Y] getNet] ne "NULL"} continue
+        lassign [$inst getLocation] bx by
+        set distance [expr {hypot($bx - $x, $by - $y)}]
+        if {$distance < $best} {
+            set buffer $inst
+            set best $distance
+        }
+    }
+    if {$buffer eq "NULL"} {
+        error "eco3: net $name drives [llength $loads] loads, over $fanout_limit, and no spare buffer is free"
+    }
+    lassign [$buffer getLocation] bx by
+    set moved $added
+    set rest [lsort -real -index 0 [lmap iterm $loads {
+        if {$iterm in $added} continue
+        lassign [[$iterm getInst] getLocation] lx ly
+        list [expr {hypot($lx - $bx, $ly - $by)}] $iterm
+    }]]
+    foreach entry $rest {
+        if {[llength $loads] - [llength $moved] + 1 <= $fanout_limit} break
+        lappend moved [lindex $entry 1]
+    }
+    incr fanout_nets
+    set output [odb::dbNet_create $block eco3_fanout_$fanout_nets]
+    use_spare [$buffer getName] [list A $name Y [$output getName]]
+    foreach iterm $moved {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        connect_pin $inst [[$iterm getMTerm] getName] $output
+        $inst setDoNotTouch $held
+    }
+    lappend eco_spares [list [$buffer getName] [regsub {_buf$} [$buffer getName] {}] buf]
+    puts [format "eco3: %s drove %d loads; %s takes %d of them, %d of the base's" $name [llength $loads] \
+        [$buffer getName] [llength $moved] [expr {[llength $moved] - [llength $added]}]]
+}
+
 set changed [changed_nets $start_pins [pin_nets $block]]
 set cleared [clear_wires $block $changed]
 set rerouted $changed
