@@ -381,3 +381,204 @@ those of the eco lane (section 4 and section 3). The check of held
 descriptors in ``drop`` and both FLAG checks of section 4 pass at the
 grade's period and fail there with mutant 106 and with bank 0's
 pass-admitted flop stuck at 1.
+
+6 ECO 3 revision
+================
+
+ECO 3 gives bit 8 of each lane's MARGIN to DROP_OFF and changes the
+identifiers to 0x5A11 in the lanes and 0x5A02 at the cluster (Sabik-VSE
+cluster specification, section 18.9.5). Its testbench and reference model are
+the grade's with the changes of ``eco/eco3_tests.patch``, which make applies
+after ``eco/eco3_dropoff.patch`` to the ECO 3 copy of the sources alone. The
+grade's own runs are therefore unchanged. The twelve runs keep their
+plusargs, and every run passes on the ECO 3 RTL with the grade's figures. The
+``drop`` run adds ``FIGURE dropoff_lines_per_cycle``. The runs simulate
+230,698 ``clk`` cycles together against the grade's 195,725, most of the
+increase in ``drop`` (30,488) and ``core_reset`` (49,587), and took 23.1 s
+in the lane's run, below the 40 s that the sign-off command allows.
+
+6.1 Checks
+----------
+
+The new checks join existing runs, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks of the ECO 3 revision
+   * - ``ring``
+     - The identifiers among the reset values, and the read-back of Sabik-VSE
+       cluster interfaces, section 6.4, in every lane: MARGIN reads 0x01FF
+       after a write of 0x01FF, 0x0000 after 0xFE00 and 0x01FF after 0xFFFF
+   * - ``drop``
+     - A search of 16 queries with DROP_OFF and a margin of 2 to 255 in every
+       lane, written before its first pass. A warm set puts every threshold
+       at 127 P, and three sets follow whose lines all drop after the sign
+       plane, but for two lines of 127 P + k in bank 1 of each lane, with k
+       below the lane's margin. The rate over the three sets, from the last
+       beat of the first to the first result, lies between 0.97 and 1.0 lines
+       per cycle and is judged before any list is compared. The lists are
+       compared exactly. Every lane then reads 64 passes, FINISHED equal to
+       its lines times 16, DROPPED 0 and FLAG 0, where each of the three sets
+       would set every flag without DROP_OFF. Lane 1 of the second set holds
+       31 lines a bank against 32 in the first, so that a line count reloaded
+       into the pair of a set still being scanned shows in FINISHED
+   * - ``random +seed=2 +margin=40``
+     - A search with DROP_OFF in one lane over a margin of 255, a margin of
+       255 in another lane and up to 40 in the others. Every returned score
+       is exact, and every missing vector of lane i scores below
+       T_final + M_i or ties T_final, with M_i = 0 in the lane with DROP_OFF
+   * - ``core_reset``
+     - Ten short core resets, two at each node, ahead of the grade's checks.
+       In the first round every lane holds DROP_OFF and a margin before the
+       reset, and the first ring access reads the node's ID at once. An error
+       reply is accepted only for a request whose header entered the ring up
+       to 10 ``ring_clk`` cycles after ``rst_n`` rose, and a read after that
+       must return the ID. MARGIN then reads 0 in every lane. In the second
+       round the first access reads the ID 10.2 to 10.4 cycles after the rise
+       and must be served
+   * - ``ring_reset``
+     - DROP_OFF in some lanes and not in others, and five ring resets, each
+       followed by a read of a node's ID at the third ``ring_clk`` edge after
+       release, which must return the ID. MARGIN keeps its value through the
+       resets, and a search of one query whose line in each lane drops after
+       the sign plane then sets FLAG in the lanes without DROP_OFF alone
+
+The checks of the earlier revisions follow ECO 3 as well. MARGIN reads back
+bits 8 to 0 of its last write, and a lane whose write set bit 8 holds
+DROP_OFF. The probes before the core reset and the ring reset of section 4
+keep their random upper byte and expect no flag in a lane that holds
+DROP_OFF. Lane 0 holds it at the probe before the core reset, so lanes 1 and
+2 keep the flag checks of the eco revision there. Lanes 0 and 1 hold it at
+the probe before the ring reset, and lane 3 keeps them. The bound of the
+approximate lists is taken lane by lane, from the largest margin that each
+lane held while its DROP_OFF was 0.
+
+The two margin searches of section 4 write bits 15 to 9 at random and bit 8
+as 0. A lane with DROP_OFF reads every plane of its lines, and its reads then
+hide a margin applied from plane 6 or plane 4 from the scan-time window. In
+lane 3 it also lets 17 lines into lists built to take fewer than 16, and the
+lists then depend on the order of the scan. With a random bit 8, seed 1 set
+DROP_OFF in all four lanes of the exact search, which then dropped no line.
+
+With DROP_OFF set, every line sends a score to the top-k unit. In the
+workload run some lines drop at the exact test after plane 0, which saves no
+read but saves the score. The workload's data with DROP_OFF in every lane
+gave 0.975 lines per cycle over three sets and 0.971 over two, against 0.992
+and 0.987 without it, in runs outside the twelve. The ``drop`` run therefore
+measures three sets, as the workload run does, and gives 0.973, against the
+limit of 0.97 of Sabik-VSE cluster specification, section 8.
+
+The model holds DROP_OFF for each lane, clears it at a core reset, reads it
+back in bit 8 of MARGIN and scans the lines of a lane that holds it without a
+threshold. It counts finished and dropped lines by lane and gives both
+identifiers. Six new unit tests cover the register, exact lists with DROP_OFF
+in every lane, the counters and flags of lanes with and without it, the plane
+reads, the lane-by-lane bound, and a write of the margin alone that clears
+DROP_OFF. The register test of the eco revision now expects 0x01C8 after a
+write of 0xA5C8. ``make model-test`` runs the eco revision's model only, so
+the ECO 3 model is tested with ``python3 -m unittest discover -s
+build/fast/eco3/src/model``, where all 48 tests pass.
+
+6.2 Faults
+----------
+
+Each new check was seen to fail on a faulty copy of the ECO 3 RTL. A lane
+fault was applied to all four lanes, and every run was repeated on each copy
+at the grade's period. The faults and the first failure that each caused in
+every run that failed are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Failures
+   * - DROP_OFF never gates the drop register
+     - ``drop``: ``dropoff_lines_per_cycle 4.519 outside 0.97 to 1.0 (2712
+       cycles)``. ``random +seed=2``: ``one lane without drops: query 0: line
+       980067 of lane 1, score 127, missing, not below 64 + 0``.
+       ``ring_reset``: ``probe after ring resets: FLAG of lane 1 reads 0001,
+       expected 0000``
+   * - DROP_OFF gates bank 0 alone
+     - ``drop``: ``drop off: beat 0: got score 474599 id c00000 ..., expected
+       score 474736 id c0207c ...``. ``random +seed=2``: the bound, as above
+   * - The survival record of ECO 2 takes the test before the gate
+     - ``drop``: ``drop off, cold blocks in every lane: FLAG of lane 0 reads
+       0001, expected 0000``. ``ring_reset``: the flag after the ring resets
+   * - DROPPED counts the test before the gate
+     - ``drop``: ``node 1 register 03 reads 5ee0, expected 0000``
+   * - DROP_OFF read back in bit 9
+     - ``ring``: ``node 1 register 06 reads 02ff, expected 01ff``.
+       ``core_reset`` and ``ring_reset``: MARGIN of section 4
+   * - DROP_OFF written from bit 9
+     - ``ring``: ``node 1 register 06 reads 00ff, expected 01ff``. ``drop``:
+       the margin window (``1133 cycles for 384 plane reads``), because bit
+       9 is written at random there. ``random +seed=2``, ``core_reset`` and
+       ``ring_reset`` as well
+   * - DROP_OFF kept through a core reset
+     - ``core_reset``: ``node 1 register 06 reads 0100, expected 0000``
+   * - DROP_OFF cleared by a ring reset
+     - ``ring_reset``: ``node 2 register 06 reads 00cc, expected 01cc``
+   * - Lane ID 0x5A10
+     - ``ring``: ``node 1 register 00 reads 5a10, expected 5a11``.
+       ``core_reset``: the read after the error window, as in ``ring``.
+       ``ring_reset``: ``ID read in the first cycle after a ring reset, node
+       1: ring reply 8000 5a10, expected 8000 5a11``
+   * - Cluster ID 0x5A01
+     - The same three runs, at node 0
+   * - The core side keeps its reset flag for 63 ``clk`` cycles instead of 15
+     - ``core_reset``: ``ID read after the error window of a core reset:
+       error reply from node 0 to a request sent 10.3 ring_clk cycles after
+       rst_n rose``
+   * - The pair 1 line count of a bank loads at every descriptor (mutant 110
+       below)
+     - ``drop``: ``node 2 register 02 reads 0c11, expected 0c20``, for
+       either bank
+
+The checks of section 4 still catch their faults on the ECO 3 RTL. A margin
+from plane 6 fails the margin window of ``drop`` (351 cycles for 384 plane
+reads), a flag kept through a core reset fails ``core_reset`` in lane 1, and
+a flag cleared by a ring reset fails ``ring_reset`` in lane 3. Three faults
+planted in a copy of the model each fail some of its new unit tests:
+DROP_OFF ignored in the scan (four tests), kept through a core reset (two)
+and read back in bit 9 (two).
+
+6.3 Mutants and coverage
+------------------------
+
+The mutants check of the ECO 3 cluster draws no mutant in the ECO 3 logic.
+Its draw moved by one site in the control logic, because ECO 3 rewrote the
+line of the drop test, and it took in mutant 110, lane 1's pair 1 line count
+loaded at every descriptor. That mutant survived the first run of the check,
+because every run gave lane 1 the same line count in consecutive sets. The
+count change in the ``drop`` run's DROP_OFF search kills it. Mutants 98 and
+99 are mutants 99 and 100 of the grade's draw, and mutants 1, 9 and 23 keep
+their numbers, all with the reasons of sections 3 and 4. The results are
+given in the following table.
+
+=======================  ==========  ===========  =============================
+Run                      All         Control      Survivors
+=======================  ==========  ===========  =============================
+first                    27 of 30    17 of 20     1, 9, 23, 98, 99, 110
+with the count change    27 of 30    18 of 20     1, 9, 23, 98, 99
+=======================  ==========  ===========  =============================
+
+Coverage reaches 1,156 of 1,156 lines and 501 of 502 branches. The arm not
+reached is the one of the grade: a threshold broadcast in the cycle of a
+commit to the same slot.
+
+6.4 Not checked
+---------------
+
+No run writes DROP_OFF during a search, so the rule that a write applies
+from the tests whose stage S5 follows it, with DROPPED rising by the drops
+of up to two tests already made, is not checked. The cycle of a ring write is
+not visible at the ports. DROP_OFF set in some lanes only is checked against
+the lane-by-lane bound, not against exact lists, which the specification
+does not promise there. The clearing of DROP_OFF by a core reset is seen
+through MARGIN's read-back alone. The rate of the DROP_OFF search exceeds its
+limit by 0.003. The new checks were run on the RTL only, not on netlists, and
+the mutants check of the ECO 3 lane was not run.
