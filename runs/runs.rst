@@ -58,6 +58,12 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 14   fast lane, release PASS        +94.6      0           +3.7      0          0         21017  20472 die
 14   fast cluster, release PASS     +38.7      0           +6.0      0          0         29647  154483 box
 14   fast both levels flat          +61.5      0           +6.1      n/a        n/a       n/a    n/a
+15   fast lane, spares PASS         +93.5      0           +3.4      0          0         21549  20472 die
+15   fast cluster, spares PASS      +53.3      0           +6.5      0          0         29868  154483 box
+15   fast both levels flat          +43.0      0           +6.2      n/a        n/a       n/a    n/a
+15   fast lane ECO 3 PASS           +93.5      0           +3.1      0          0         21549  20472 die
+15   fast cluster ECO 3 PASS        +53.3      0           +6.5      0          0         29868  154483 box
+15   fast ECO 3 both levels flat    +43.0      0           +6.2      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -83,3 +89,5 @@ Records:
   (13_hold_recovery.rst)
 - Run 14, release run of both 1.0 revisions and the recovered grade from a
   clean clone, release 1.2 (14_release.rst)
+- Run 15, spare cells, lane clock balance and ECO 3 of the grade, each
+  level signed off (15_spares_eco3.rst)

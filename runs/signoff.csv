@@ -56,19 +56,47 @@ cluster_fast,bench_lines_per_cycle_interleaved,0.985
 cluster_fast,bench_lines_per_cycle_lane_order,0.985
 cluster_fast,bench_window_end_ns,12351.9
 cluster_fast,bench_window_start_ns,1074.3
-cluster_fast,cell_area_um2,4799.42
+cluster_fast,cell_area_um2,4695.4
 cluster_fast,core_area_um2,84630.2
 cluster_fast,die_area_um2,154483
 cluster_fast,excepted_endpoints,311
 cluster_fast,exceptions,11
-cluster_fast,hold_slack_ns,0.006016
+cluster_fast,hold_slack_ns,0.006512
 cluster_fast,max_delays_ns,0.909
 cluster_fast,period_ns,0.909
-cluster_fast,power_mw,198.352
-cluster_fast,setup_slack_ns,0.038687
-cluster_fast,synth_cells,21987
-cluster_fast,timed_endpoints,31625
-cluster_fast,wire_length_um,493262
+cluster_fast,power_mw,198.446
+cluster_fast,setup_slack_ns,0.053345
+cluster_fast,synth_cells,21802
+cluster_fast,timed_endpoints,31711
+cluster_fast,wire_length_um,503383
+cluster_fast-eco3,bench_cycles,14028
+cluster_fast-eco3,bench_drop_fill_lines_per_cycle,3.923
+cluster_fast-eco3,bench_drop_lines_per_cycle,7.38
+cluster_fast-eco3,bench_drop_window_cycles,555
+cluster_fast-eco3,bench_dropoff_lines_per_cycle,0.973
+cluster_fast-eco3,bench_fill_beats_per_cycle,1
+cluster_fast-eco3,bench_lines_per_cycle,0.992
+cluster_fast-eco3,bench_lines_per_cycle_interleaved,0.985
+cluster_fast-eco3,bench_lines_per_cycle_lane_order,0.985
+cluster_fast-eco3,bench_window_end_ns,12351.9
+cluster_fast-eco3,bench_window_start_ns,1074.3
+cluster_fast-eco3,cell_area_um2,4695.4
+cluster_fast-eco3,core_area_um2,84630.2
+cluster_fast-eco3,die_area_um2,154483
+cluster_fast-eco3,eco3_cells_added,0
+cluster_fast-eco3,eco3_cells_moved,0
+cluster_fast-eco3,eco3_cells_removed,0
+cluster_fast-eco3,eco3_cells_resized,0
+cluster_fast-eco3,excepted_endpoints,311
+cluster_fast-eco3,exceptions,11
+cluster_fast-eco3,hold_slack_ns,0.006512
+cluster_fast-eco3,max_delays_ns,0.909
+cluster_fast-eco3,period_ns,0.909
+cluster_fast-eco3,power_mw,198.448
+cluster_fast-eco3,setup_slack_ns,0.053345
+cluster_fast-eco3,synth_cells,21977
+cluster_fast-eco3,timed_endpoints,31711
+cluster_fast-eco3,wire_length_um,503437
 lane,bench_cycles,14014
 lane,bench_drop_fill_lines_per_cycle,3.923
 lane,bench_drop_lines_per_cycle,7.38
@@ -126,16 +154,44 @@ lane_fast,bench_lines_per_cycle_interleaved,0.985
 lane_fast,bench_lines_per_cycle_lane_order,0.985
 lane_fast,bench_window_end_ns,12351.9
 lane_fast,bench_window_start_ns,1074.3
-lane_fast,cell_area_um2,3808.81
+lane_fast,cell_area_um2,3866.32
 lane_fast,core_area_um2,19842.2
 lane_fast,die_area_um2,20472.3
 lane_fast,excepted_endpoints,340
 lane_fast,exceptions,10
-lane_fast,hold_slack_ns,0.003667
+lane_fast,hold_slack_ns,0.00342
 lane_fast,max_delays_ns,0.909
 lane_fast,period_ns,0.909
-lane_fast,power_mw,42.6304
-lane_fast,setup_slack_ns,0.094646
+lane_fast,power_mw,42.6894
+lane_fast,setup_slack_ns,0.093485
 lane_fast,synth_cells,17288
-lane_fast,timed_endpoints,24084
-lane_fast,wire_length_um,239940
+lane_fast,timed_endpoints,24146
+lane_fast,wire_length_um,241540
+lane_fast-eco3,bench_cycles,14028
+lane_fast-eco3,bench_drop_fill_lines_per_cycle,3.923
+lane_fast-eco3,bench_drop_lines_per_cycle,7.38
+lane_fast-eco3,bench_drop_window_cycles,555
+lane_fast-eco3,bench_dropoff_lines_per_cycle,0.973
+lane_fast-eco3,bench_fill_beats_per_cycle,1
+lane_fast-eco3,bench_lines_per_cycle,0.992
+lane_fast-eco3,bench_lines_per_cycle_interleaved,0.985
+lane_fast-eco3,bench_lines_per_cycle_lane_order,0.985
+lane_fast-eco3,bench_window_end_ns,12351.9
+lane_fast-eco3,bench_window_start_ns,1074.3
+lane_fast-eco3,cell_area_um2,3866.32
+lane_fast-eco3,core_area_um2,19842.2
+lane_fast-eco3,die_area_um2,20472.3
+lane_fast-eco3,eco3_cells_added,0
+lane_fast-eco3,eco3_cells_moved,0
+lane_fast-eco3,eco3_cells_removed,0
+lane_fast-eco3,eco3_cells_resized,0
+lane_fast-eco3,excepted_endpoints,344
+lane_fast-eco3,exceptions,10
+lane_fast-eco3,hold_slack_ns,0.0031
+lane_fast-eco3,max_delays_ns,0.909
+lane_fast-eco3,period_ns,0.909
+lane_fast-eco3,power_mw,42.6898
+lane_fast-eco3,setup_slack_ns,0.093485
+lane_fast-eco3,synth_cells,17099
+lane_fast-eco3,timed_endpoints,24148
+lane_fast-eco3,wire_length_um,242084
