@@ -754,3 +754,249 @@ listed in the following table.
      - Corrected in section 18.8.
      - section 18.8
      - fixed
+
+7 Review of release 1.2
+=======================
+
+Release 1.2 was read again after it was declared, from its records and
+reports. The findings and their answers are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - RR-11
+     - With the SRAM taps ahead, the lane's timing view gives a minimum
+       clock tree path of about 80 ps against 110 ps, and the cluster's
+       tree clocks the lanes' registers about 16 ps ahead of its own at FF.
+       The top paid 311 lane-pin hold buffers, its insertion delay rose from
+       458 to 496 ps at SS and its SLVT share from 3.8% to 8.5%.
+     - medium
+     - The cluster's tree balances each lane on its registers' mean latency,
+       read from the routed lane, with delay cells or a leaf of its own at
+       the lane's clock pin where that brings the lane nearer at the worse
+       corner without moving the cluster's own registers (specification,
+       section 18.9.1).
+     - flat check's lane register means and ``make hold-causes`` (run 15):
+       lane pins 311 to 0 hold buffers, insertion 496 to 444 ps at SS, SLVT
+       8.5% to 4.6%
+     - open: lane 0 within 5 ps; lanes 1 to 3 miss by 2 to 5.5 ps, listed
+       in ``signoff/pending``
+   * - RR-12
+     - The flat check counts the cluster's port paths from the mean of every
+       register, lanes included, and reports them without judging them
+       (-3.7 ps of hold at FF in ``func``, -2.5 ps in ``shift``).
+     - medium
+     - The reference is taken from the cluster's own registers at the same
+       corner, as sign-off takes it, and the port paths are judged in both
+       modes, setup at SS and hold at SS and FF (specification, section
+       18.9.2).
+     - ``make flat-timing`` (run 15), seen to fail on a fill input delay
+       that leaves the port paths too little of the period
+       (``make flat-timing-test``)
+     - fixed
+   * - RR-13
+     - Hold repair sized 94 of the lane's and 83 of the cluster's port input
+       buffers to hold cells, and the hold-cause tables leave them out.
+     - low
+     - ``make hold-causes`` gives them a row of their own, apart from the
+       inserted buffers.
+     - ``make hold-causes`` (run 15), seen to fail on a netlist with a port
+       buffer's hold cell renamed (``make hold-causes-test``)
+     - fixed
+
+8 Review of the spare cells and ECO 3
+=====================================
+
+The plan of release 1.3 was reviewed twice. Its first form was read once
+from the requirements and the plan, and its four findings (SP-1 to SP-4)
+were taken into the plan before the specification was written. Section
+18.9 of the specification was then reviewed by a reviewer with no part in
+it, who read only the requirements, the specification, the interface and
+the kit's Liberty and wire tables, and worked seven cases through it: a
+write of DROP_OFF while a line is between planes, DROP_OFF in one lane
+beside MARGIN at 255 in another, a random write into MARGIN's upper byte,
+the identifier read in the first access after each reset, a spare flop
+under the scan shift check, the equivalence proof and the reset check, the
+drop-test path with the farthest spare at SS, and the new connections' hold
+at FF. The findings of both readings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - SP-1
+     - A lane's DROP_OFF was said to give the exact list whatever MARGIN
+       holds. With DROP_OFF in lane 0 and MARGIN at 255 in lane 1, a lane-1
+       line of final score T + 10 is dropped after plane 5, and a write
+       during a search leaves lines dropped against the old setting.
+     - medium
+     - The list is exact only with DROP_OFF set in every lane before the
+       search's first pass, and otherwise bounded lane by lane as for the
+       margin (section 18.9.5).
+     - ECO 3 bench runs with DROP_OFF in every lane and MARGIN above 0, and
+       with DROP_OFF in one lane beside MARGIN at 255 in another
+     - fixed: ``drop`` and ``random +seed=2 +margin=40`` of the ECO 3 bench
+       pass on the RTL and the netlists (run 15)
+   * - SP-2
+     - DROP_OFF was bit 0 of SCRATCH2, into which the ring runs write random
+       values before they expect lane 3 to drop a probe line; host code
+       that uses SCRATCH2 would turn early termination off.
+     - medium
+     - DROP_OFF is bit 8 of MARGIN, reserved until now; SCRATCH2 stays a
+       scratch register. The ECO 3 model predicts the bit wherever a ring
+       run writes MARGIN's upper byte.
+     - ring runs of the ECO 3 bench; interface, section 6.4
+     - fixed: the ring runs predict bit 8 wherever they write it (run 15)
+   * - SP-3
+     - The spare flop was a scan flop with a reset and a tied clock outside
+       the chains. The kit has no such flop, stitching traces every scan
+       flop's clock to a port, and the floorplan check's scan coverage
+       fails on a flop outside the chains.
+     - medium
+     - SDFHx1 with D tied, its clock on the nearest leaf of the ungated
+       clock, its scan pins in the nearest chain; a used spare takes its
+       reset from gates (section 18.9.3).
+     - scan stitching, scan shift check, floorplan check and the placement
+       check's ``check_setup`` (run 15)
+     - fixed
+   * - SP-4
+     - Groups beside the control units were to be fixed before global
+       placement, when no unit has a place.
+     - low
+     - The grid is fixed before global placement; the unit groups are
+       placed after it beside the unit's registers and fixed before
+       detailed placement.
+     - spare inventory: distance from each unit's registers to its group
+       (run 15)
+     - fixed
+   * - SR-1
+     - The drop-test path with a spare 25 um away gains 78 to 87 ps at SS,
+       not 50: the test's last gate also drives the added wire. On the
+       diagonal (35 um of route) the path would keep -3.7 ps of the
+       +115 ps expected.
+     - medium
+     - The drop gates come from the bank's own drop-test group beside its
+       registers, which costs about 50 ps; the ECO stage reports the path
+       before and after (section 18.9.7).
+     - ECO 3 stage's path report and sign-off of the ECO 3 revision
+     - fixed: the drop registers keep +85.1 and +98.3 ps at SS after ECO 3
+       (stage report, run 15)
+   * - SR-2
+     - DROP_OFF's net reaches both banks, 40 to 60 um from the register
+       block's group and more if the flop sits elsewhere; an SDFHx1 gives
+       a slow edge on it at SS.
+     - medium
+     - The group's BUFx4f drives the net where the electrical check asks
+       for it (section 18.9.7).
+     - ``electrical`` of the ECO 3 sign-off
+     - fixed: the net needed no buffer, and ``electrical`` passes in the ECO 3
+       sign-off (run 15)
+   * - SR-3
+     - The interface never said that reserved bits are written as 0, so
+       host code that writes 0xFFFF to MARGIN for a margin of 255 would
+       set DROP_OFF and lose early termination without any error.
+     - medium
+     - The interface states that software writes every reserved bit as 0
+       on every revision, because a later revision may give it a function.
+       The bit stays where the plan puts it.
+     - interface, section 6.4
+     - fixed
+   * - SR-4
+     - Software cannot tell the revisions apart: the base, the eco revision
+       and the grade read the same identifiers but MARGIN reads back
+       differently.
+     - low
+     - The interface gives the identifiers and the read-back of 0x01FF
+       written to MARGIN for each revision.
+     - interface, section 6.4; ring run of the ECO 3 bench
+     - fixed: ``ring`` reads 0x01FF back (run 15)
+   * - SR-5
+     - The bound took "the largest MARGIN of any lane", which with bit 8
+       reads 256 to 511, and pooled the lanes, so a fault in one lane's
+       test could hide under another's margin.
+     - medium
+     - M is bits [7:0], and the bound is stated lane by lane, with M_i the
+       largest margin that lane i held while its DROP_OFF was 0 (section
+       18.9.5).
+     - ECO 3 bench run with DROP_OFF in one lane beside MARGIN at 255
+     - fixed: seen to fail on a copy of the RTL whose DROP_OFF never gates (run
+       15)
+   * - SR-6
+     - A write that sets DROP_OFF during a pass can be followed by up to two
+       drops already registered and by a flag set at the pass's end.
+     - low
+     - Section 18.9.5 states that the counters and the flag follow the
+       tests as they were made.
+     - section 18.9.5
+     - fixed
+   * - SR-7
+     - The hold figure took 20 ps of skew between leaves, where the grade's
+       trees give 10 to 30 ps; one inverter pair or one buffer alone is
+       then too little.
+     - low
+     - 30 ps is used, and the pair and the buffer may both be added (section
+       18.9.7).
+     - ECO 3 stage's path report at FF and sign-off of the ECO 3 revision
+     - fixed: the changed nets keep at least +23.4 ps of hold at FF (stage
+       report, run 15)
+   * - SR-8
+     - Mapped onto the spare kinds, ECO 3 takes 13 to 16 gates per lane over
+       at least four groups, not 6 to 12 in one or two; the ECO cell counts
+       were cited from the wrong source.
+     - low
+     - Estimate and citation corrected (section 18.9.5).
+     - spare inventory of the ECO 3 revision
+     - answered: 19 spares in nine groups of each lane and 5 in two groups at
+       the cluster (run 15)
+   * - SR-9
+     - The grid's half diagonal is 16.4 um, and with a group a third of a
+       pitch off its point the nearest group can be 24.4 um away; the
+       inventory only reported the distance.
+     - low
+     - Figures corrected; the inventory fails above 25 um.
+     - ``make spare-inventory`` (run 15)
+     - fixed
+   * - SR-10
+     - With spares the lane starts at 46.21%, above the 46% of its outline.
+     - low
+     - The outline and its die goal stay, as the job asks, so that the chip
+       keeps the lane's footprint; the utilization with spares is stated.
+     - section 18.9.3
+     - answered
+   * - SR-11
+     - No spare flop is clocked by ``ring_clk``, so a fix on the ring side
+       of a node has none, and a core-clock spare cannot be moved to the
+       ring domain without breaking the rule of one domain per chain.
+     - low
+     - The group beside each ring node, in the lane and at the cluster,
+       has a ``ring_clk`` flop on the ring domain's chain.
+     - scan stitching and scan shift check (run 15)
+     - fixed
+   * - SR-12
+     - A used spare flop keeps its spare name while the RTL's register is
+       ``u_regs.drop_off_q``, and the plan gave the proof no map.
+     - low
+     - The proof runs without the synthesis's register hints, with
+       registers free, and proves both final netlists equal to the patched
+       RTL; sign-off's own ``equiv`` pairs them unaided.
+     - equivalence of the ECO 3 revision
+     - fixed
+   * - SR-13
+     - Section 18.9 cited two documents by file name.
+     - low
+     - Cited by title.
+     - section 18.9
+     - fixed

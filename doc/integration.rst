@@ -189,7 +189,10 @@ grade was released in release 1.1 (run 12, commit 896b48f), and its layout
 stays buildable from that commit. The recovered layout of section 18.8,
 with far fewer hold buffers, is signed off at both levels (run 13) and was
 released in release 1.2 (run 14, commit 3b6cd17, whose release run repeated
-run 13's figures); the figures below are run 13's.
+run 13's figures), and its layout stays buildable from that commit. The
+grade of release 1.3 carries spare cells and balances the lanes' registers
+with the cluster's own (section 11); the figures below are run 15's, with
+release 1.2's in brackets.
 
 The grade keeps the 1.0 floorplan's structure and pin order, and its outline
 follows from its own netlist, so it is a little larger, as the following
@@ -212,18 +215,27 @@ Timing at the ports is as at 1.0 GHz, with the same external delays in ns
 (0.35 ns fill, 0.55 ns query, 0.50 ns result, 2.0 ns ring), so the block
 uses 91 ps less of each core port's period inside. The insertion delay of
 ``clk`` inside the block, which the chip's tree must allow for as in section
-5, is given in the following table (run 13, sign-off's mean arrival at the
-registers of the port paths; release 1.1 in brackets).
+5, is given in the following table (run 15, sign-off's mean arrival at the
+registers of the port paths; release 1.2 in brackets).
 
 ============  ==============  ==============  ==============
 Clock         SS (ps)         TT (ps)         FF (ps)
 ============  ==============  ==============  ==============
-``clk``       496 (458)       377 (343)       310 (277)
-``ring_clk``  391 (349)       292 (256)       237 (204)
+``clk``       444 (496)       327 (377)       261 (310)
+``ring_clk``  331 (391)       246 (292)       198 (237)
 ============  ==============  ==============  ==============
 
-The registers of the port paths see their clock within 10.4 ps of that mean
-at SS (release 1.1: 7.2 ps).
+The registers of the port paths see their clock within 14.5 ps of that mean
+at SS (release 1.2: 10.4 ps). Release 1.2 clocked the lanes' registers about
+23 ps ahead of the cluster's own, which cost the top 311 hold buffers at the
+lane pins and raised the insertion delay. Run 15 balances each lane on its
+registers: read flat, the lanes' register means lie -8.7 to +2.2 ps from
+the cluster's own at SS and +1.8 to +10.5 ps at FF, and the top needs no
+hold buffer at a lane pin. A parent that places the lanes itself balances
+them on the lane's register latency, 204.4 ps at SS and 128.0 ps at FF from
+the clock pin (run 15, without a driving cell on the pin), not on the timing
+view's clock tree paths, which run from the SRAM taps to the latest
+register.
 
 Inside the grade each SRAM's clock pin is scheduled ahead of the registers
 that drive it, by 20 to 44 ps at FF, which the hold of its typical-only view
@@ -234,12 +246,63 @@ outputs are held 17 ps past it (section 18.8.4 of the specification). The
 lane's timing views carry the resulting hold requirement at each pin, so a
 parent other than this cluster must meet it. The ring pins keep 0 ps.
 
-Power at 1.1 GHz with every SRAM at 5.5 mW (estimate) is 198.35 mW for the
-cluster with its lanes (release 1.1: 198.9 mW) and 42.63 mW in a lane
-(42.76 mW). The leakage at sign-off's power corner is 0.322 mW at the
-cluster's own cells and 0.547 mW in a lane, and the cell area 4,799.4 um^2
-and 3,808.8 um^2 (release 1.1: 4,988.8 and 4,067.2 um^2). The static drop
-is 1.26% (VDD) and 1.64% (VSS) at the cluster and 0.50% in a lane, inside the
-shares of 2.0% and 1.0%. The grade uses SLVT cells where setup repair needed
-them: 0.8% of the lane's cells and 8.5% of the cluster's own, against at most
-25%.
+Power at 1.1 GHz with every SRAM at 5.5 mW (estimate) is 198.45 mW for the
+cluster with its lanes (release 1.2: 198.35 mW) and 42.69 mW in a lane
+(42.63 mW). The leakage at sign-off's power corner is 0.316 mW at the
+cluster's own cells and 0.548 mW in a lane, and the cell area 4,695.4 um^2
+and 3,866.3 um^2 (release 1.2: 4,799.4 and 3,808.8 um^2), spare cells
+included. The static drop is 1.26% (VDD) and 1.64% (VSS) at the cluster and
+0.57% in a lane, inside the shares of 2.0% and 1.0%. The grade uses SLVT
+cells where setup repair needed them: 0.9% of the lane's cells and 4.6% of
+the cluster's own (release 1.2: 0.8% and 8.5%), against at most 25%.
+
+11 Spare cells and ECO 3
+========================
+
+The grade of release 1.3 carries spare cells, so that a fault found after
+tapeout can be fixed in the metal layers alone (Sabik-VSE cluster
+specification, section 18.9). Each group holds three INVx1, two NAND2x1,
+two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an XNOR2x1, a BUFx4f, an
+SDFHx1 and its own TIEHI and TIELO cells, all LVT. The counts and the reach
+of the groups on the final layouts of run 15 are given in the following
+table.
+
+=========================================  ==========  ==========
+Figure                                     Lane        Cluster
+=========================================  ==========  ==========
+groups on the grid                         26          39
+groups beside control units                5           4
+spare cells                                465         645
+spare area (um^2)                          52.4        72.7
+farthest standard cell from a group (um)   20.3        24.1
+=========================================  ==========  ==========
+
+``make spare-inventory`` writes each level's inventory from its final DEF
+(``reports/spare_inventory.txt``): every spare by group, kind, place, clock
+and state, the farthest standard cell from a free spare of each kind, and
+each control unit's distance to its group. It is the input of a later
+change.
+
+A metal-only change takes these steps. The RTL patch is synthesized twice,
+once as the reference for the equivalence proof and once with the spare
+kinds alone. The patch script compares the second netlist with the routed
+one, reuses every net that is functionally equal to one of the new
+netlist, and maps each remaining gate and new register onto the nearest
+free spare of its kind, in fan-in order. A used spare leaves its tie nets
+and takes its functional nets. A used spare flop keeps its clock leaf and
+its place in its chain, so the tree and the chains stay as they are, and
+its synchronous reset is built from gates. Only the changed nets are
+routed again, and no base cell, filler or clock tree cell changes, which
+the ``frozen`` check of the change's configuration proves with the base
+layers kept. The groups beside the ring nodes hold a ``ring_clk`` flop for
+a change on the ring side.
+
+ECO 3 is the first such change. It adds DROP_OFF, bit 8 of each lane's
+MARGIN register, which turns that lane's drop test off, and changes the
+identifiers to 0x5A11 (lane) and 0x5A02 (cluster), as Sabik-VSE cluster
+interfaces, section 6.4, gives. Software must write reserved register bits
+as 0 on every revision, because a later revision can give a reserved bit a
+function. The change keeps every figure of the grade given in section 10,
+and the lane's hold at sign-off reads +3.1 ps (run 15). After it, 384 gates
+and flops of the lane's spares and 554 of the cluster's stay free, ties
+aside.

@@ -1787,7 +1787,8 @@ next state (reset, write of MARGIN with bit 8 of the data, hold), bit 8 of
 MARGIN's read word, a gate on each bank's drop register input, and bit 0 of
 the ID's read word. At the cluster it changes bits 1 and 0 of the ID's read
 word. Mapped onto the spare kinds this is about 13 to 16 gates and the flop
-per lane and 2 to 4 gates at the cluster. The drop gates of each bank come
+per lane and 2 to 4 gates at the cluster (run 15 took 18 gates and the flop
+in each lane and 5 gates at the cluster). The drop gates of each bank come
 from the bank's own drop-test group, the flop and its next state from the
 register block's group, and the read bits from the groups nearest the
 read multiplexer, so a lane uses at least four groups.
