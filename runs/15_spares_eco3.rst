@@ -149,10 +149,14 @@ static drop, worst rail                  0.50%      0.57%      1.64%      1.64%
 Over the chip the hold buffers are 4 x 451 + 977 = 2,781 (release 1.2:
 2,690), 2.1% of the lane's placed cells, against 7% and 10,000. The lane's
 scan-hop buffers rose from 117 to 282 although the hops between clock nets
-stayed at about 620 (615 of 5,720). Nine of the lane's buffers touch a spare
-flop's hop; the rest follow the rebuilt tree, whose leaves and SRAM taps
-changed with the fixed groups in place (SRAM leads of 16.5 to 41.6 ps, nine
-SRAM input buffers). This rise was not analysed further.
+fell from 640 to 605. Read from the final netlists, no hop within one leaf
+needs a buffer in either layout, and the buffered hops between leaves rose
+from 116 of 640 to 281 of 605, so the leaves of the rebuilt tree part
+higher or lie further apart in time. Nine of the lane's buffers touch a
+spare flop's hop. The tree's own figures barely moved (latency 202.8 to
+215.4 ps at SS against 206.3 to 218.3 ps), its SRAM taps changed with the
+fixed groups in place (leads of 16.5 to 41.6 ps, nine SRAM input buffers),
+and the cause of the rise between leaves was not found.
 
 The floorplan check passes at both levels, its utilization read from the
 floorplan before the spares (45.96% in the lane), and the placement check's
