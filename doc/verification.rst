@@ -478,9 +478,9 @@ identifiers. Six new unit tests cover the register, exact lists with DROP_OFF
 in every lane, the counters and flags of lanes with and without it, the plane
 reads, the lane-by-lane bound, and a write of the margin alone that clears
 DROP_OFF. The register test of the eco revision now expects 0x01C8 after a
-write of 0xA5C8. ``make model-test`` runs the eco revision's model only, so
-the ECO 3 model is tested with ``python3 -m unittest discover -s
-build/fast/eco3/src/model``, where all 48 tests pass.
+write of 0xA5C8. ``make model-test``, which CI runs, tests the ECO 3
+revision's model in ``build/fast/eco3/src/model`` after the base's and the
+eco revision's, and all 48 of its tests pass.
 
 6.2 Faults
 ----------
