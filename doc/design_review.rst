@@ -807,8 +807,9 @@ reports. The findings and their answers are listed in the following table.
      - low
      - ``make hold-causes`` gives them a row of their own, apart from the
        inserted buffers.
-     - ``make hold-causes`` (run 15), seen to fail on a netlist with a port
-       buffer's hold cell renamed (``make hold-causes-test``)
+     - ``make hold-causes`` (run 15), seen to fail on a netlist whose port
+       buffer is a hold cell where the DEF has a buffer
+       (``make hold-causes-test``)
      - fixed
 
 8 Review of the spare cells and ECO 3
