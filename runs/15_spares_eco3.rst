@@ -18,7 +18,7 @@ ECO 1 lane, ECO 2 lane and cluster.
 
 Each run rebuilt both levels of the grade from the floorplan with ``make
 fast`` (about 3 minutes) and was judged on the tree stage's report, the
-flow's final timing and, from run 15g on, the flat check. The runs are
+flow's final timing and, from run 15e on, the flat check. The runs are
 given in the following table. The lane columns give the flat check's
 register mean of each lane less the cluster's own (ps, SS and FF).
 
