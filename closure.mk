@@ -90,6 +90,31 @@ path-tables:
 	$(call path_table,cluster,vse_cluster,ff,min); \
 	exit $$status
 
+#---- Hold of the scan hops behind the tree ----
+# Each scan hop of the grade's lane at FF, on the tree's database with
+# placement parasitics, as its repair stage sees hold before any hold
+# buffer. Another build is read by setting HOP_LANE, for example
+# HOP_LANE=other/build/fast/lane HOP_NAME=other.
+.PHONY: scan-hop-hold scan-hop-hold-test
+
+HOP_LANE  ?= $(FAST)/lane
+HOP_NAME  ?= lane
+HOP_TABLE := $(CLOSURE)/scan_hops_$(HOP_NAME).txt
+
+scan-hop-hold: export GRADE := fast
+scan-hop-hold:
+	@mkdir -p $(CLOSURE)
+	$(call layout,fast/lane,flow/scan_hop_hold.tcl,$(HOP_LANE)/4_1_tree.odb,$(CLOSURE)/scan_hops_$(HOP_NAME).done,$(HOP_TABLE),$(LIBERTY_fast/lane_ff))
+	python3 scripts/scan_hop_summary.py $(HOP_TABLE) | tee $(HOP_TABLE:.txt=.rpt)
+
+# The summary must fail on a table with a garbled figure and an untimed
+# scan input.
+scan-hop-hold-test:
+	sed -f tests/cases/scan_hop_garbled.sed $(HOP_TABLE) > $(CLOSURE)/scan_hops_garbled.txt
+	! python3 scripts/scan_hop_summary.py $(CLOSURE)/scan_hops_garbled.txt > $(CLOSURE)/scan_hops_garbled.rpt
+	grep -q '^FAIL  .*: unread figures: hop ' $(CLOSURE)/scan_hops_garbled.rpt
+	grep -q '^FAIL  .*: scan input of .* is untimed' $(CLOSURE)/scan_hops_garbled.rpt
+
 #---- Hold buffers by cause ----
 # Another build is read by setting its folders, for example
 # HOLD_lane=build/eco1/lane HOLD_cluster=build/eco1/cluster.

@@ -91,3 +91,5 @@ Records:
   clean clone, release 1.2 (14_release.rst)
 - Run 15, spare cells, lane clock balance and ECO 3 of the grade, each
   level signed off (15_spares_eco3.rst)
+- Run 17, hold of the grade lane's scan hops after the clock tree, release
+  1.2 against run 15 (17_scan_hops.rst)
