@@ -393,9 +393,12 @@ after ``eco/eco3_dropoff.patch`` to the ECO 3 copy of the sources alone. The
 grade's own runs are therefore unchanged. The twelve runs keep their
 plusargs, and every run passes on the ECO 3 RTL with the grade's figures. The
 ``drop`` run adds ``FIGURE dropoff_lines_per_cycle``. The runs simulate
-230,698 ``clk`` cycles together against the grade's 195,725, most of the
-increase in ``drop`` (30,488) and ``core_reset`` (49,587), and took 23.1 s
-in the lane's run, below the 40 s that the sign-off command allows.
+246,660 ``clk`` cycles together against the grade's 195,725, most of the
+increase in ``drop`` (30,488), ``core_reset`` (49,587) and ``random +seed=2
++margin=40`` (34,038). They took 25.4 s in the lane's run and 25.2 s in the
+cluster's, against 20.7 s for the cluster's on the same machine before that
+run wrote DROP_OFF in mid-scan, below the 40 s that the sign-off command
+allows. The machine was shared, and a later run of the cluster's took 28.8 s.
 
 6.1 Checks
 ----------
@@ -429,7 +432,39 @@ The new checks join existing runs, as the following table shows.
      - A search with DROP_OFF in one lane over a margin of 255, a margin of
        255 in another lane and up to 40 in the others. Every returned score
        is exact, and every missing vector of lane i scores below
-       T_final + M_i or ties T_final, with M_i = 0 in the lane with DROP_OFF
+       T_final + M_i or ties T_final, with M_i = 0 in the lane with DROP_OFF.
+
+       Then DROP_OFF written in mid-scan, in a search of four half queries
+       over a warm set that holds every threshold at 127 P and two sets of
+       lines that drop after the sign plane, lines that read every plane
+       and drop after plane 0, and in two lanes three lines a set at
+       127 P + k. One lane holds a margin M of 2 to 40 and gets DROP_OFF
+       with a margin of 255 once it has dropped lines of set 1. Another
+       holds DROP_OFF over a margin of 255 from the start and is cleared to
+       a margin of its own right after. Both writes are answered before the
+       last fill beat of set 2. The lists are judged by the bound above,
+       with M_i the first lane's margin before its write and the second
+       lane's after its write. Set 2's line below T + M must be listed in
+       every query for the first lane and missing for the second. The first
+       lane's DROPPED, read as soon as its write is answered, rises by at
+       most 2 by the end of the search, the second's reads 0 before its
+       write and above 0 after the search, and FINISHED and DROPPED of every
+       lane add up to its lines times the queries. Both lanes' counts must
+       show that the writes fell inside their scans.
+
+       Last, a search of one query in which bank 0 of one lane holds four
+       lines that drop after the sign plane and every other block 32 lines
+       that read every plane. DROP_OFF is written to that lane 120 cycles
+       after the last fill beat and answered before the pass can end, and
+       its FLAG alone must read 1.
+
+       The bound fails with DROP_OFF taken at each pass's commit or bit 8
+       of a write during a search ignored, and with the margin taken at
+       each pass's commit. The lines of set 2 fail with a MARGIN write
+       ignored during a search or DROP_OFF cleared only between searches,
+       the rise of DROPPED when DROPPED counts the test before the gate,
+       the sum of the counters when FINISHED does, and the flag when no
+       flag is set while DROP_OFF is 1 (section 6.2)
    * - ``core_reset``
      - Ten short core resets, two at each node, ahead of the grade's checks.
        In the first round every lane holds DROP_OFF and a margin before the
@@ -509,7 +544,35 @@ every run that failed are given in the following table.
      - ``drop``: ``drop off, cold blocks in every lane: FLAG of lane 0 reads
        0001, expected 0000``. ``ring_reset``: the flag after the ring resets
    * - DROPPED counts the test before the gate
-     - ``drop``: ``node 1 register 03 reads 5ee0, expected 0000``
+     - ``drop``: ``node 1 register 03 reads 5ee0, expected 0000``.
+       ``random +seed=2``: ``drop off in scan: DROPPED of lane 2 rose from 71
+       after DROP_OFF was set to 615, by more than 2``
+   * - FINISHED counts the test before the gate
+     - ``drop``: ``node 1 register 02 reads 0040, expected 0c40``. ``random
+       +seed=2``: ``lane 0 counts 28 finished and 388 dropped lines,
+       expected 528 in all``
+   * - DROP_OFF taken at the commit of each pass instead of at each test's
+       S5 stage
+     - ``random +seed=2``: ``drop off in scan: query 1: line c810b4 of lane
+       2, score 481301, missing, not below 481203 + 20``
+   * - Bit 8 of a MARGIN write ignored while a search is open
+     - ``random +seed=2``: ``drop off in scan: query 0: line c820a3 of lane
+       2, score 521740, missing, not below 521589 + 20``. ``ring_reset``:
+       ``node 2 register 06 reads 018e, expected 008e``
+   * - A MARGIN write ignored while a search is open
+     - ``random +seed=2``: ``drop off in scan: query 0: line c820b9 of lane
+       2, below T + M, scanned after DROP_OFF was set, is missing``.
+       ``drop``: the margin search. ``ring_reset``: as above
+   * - DROP_OFF cleared only between searches
+     - ``random +seed=2``: ``drop off in scan: query 0: line c82032 of lane
+       0, below T + M, scanned after DROP_OFF was cleared, is listed``.
+       ``ring_reset``: as above
+   * - The margin taken at the commit of each pass
+     - ``random +seed=2``: ``drop off in scan: query 2: line c81034 of lane
+       0, score 421283, missing, not below 421132 + 34``
+   * - No all-dropped event while DROP_OFF is 1
+     - ``random +seed=2``: ``flag across drop off: FLAG of lane 2 reads
+       0000, expected 0001``
    * - DROP_OFF read back in bit 9
      - ``ring``: ``node 1 register 06 reads 02ff, expected 01ff``.
        ``core_reset`` and ``ring_reset``: MARGIN of section 4
@@ -573,12 +636,36 @@ commit to the same slot.
 6.4 Not checked
 ---------------
 
-No run writes DROP_OFF during a search, so the rule that a write applies
-from the tests whose stage S5 follows it, with DROPPED rising by the drops
-of up to two tests already made, is not checked. The cycle of a ring write is
-not visible at the ports. DROP_OFF set in some lanes only is checked against
+The cycle of a ring write is not visible at the ports, so a DROP_OFF write
+in mid-scan is judged by its outcomes alone. On the RTL, DROPPED does not
+rise at all after the read that follows the write, because a drop reaches
+the counter three cycles after its test and a ring request takes about 88
+core cycles, so the two tests that Sabik-VSE cluster specification, section
+18.9.5, allows are never seen. The flag search rests on the RTL's commit 14
+cycles after the last fill beat, which puts the four drops some 130 cycles
+ahead of the write. Its upper limit, 260 cycles after that beat, follows
+from the interfaces. The sum of FINISHED and DROPPED is not stated in the
+documents. The testbench takes it from the two counters' definitions and
+from the rule that a drop the register does not take is a finished line.
+
+A clearing write lets the tests of the next two core cycles drop against the
+margin held before it, because a test takes the margin in its S3 stage and
+DROP_OFF in its S5 stage. Section 18.9.5 counts only margins held while
+DROP_OFF was 0, and the RTL breaks that bound. With seeds other than 2 the
+search with the clearing write fails its bound on the RTL, at seeds 21 and
+33 of seeds 1 to 40 in Verilator, where the sign-off command runs the
+testbench, and at 17, 21, 33 and 35 in the simulator (``drop off in scan: query 1: line c810bc of lane 2, score 516800, missing,
+not below 516636 + 24`` at seed 21). In each case a line at 127 P + k was
+dropped against the margin of 255 by one of the first two tests after the
+write. Seed 2 drops only lines below T there. Either the specification
+counts the margin held in the two core cycles before a clearing write, or
+the RTL takes DROP_OFF into the test at S3 with the margin. The case stays
+open until one of them changes.
+
+DROP_OFF set in some lanes only is checked against
 the lane-by-lane bound, not against exact lists, which the specification
 does not promise there. The clearing of DROP_OFF by a core reset is seen
 through MARGIN's read-back alone. The rate of the DROP_OFF search exceeds its
 limit by 0.003. The new checks were run on the RTL only, not on netlists, and
-the mutants check of the ECO 3 lane was not run.
+the mutants check of the ECO 3 lane was not run. Coverage and the cluster's
+mutants were not run again after the DROP_OFF writes in mid-scan were added.
