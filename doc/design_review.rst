@@ -1001,3 +1001,37 @@ at FF. The findings of both readings are listed in the following table.
      - Cited by title.
      - section 18.9
      - fixed
+
+9 Findings of the ECO 3 tests
+=============================
+
+The tests of a DROP_OFF write in mid-scan, added to the ECO 3 bench after
+release 1.3, found one case that section 18.9.5 of the specification
+states wrongly. It is listed in the following table and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+     - Status
+   * - VF-1
+     - A test takes the margin in its S3 stage and DROP_OFF in its S5
+       stage, so after a write that clears DROP_OFF the tests of the next
+       two core cycles in each bank can drop against the margin held
+       before the write. Section 18.9.5 bounds the list with the margins
+       held while DROP_OFF was 0 alone, and the RTL breaks that bound when
+       DROP_OFF was held over a larger margin.
+     - low
+     - Either the specification counts the margin held in the two core
+       cycles before a clearing write, or a later ECO takes DROP_OFF into
+       the test at S3 with the margin. The host writes DROP_OFF between
+       searches, where the case cannot arise.
+     - ECO 3 bench, ``random +seed=2 +margin=40``: passes at seed 2, fails
+       its bound at seeds 21 and 33 of 1 to 40 (verification plan,
+       section 6.4)
+     - open

@@ -627,11 +627,19 @@ Run                      All         Control      Survivors
 =======================  ==========  ===========  =============================
 first                    27 of 30    17 of 20     1, 9, 23, 98, 99, 110
 with the count change    27 of 30    18 of 20     1, 9, 23, 98, 99
+with mid-scan writes     27 of 30    18 of 20     1, 9, 23, 98, 99
 =======================  ==========  ===========  =============================
 
-Coverage reaches 1,156 of 1,156 lines and 501 of 502 branches. The arm not
-reached is the one of the grade: a threshold broadcast in the cycle of a
-commit to the same slot.
+Coverage reaches 1,156 of 1,156 lines and 501 of 502 branches, before and
+after the writes in mid-scan were added. The arm not reached is the one of
+the grade: a threshold broadcast in the cycle of a commit to the same slot.
+
+With the writes in mid-scan, the sign-off command's bench, gate-level,
+coverage and mutants checks of ``cluster_fast-eco3`` were run again, one at
+a time, and its gate-level check of ``lane_fast-eco3``. Each passed: the
+twelve runs on the synthesis and final netlists of both levels of run 15
+(24 of 24 items at each level), the line and branch figures above, and the
+mutant counts of the last row. The netlists and the draw did not change.
 
 6.4 Not checked
 ---------------
@@ -666,6 +674,7 @@ DROP_OFF set in some lanes only is checked against
 the lane-by-lane bound, not against exact lists, which the specification
 does not promise there. The clearing of DROP_OFF by a core reset is seen
 through MARGIN's read-back alone. The rate of the DROP_OFF search exceeds its
-limit by 0.003. The new checks were run on the RTL only, not on netlists, and
-the mutants check of the ECO 3 lane was not run. Coverage and the cluster's
-mutants were not run again after the DROP_OFF writes in mid-scan were added.
+limit by 0.003. The mutants check of the ECO 3 lane was not run. The seed
+sweep of the clearing write was run outside the twelve runs, and seed 21
+fails the same way in the simulator when run again from the patched
+sources.
