@@ -190,9 +190,10 @@ stays buildable from that commit. The recovered layout of section 18.8,
 with far fewer hold buffers, is signed off at both levels (run 13) and was
 released in release 1.2 (run 14, commit 3b6cd17, whose release run repeated
 run 13's figures), and its layout stays buildable from that commit. The
-grade of release 1.3 carries spare cells and balances the lanes' registers
-with the cluster's own (section 11); the figures below are run 15's, with
-release 1.2's in brackets.
+grade of release 1.3 (run 16, commit 55de1c9) carries spare cells and
+balances the lanes' registers with the cluster's own (section 11). The
+figures below are run 15's, which run 16 repeated on byte-identical
+layouts, with release 1.2's in brackets.
 
 The grade keeps the 1.0 floorplan's structure and pin order, and its outline
 follows from its own netlist, so it is a little larger, as the following
@@ -303,6 +304,7 @@ identifiers to 0x5A11 (lane) and 0x5A02 (cluster), as Sabik-VSE cluster
 interfaces, section 6.4, gives. Software must write reserved register bits
 as 0 on every revision, because a later revision can give a reserved bit a
 function. The change keeps every figure of the grade given in section 10,
-and the lane's hold at sign-off reads +3.1 ps (run 15). After it, 384 gates
+and the lane's hold at sign-off reads +3.1 ps (run 15). The ECO 3 revision
+is released in release 1.3 with the grade (run 16). After it, 384 gates
 and flops of the lane's spares and 554 of the cluster's stay free, ties
 aside.

@@ -64,6 +64,15 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 15   fast lane ECO 3 PASS           +93.5      0           +3.1      0          0         21549  20472 die
 15   fast cluster ECO 3 PASS        +53.3      0           +6.5      0          0         29868  154483 box
 15   fast ECO 3 both levels flat    +43.0      0           +6.2      n/a        n/a       n/a    n/a
+16   lane, release PASS             +64.8      0           +7.7      0          0         25180  20353 die
+16   cluster, release PASS          +29.1      0           +10.4     0          0         33625  154149 box
+16   eco lane, release PASS         +59.8      0           +7.5      0          0         25393  20353 die
+16   eco cluster, release PASS      +29.2      0           +10.4     0          0         33625  154149 box
+16   fast lane, release PASS        +93.5      0           +3.4      0          0         21549  20472 die
+16   fast cluster, release PASS     +53.3      0           +6.5      0          0         29868  154483 box
+16   fast lane ECO 3, release PASS  +93.5      0           +3.1      0          0         21549  20472 die
+16   fast cluster ECO 3, rel. PASS  +53.3      0           +6.5      0          0         29868  154483 box
+16   fast both levels flat          +43.0      0           +6.2      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -91,5 +100,7 @@ Records:
   clean clone, release 1.2 (14_release.rst)
 - Run 15, spare cells, lane clock balance and ECO 3 of the grade, each
   level signed off (15_spares_eco3.rst)
+- Run 16, release run of both 1.0 revisions, the grade with spares and its
+  ECO 3 revision from a clean clone, release 1.3 (16_release.rst)
 - Run 17, hold of the grade lane's scan hops after the clock tree, release
   1.2 against run 15 (17_scan_hops.rst)
