@@ -388,6 +388,6 @@ disturbance-eco1-cluster:
 include eco.mk
 include eco_cluster.mk
 include fast.mk
-include eco3.mk
+include spare_eco.mk
 include handoff.mk
 include closure.mk

@@ -854,18 +854,50 @@ def read_spares(path):
     return spares
 
 
-class SpareDesign(Design):
-    """The start netlist, whose spare flops are no registers of the function."""
+def read_spare_registers(paths):
+    """Registers that earlier patches put on spare flops, by spare, from their reports."""
+    registers = {}
+    for path in paths:
+        lines = Path(path).read_text().splitlines()
+        heading = [number for number, line in enumerate(lines) if line.startswith('registers added (')]
+        if len(heading) != 1 or not lines[heading[0]].endswith('), on spare flops'):
+            raise PatchError(f'{path}: no list of registers added on spare flops')
+        count = int(lines[heading[0]].split('(')[1].split(')')[0])
+        rows = lines[heading[0] + 1:heading[0] + 1 + count]
+        for row in rows:
+            fields = row.split()
+            if len(fields) != 2 or not row.startswith('    ') or not fields[1].startswith('spare_'):
+                raise PatchError(f'{path}: register on a spare flop not read: {row}')
+            registers[fields[1]] = fields[0]
+        if len(rows) != count or (heading[0] + 1 + count < len(lines) and lines[heading[0] + 1 + count].strip()):
+            raise PatchError(f'{path}: the list of registers on spare flops does not hold {count} rows')
+    return registers
 
-    def __init__(self, path, library, top, spares):
+
+class SpareDesign(Design):
+    """The start netlist, whose free spare flops are no registers of the function. A spare flop that an
+    earlier patch used is its register, under that register's name."""
+
+    def __init__(self, path, library, top, spares, spare_registers=None):
         super().__init__(path, library, top)
         self.spares = {name for name in self.cells if name.replace('\\', '') in spares}
         missing = set(spares) - {name.replace('\\', '') for name in self.spares}
         if missing:
             raise PatchError(f'spares missing from the start netlist: {", ".join(sorted(missing)[:5])}')
+        self.original = {}
+        for spare, register in (spare_registers or {}).items():
+            if spare not in spares or spares[spare].state != 'used':
+                raise PatchError(f'{spare}, which holds {register}, is no used spare of the inventory')
+            name = next(name for name in self.spares if name.replace('\\', '') == spare)
+            self.spares.discard(name)
+            self.rename(name, register)
+            self.original[register] = name
 
     def registers(self):
         return {key: name for key, name in super().registers().items() if name not in self.spares}
+
+    def layout_name(self, instance):
+        return self.original.get(instance, instance)
 
 
 class SparePatch(Patch):
@@ -1114,7 +1146,7 @@ class SparePatch(Patch):
             return targets[instance]
         if instance in self.mapped:
             return self.spares[self.mapped[instance]].place
-        return self.places.get(instance.replace('\\', ''))
+        return self.places.get(self.start.layout_name(instance).replace('\\', ''))
 
     def connected_pins(self, instance):
         """The driver of each input of a cell and the loads of each output."""
@@ -1234,7 +1266,7 @@ class SparePatch(Patch):
             here = self.spares[spare].place
             farthest = (0.0, '')
             for other, other_pin in self.connected_pins(self.start_name(spare)):
-                plain = other.replace('\\', '')
+                plain = self.start.layout_name(other).replace('\\', '')
                 if other == '':
                     point = self.places.get(f'port:{other_pin}')
                 elif plain in self.spares:
@@ -1444,7 +1476,7 @@ def write_spare_edits(path, patch, kinds):
         lines.append(f'use_spare {word(spare)} {{{pins}}}')
     lines += ['', f'#---- Pins moved ({len(patch.moves)}) ----']
     for instance, pin, _old, target in patch.moves:
-        lines.append(f'move_pin {word(instance)} {pin} {word(patch.final_net(target))}')
+        lines.append(f'move_pin {word(patch.start.layout_name(instance))} {pin} {word(patch.final_net(target))}')
     lines += ['', '#---- For the layout stage ----',
               f'set eco_prefix {patch.prefix}',
               'set eco_spares {']
@@ -1454,7 +1486,7 @@ def write_spare_edits(path, patch, kinds):
     lines.append('set eco_changed {')
     for instance, pin, _old, _target in patch.moves:
         if pin == 'D':
-            lines.append(f'    {word(instance)}')
+            lines.append(f'    {word(patch.start.layout_name(instance))}')
     lines.append('}')
     Path(path).write_text('\n'.join(lines) + '\n')
 
@@ -1533,7 +1565,8 @@ def spare_main(arguments, constants, scan_swap, library):
     places = {name: centre(layout, masters, name) for name in layout.components}
     places.update({f'port:{name}': (x / layout.dbu, y / layout.dbu) for name, (x, y) in layout.ports.items()})
 
-    start = SpareDesign(arguments.start, library, arguments.top, spares)
+    spare_registers = read_spare_registers(arguments.registers)
+    start = SpareDesign(arguments.start, library, arguments.top, spares, spare_registers)
     new = Design(arguments.new, library, arguments.top)
     start_count = len(start.cells)
     first = Patterns(arguments.seed, arguments.block_bits, constants)
@@ -1599,6 +1632,8 @@ def main():
     parser.add_argument('--spares', help='spare inventory of the start layout: new logic takes spare cells')
     parser.add_argument('--def', dest='def_file', help='start layout, for the places of the cells')
     parser.add_argument('--lef', nargs='+', help='cell and macro LEF files, for their sizes')
+    parser.add_argument('--registers', nargs='+', default=[], metavar='REPORT',
+                        help='reports of earlier patches on the start layout, whose spare flops hold registers')
     arguments = parser.parse_args()
     if arguments.spares and not (arguments.def_file and arguments.lef):
         parser.error('--spares needs --def and --lef')

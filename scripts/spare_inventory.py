@@ -211,6 +211,7 @@ class Spare:
     clock: str = '-'
     state: str = 'free'
     why: str = ''
+    change: str = ''
 
 
 LOGIC_CLASSES = ('CORE', 'CORE TIEHIGH', 'CORE TIELOW', 'CORE ANTENNACELL')
@@ -307,6 +308,41 @@ def take_inventory(layout, masters, cells, kind_masters, units):
                               f'not by its {kind} cell')
 
     return spares, groups, faults
+
+
+def assign_changes(spares, reports):
+    """The change that used each spare, from the report of each change's layout stage, and the faults
+    where the reports and the layout disagree."""
+    faults = []
+    for item in reports:
+        change, _, path = item.partition('=')
+        if not change or not path:
+            raise InventoryError(f'--used-by {item}: not CHANGE=REPORT')
+        lines = Path(path).read_text().splitlines()
+        heading = [number for number, line in enumerate(lines) if re.fullmatch(r'spares used \(\d+\)', line)]
+        if len(heading) != 1:
+            raise InventoryError(f'{path}: no list of spares used')
+        count = int(re.search(r'\d+', lines[heading[0]]).group())
+        rows = lines[heading[0] + 1:heading[0] + 1 + count]
+        if len(rows) != count or (heading[0] + 1 + count < len(lines) and lines[heading[0] + 1 + count].strip()):
+            raise InventoryError(f'{path}: the list of spares used does not hold {count} rows')
+        for row in rows:
+            fields = row.split()
+            if len(fields) != 3 or not row.startswith('    '):
+                raise InventoryError(f'{path}: spare used not read: {row}')
+            spare = spares.get(fields[0])
+            if spare is None:
+                faults.append(f'{change} used {fields[0]}, which is no spare of this layout')
+            elif spare.change:
+                faults.append(f'{fields[0]} is used by {spare.change} and by {change}')
+            elif spare.state != 'used':
+                faults.append(f'{change} used {fields[0]}, which is {spare.state} in this layout')
+            else:
+                spare.change = change
+    for spare in spares.values():
+        if spare.state == 'used' and not spare.change:
+            faults.append(f'{spare.name} is used by none of the changes given')
+    return faults
 
 
 # The clock port behind a clock pin, through the tree's buffers, inverters
@@ -460,10 +496,13 @@ def write_report(stream, arguments, spares, groups, faults, reach, cell_count, u
     kinds = list(dict.fromkeys(spare.kind for spare in spares.values()))
     free = sum(spare.state == 'free' for spare in spares.values())
     used = sum(spare.state == 'used' for spare in spares.values())
+    changes = [item.partition('=')[0] for item in arguments.used_by]
+    by_change = ''.join(f', {sum(spare.change == change for spare in spares.values())} by {change}'
+                        for change in changes)
     lines = [
         f'def      {arguments.def_file}',
         f'groups   {len(groups)}',
-        f'spares   {len(spares)}, {free} free, {used} used, {len(spares) - free - used} ties',
+        f'spares   {len(spares)}, {free} free, {used} used{by_change}, {len(spares) - free - used} ties',
         '',
         '#---- Groups ----',
         f'{"group":<18} {"x (um)":>9} {"y (um)":>9} {"cells":>6} {"free":>5} {"used":>5}',
@@ -483,6 +522,7 @@ def write_report(stream, arguments, spares, groups, faults, reach, cell_count, u
             spare = spares[name]
             lines.append(f'{spare.name:<26} {spare.group:<18} {spare.kind:<6} {spare.master:<22} '
                          f'{spare.x:9.3f} {spare.y:9.3f} {spare.clock:<9} {spare.state}'
+                         + (f' {spare.change}' if spare.change else '')
                          + (f'  ({spare.why})' if spare.why else ''))
     lines += ['', f'#---- Largest distance to a free spare, over {cell_count} standard cells ----',
               f'{"kind":<6} {"free":>5} {"distance (um)":>14}  {"cell":<40} nearest free spare']
@@ -520,6 +560,8 @@ def main():
     parser.add_argument('--settings', nargs='+', required=True, help="the level's and the grade's settings, in order")
     parser.add_argument('--max-group-distance', type=float, default=25.0,
                         help='largest distance in um from a standard cell to the centre of its nearest group')
+    parser.add_argument('--used-by', nargs='+', default=[], metavar='CHANGE=REPORT',
+                        help='layout-stage report of each metal-only change, whose spares used it lists')
     parser.add_argument('-o', '--output', help='report, else standard output')
     arguments = parser.parse_args()
 
@@ -529,6 +571,7 @@ def main():
         masters = read_lef(arguments.lef)
         layout = read_layout(arguments.def_file)
         spares, groups, faults = take_inventory(layout, masters, cells, kind_masters, units)
+        faults += assign_changes(spares, arguments.used_by)
         if not spares:
             faults.append('no spare cells')
         reach, cell_count = reach_by_kind(layout, masters, spares, dict.fromkeys(cells.values()))

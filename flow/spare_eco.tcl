@@ -1,11 +1,13 @@
 #==============================================================================
-# eco3.tcl
+# spare_eco.tcl
 # Metal-only ECO on the spare cells of a routed level
 #==============================================================================
 
-# The stage's folder is build/fast/LEVEL_eco3, and it keeps the settings of
-# the level and the grade.
-set ::env(LEVEL) [regsub {_eco3$} $::env(LEVEL) {}]
+# The stage's folder is build/fast/LEVEL_ECO (lane_eco3), and it keeps the
+# settings of the level and the grade.
+if {![regexp {^(.*)_(eco\d+)$} $::env(LEVEL) -> ::env(LEVEL) eco]} {
+    error "spare ECO: no change named in the level $::env(LEVEL)"
+}
 set both_corners     1
 set clock_tree_built 1
 source flow/setup.tcl
@@ -91,7 +93,7 @@ proc route_details {block routing} {
             error $message
         }
         set names [lsort -unique $names]
-        puts "eco3: DRT-1231 on [llength $names] nets, their wires cleared: $names"
+        puts "$eco: DRT-1231 on [llength $names] nets, their wires cleared: $names"
         clear_wires $block $names
         lappend rerouted {*}$names
     }
@@ -143,7 +145,7 @@ foreach name [changed_nets $start_pins [pin_nets $block]] {
         }
     }
     if {$buffer eq "NULL"} {
-        error "eco3: net $name drives [llength $loads] loads, over $fanout_limit, and no spare buffer is free"
+        error "$eco: net $name drives [llength $loads] loads, over $fanout_limit, and no spare buffer is free"
     }
     lassign [$buffer getLocation] bx by
     set moved $added
@@ -157,7 +159,7 @@ foreach name [changed_nets $start_pins [pin_nets $block]] {
         lappend moved [lindex $entry 1]
     }
     incr fanout_nets
-    set output [odb::dbNet_create $block eco3_fanout_$fanout_nets]
+    set output [odb::dbNet_create $block ${eco}_fanout_$fanout_nets]
     use_spare [$buffer getName] [list A $name Y [$output getName]]
     foreach iterm $moved {
         set inst [$iterm getInst]
@@ -167,14 +169,14 @@ foreach name [changed_nets $start_pins [pin_nets $block]] {
         $inst setDoNotTouch $held
     }
     lappend eco_spares [list [$buffer getName] [regsub {_buf$} [$buffer getName] {}] buf]
-    puts [format "eco3: %s drove %d loads; %s takes %d of them, %d of the base's" $name [llength $loads] \
+    puts [format "$eco: %s drove %d loads; %s takes %d of them, %d of the base's" $name [llength $loads] \
         [$buffer getName] [llength $moved] [expr {[llength $moved] - [llength $added]}]]
 }
 
 set changed [changed_nets $start_pins [pin_nets $block]]
 set cleared [clear_wires $block $changed]
 set rerouted $changed
-puts "eco3: [llength $eco_spares] spares used, [llength $changed] nets changed pins, the wires of $cleared cleared"
+puts "$eco: [llength $eco_spares] spares used, [llength $changed] nets changed pins, the wires of $cleared cleared"
 
 #==============================================================================
 # Routing
@@ -182,8 +184,8 @@ puts "eco3: [llength $eco_spares] spares used, [llength $changed] nets changed p
 
 # Only the changed nets lack wires. The router loads every other wire and
 # may move some of them to make way, but it adds and removes no cell.
-global_route -end_incremental -congestion_report_file $reports/eco3_congestion.rpt
-route_details $block [list -output_drc $reports/eco3_route_drc.rpt -droute_end_iter 64]
+global_route -end_incremental -congestion_report_file $reports/${eco}_congestion.rpt
+route_details $block [list -output_drc $reports/${eco}_route_drc.rpt -droute_end_iter 64]
 
 #==============================================================================
 # Checks against the start
@@ -212,12 +214,12 @@ dict for {name place} $start_places {
         lappend removed $name
     }
 }
-set changes [format "eco3: cells added %d, removed %d, moved %d, resized %d; nets rerouted %d" \
+set changes [format "$eco: cells added %d, removed %d, moved %d, resized %d; nets rerouted %d" \
                  [llength $added] [llength $removed] [llength $moved] [llength $resized] \
                  [llength [lsort -unique $rerouted]]]
 puts $changes
 if {[llength $added] || [llength $removed] || [llength $moved] || [llength $resized]} {
-    error "eco3: base cells changed: [lrange [concat $added $removed $moved $resized] 0 9]"
+    error "$eco: base cells changed: [lrange [concat $added $removed $moved $resized] 0 9]"
 }
 
 #==============================================================================
@@ -233,9 +235,9 @@ utl::teeStringBegin
 check_routes $reports/final_drc.rpt
 set output [utl::teeStringEnd]
 if {![regexp {Number of violations = (\d+)} $output -> violations]} {
-    error "eco3: the router check gave no count of violations"
+    error "$eco: the router check gave no count of violations"
 }
-set antennas [check_antennas -report_file $reports/eco3_antennas.rpt]
+set antennas [check_antennas -report_file $reports/${eco}_antennas.rpt]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stem.spef
@@ -257,7 +259,7 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $tim
 #---- Report of the change ----
 set report [open $::env(STAGE_REPORT) w]
 puts $report $changes
-puts $report "eco3: router violations $violations, antenna violations $antennas"
+puts $report "$eco: router violations $violations, antenna violations $antennas"
 puts $report ""
 puts $report "spares used ([llength $eco_spares])"
 foreach spare $eco_spares {
@@ -271,7 +273,7 @@ foreach net [lsort -unique $rerouted] {
 close $report
 
 # The changed nets and registers, for the timing reports of both modes
-set listing [open $reports/eco3_nets.txt w]
+set listing [open $reports/${eco}_nets.txt w]
 foreach net $changed {
     puts $listing "net $net"
 }

@@ -1,15 +1,17 @@
 #==============================================================================
-# eco3_timing.tcl
-# Setup and hold of the paths that ECO 3 changed
+# spare_eco_timing.tcl
+# Setup and hold of the paths that a spare ECO changed
 #==============================================================================
 
 # One mode a session, named by the report (eco3_timing_func.txt), with setup
 # at the slow corner and hold at the fast one on the stage's extraction.
-set level    [file tail [regsub {_eco3$} $::env(LEVEL) {}]]
+if {![regexp {^(.*)_(eco\d+)$} [file tail $::env(LEVEL)] -> level eco]} {
+    error "spare ECO: no change named in the level $::env(LEVEL)"
+}
 set folder   [file dirname $::env(STAGE_IN)]
 set reports  $folder/reports
 if {![regexp {_(func|shift)\.txt$} $::env(STAGE_REPORT) -> mode]} {
-    error "eco3: no mode in the report name $::env(STAGE_REPORT)"
+    error "$eco: no mode in the report name $::env(STAGE_REPORT)"
 }
 set_thread_count $::env(THREADS)
 
@@ -33,7 +35,7 @@ set_propagated_clock [all_clocks]
 #---- Changed nets and registers ----
 set nets {}
 set registers {}
-set source [open $reports/eco3_nets.txt]
+set source [open $reports/${eco}_nets.txt]
 foreach line [split [read $source] \n] {
     switch -- [lindex $line 0] {
         net      { lappend nets [lindex $line 1] }
@@ -42,7 +44,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 if {![llength $nets]} {
-    error "eco3: no changed nets in $reports/eco3_nets.txt"
+    error "$eco: no changed nets in $reports/${eco}_nets.txt"
 }
 
 # Worst path of a kind through the objects, or {} where none is timed
@@ -123,5 +125,5 @@ report_checks -through $timed -path_delay min -scenes ff -group_path_count 3 -en
     -fields {slew capacitance fanout} -digits 1 >> $::env(STAGE_REPORT)
 
 if {[llength $failures]} {
-    error "eco3: [llength $failures] changed paths fail in mode $mode, first: [lindex $failures 0]"
+    error "$eco: [llength $failures] changed paths fail in mode $mode, first: [lindex $failures 0]"
 }
