@@ -1487,6 +1487,9 @@ def write_spare_edits(path, patch, kinds):
     for instance, pin, _old, _target in patch.moves:
         if pin == 'D':
             lines.append(f'    {word(patch.start.layout_name(instance))}')
+    for spare in patch.uses:
+        if patch.spares[spare].kind == 'flop':
+            lines.append(f'    {word(spare)}')
     lines.append('}')
     Path(path).write_text('\n'.join(lines) + '\n')
 
