@@ -308,3 +308,31 @@ and the lane's hold at sign-off reads +3.1 ps (run 15). The ECO 3 revision
 is released in release 1.3 with the grade (run 16). After it, 384 gates
 and flops of the lane's spares and 554 of the cluster's stay free, ties
 aside.
+
+12 ECO 4 and the erratum of ECO 3
+=================================
+
+12.1 Erratum of the ECO 3 revision
+----------------------------------
+
+On the ECO 3 revision (lane ID 0x5A11, cluster ID 0x5A02), a ring write that
+clears DROP_OFF during a search can let the drop tests of the next two core
+cycles in each bank drop against the margin that the lane held while
+DROP_OFF was 1. A line can then be missing from the list although it scores
+above the bound that Sabik-VSE cluster specification, section 18.9.5, gives
+(section 18.10.1 there). The workaround is to write DROP_OFF between
+searches only, as software already does with MARGIN. A write between
+searches meets no test in flight, and the revision then behaves as
+specified.
+
+12.2 ECO 4 revision
+-------------------
+
+ECO 4 is the second metal-only change of the grade, made on the ECO 3
+revision's routed layout with the spares that ECO 3 left free. On it a
+write that clears DROP_OFF holds the drop test off until the tests that
+took their margin before the write have passed, so the bound holds for a
+write at any time (Sabik-VSE cluster specification, section 18.10). Its
+identifiers read 0x5A12 (lane) and 0x5A03 (cluster). The register map, the
+pins, the outline, the clock tree and the power grid are those of the ECO 3
+revision and of the grade, and the lane's views keep the grade's LEF.

@@ -244,7 +244,7 @@ The cluster's register map is given in the following table.
 =======  ==========  ====  =======  ================================================
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
-0x00     ID          RO    0x5A01   block identifier; 0x5A02 in the grade's ECO 3 revision
+0x00     ID          RO    0x5A01   block identifier; 0x5A02 in the grade's ECO 3 revision, 0x5A03 in its ECO 4 revision
 0x01     STATUS      RO    0x0000   [1:0] phase (0 load, 1 scan, 2 scan after the end-of-scan mark, 3 output), [6:2] queries loaded, [7] end-of-scan seen
 0x02     SETS        RO    0x0000   block sets started in this search
 0x03     SCRATCH     RW    0x0000   no function
@@ -265,13 +265,13 @@ specification, sections 15.2 and 15.3).
 =======  ==========  ====  =======  ================================================
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
-0x00     ID          RO    0x5A10   lane identifier; 0x5A11 in the grade's ECO 3 revision
+0x00     ID          RO    0x5A10   lane identifier; 0x5A11 in the grade's ECO 3 revision, 0x5A12 in its ECO 4 revision
 0x01     STATUS      RO    0x0000   [7:0] passes finished in this search
 0x02     FINISHED    RO    0x0000   lines that reached plane 0 and passed, bits [15:0]
 0x03     DROPPED     RO    0x0000   lines dropped, bits [15:0]
 0x04     SCRATCH     RW    0x0000   no function
 0x05     SCRATCH2    RW    0x0000   no function
-0x06     MARGIN      RW    0x0000   eco revision: [7:0] drop-test margin M for planes 5 to 0, [15:8] read 0; ECO 3 revision: [8] DROP_OFF, [15:9] read 0; base: reads 0
+0x06     MARGIN      RW    0x0000   eco revision: [7:0] drop-test margin M for planes 5 to 0, [15:8] read 0; ECO 3 and ECO 4 revisions: [8] DROP_OFF, [15:9] read 0; base: reads 0
 0x07     FLAG        RC    0x0000   eco revision: [0] a block ended with every line dropped after its sign plane, [15:1] read 0; base: reads 0
 =======  ==========  ====  =======  ================================================
 
@@ -289,6 +289,16 @@ specification, section 18.9.5). With DROP_OFF set in every lane before the
 first pass of a search, the lists are exact whatever MARGIN holds. The
 revision's identifiers read 0x5A11 in every lane and 0x5A02 at the cluster.
 
+The ECO 4 revision keeps the register map of ECO 3 and fixes one fault of
+it. On ECO 3, a write that clears DROP_OFF during a search lets the drop
+tests of the next two core cycles drop against the margin held before the
+write, so the bound of the list can fail. On ECO 4 a write that clears
+DROP_OFF applies, like the margin byte, from the tests whose weight stage
+follows the write, and the tests already past that stage drop nothing. A
+write that sets DROP_OFF applies as on ECO 3. The cycle-level rules are
+given in Sabik-VSE cluster specification, section 18.10.3. The revision's
+identifiers read 0x5A12 in every lane and 0x5A03 at the cluster.
+
 Software writes every reserved bit as 0 on every revision. A bit that is
 reserved in one revision can be given a function in a later one, as bit 8
 of MARGIN is, and a 1 written there would then change the function. The
@@ -301,6 +311,7 @@ Revision               Lane ID     Cluster ID  MARGIN after 0x01FF
 base                   0x5A10      0x5A01      0x0000
 eco, 1.1 GHz grade     0x5A10      0x5A01      0x00FF
 grade with ECO 3       0x5A11      0x5A02      0x01FF
+grade with ECO 4       0x5A12      0x5A03      0x01FF
 =====================  ==========  ==========  =========================
 
 The counters wrap. They keep their values after a search and are cleared when

@@ -1756,10 +1756,14 @@ registered in stage S5. A drop that the register does not take is no drop
 anywhere: the scheduler then finishes the line or issues its next plane,
 the counters and the score port see a finished line, and the survival
 record of ECO 2 sees a line that survived its sign plane. The register
-takes DROP_OFF as it stands in the cycle of its S5 stage. A ring write to
-MARGIN done in core cycle w therefore applies to every test whose S5 stage
-falls in cycle w + 1 or later, so a line in flight may be dropped at an
-earlier plane and not at a later one, or the reverse. DROPPED, FINISHED and
+takes DROP_OFF as it stands in the cycle of its S5 stage. Its field of a
+ring write to MARGIN done in core cycle w therefore applies to every test
+whose S5 stage falls in cycle w + 1 or later, so a line in flight may be
+dropped at an earlier plane and not at a later one, or the reverse. The
+margin byte of the same write applies two cycles later, from the test whose
+S3 stage falls in cycle w + 1 (section 15.2). Section 18.10.3 gives both
+fields for every revision, and section 18.10.1 the fault that the
+difference causes on this revision. DROPPED, FINISHED and
 the all-dropped flag follow the tests as they were made: after a write that
 sets DROP_OFF during a pass, DROPPED can still rise by the drops of up to
 two tests already registered, and a pass whose lines of a bank were all
@@ -1852,3 +1856,163 @@ DROP_OFF register keeps about +14 ps on one leaf. The ECO stage reports
 setup and hold of every changed path at both corners, and a path that fails
 is mended with spares or a better route, never by moving or resizing a base
 cell.
+
+18.10 ECO 4 (release 1.4)
+-------------------------
+
+ECO 4 is the second metal-only change of the grade with spares, made on the
+ECO 3 revision's routed layout at both levels. It fixes the one known fault
+of the ECO 3 revision, in the hardware, and keeps the bound of section
+18.9.5 as it is stated there, because host software and silicon validation
+rely on the bound and not on the pipeline. The ECO 3 revision stays as
+released (release 1.3), and the fault is its erratum (Sabik-VSE cluster
+integration notes, section 11).
+
+18.10.1 Fault
+~~~~~~~~~~~~~
+
+A drop test takes the margin in its S3 stage and DROP_OFF in its S5 stage,
+two core cycles later. After a ring write that clears DROP_OFF during a
+search, the tests whose S5 stage falls in the next two core cycles have
+taken their margin while DROP_OFF was 1, and on the ECO 3 revision they can
+drop against it. Such a margin is not counted in M_i, so the lane-by-lane
+bound of section 18.9.5 can fail. The random margin run with DROP_OFF
+written in mid-scan shows it at seed 21 (and 33 of seeds 1 to 40): a line
+of a lane whose DROP_OFF was cleared together with a margin of 255 is
+dropped against that margin by one of the first two tests after the write,
+and is missing from the list although it scores above T_final + M_i
+(Sabik-VSE design review, finding VF-1).
+
+18.10.2 Function
+~~~~~~~~~~~~~~~~
+
+A test drops only if DROP_OFF was 0 in every cycle from the one in which it
+took its margin (S3) to the one in which its result is registered (S5), so
+that every drop uses a margin held while DROP_OFF was 0. The lane keeps two
+delayed copies of DROP_OFF, one and two cycles old, and the drop register of
+each bank takes DROP_OFF or either copy as the bit that holds its test
+off. The copies are two flops a lane, shared by both banks, and follow
+DROP_OFF whatever the state of the search.
+
+A write that sets DROP_OFF therefore keeps ECO 3's timing, and applies from
+the test whose S5 stage falls in the cycle after the write. A write that
+clears it applies to the tests that take their margin after it, on every
+plane: the tests whose S5 stage falls in the first two cycles after the
+write still drop nothing.
+
+Carrying DROP_OFF with the margin from S3 to S5 in each bank was rejected.
+A test that gated its drop on the carried bit alone would let the tests of
+the two cycles after a setting write drop against the margin they took
+before it, while DROP_OFF reads 1 (Sabik-VSE design review, finding EF-3).
+Keeping the setting timing would need the current DROP_OFF ORed with the
+carried bit, which takes the same two flops in each bank that the shared
+copies take once per lane.
+
+MARGIN reads DROP_OFF itself in bit 8, not the copies. DROP_OFF and both
+copies are reset to 0 by the core reset and kept through a ring reset, so a
+search that starts in the first cycle after a core reset drops as usual,
+and no control output is unknown after the reset. The kit has no scan flop
+with a reset, so the copies take their reset from spare gates.
+
+The revision identifiers change to 0x5A12 in the lane and 0x5A03 at the
+cluster, so that software can tell the stepping.
+
+18.10.3 Timing of a MARGIN write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring write to a lane's MARGIN is done in core cycle w when the register
+takes it at the end of that cycle. The ring is asynchronous to the core
+clock, so w is not visible at the ports. The following table gives, field
+by field, the first test of the lane to which the write applies, by the
+cycle of that test's S3 and S5 stages. Tests of every plane follow it, the
+sign planes included. The margin itself enters the test from plane 5 down
+(section 15.2), so the tests of planes 7 and 6 use no margin, but every
+test is held off by DROP_OFF.
+
+=======================  ======================  ==============================
+Field                    Revisions               First test the write applies to
+=======================  ======================  ==============================
+margin byte, [7:0]       eco, grade, ECO 3,      S3 in w + 1, S5 in w + 3
+                         ECO 4
+DROP_OFF set, [8]        ECO 3, ECO 4            S5 in w + 1
+DROP_OFF cleared, [8]    ECO 3                   S5 in w + 1
+DROP_OFF cleared, [8]    ECO 4                   S3 in w + 1, S5 in w + 3
+=======================  ======================  ==============================
+
+The tests whose S5 stage falls in cycles w + 1 and w + 2 use the margin held
+before the write on every revision. On the ECO 4 revision a clearing write
+holds those tests off, so they drop nothing, whatever their plane or margin.
+What a test does not drop is counted as section 18.9.5 states: its line
+goes on to its next plane or finishes, DROPPED does not count it, FINISHED
+counts it when it finishes, and a sign-plane test held off this way leaves a
+line alive, so the block it belongs to does not set the all-dropped flag at
+its end unless its other lines all drop later in the same block. A setting
+write lets DROPPED rise by at most the drops already registered, as in
+ECO 3. The host writes MARGIN between searches on every revision, where
+none of this arises.
+
+18.10.4 Spares
+~~~~~~~~~~~~~~
+
+The ECO 3 revision's final layout leaves 384 free spares in the lane (30
+flops, 89 inverters, 59 NAND2 and 59 NOR2, 31 AOI22, 25 OAI22, 30 XOR2, 31
+XNOR2 and 30 buffers) and 554 at the cluster, by its spare inventory. In
+the lane the change needs two spare flops for the copies, a gate on each
+copy's input for its reset, the OR of the three bits, a gate pair on each
+bank's drop register input, and the read bits 0 and 1 of the lane's ID. At the cluster it changes bit 0 of the ID's read word.
+
+The patch script, run on that inventory, takes 14 spares in the lane from
+six groups: the flops of ``spare_g02`` and ``spare_regs`` (the register
+block's group, near DROP_OFF's own flop in ``spare_g03``), three NOR2, three
+NAND2, four inverters, one AOI22 and one OAI22 from ``spare_g02``,
+``spare_g03``, ``spare_g06``, ``spare_g07`` and ``spare_drop0``. The stage
+adds the buffer of ``spare_g03`` where the ring node's valid net passes the
+fanout limit, 15 spares in all. Its
+longest wire is 62.3 um, from the OAI22 of ``spare_g06`` to the ring node's
+valid register, on the read path of the ID's bits. The gates of each bank's
+drop register stand within 15 um of its D pin. At the cluster the ID's bit
+0 takes a net of the base netlist that already carries 1 when ID is read,
+so no spare is used and two nets change. The ECO stage reports the spares it
+uses, and the spare inventory of each final layout gives each spare as
+free, used by ECO 3 or used by ECO 4.
+
+18.10.5 Timing of ECO 4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop register's path of each bank gains no gate level: ECO 3's gate on
+its input takes the OR of three bits in place of one. It must keep at least
+the ECO 3 revision's slack less 10 ps at SS, which the ECO 3 stage gives as
++85.1 ps (bank 0) and +98.3 ps (bank 1), so +75.1 and +88.3 ps.
+
+The copies' paths run from DROP_OFF's flop to the first copy and from the
+first copy to the second, through the reset gate pair, on leaves of the
+core clock near the register block. Section 18.9.7 gives the hold at FF of
+such a path: at least about 31.5 ps from the flop and a gate, against up to
+about 51 ps of hold, uncertainty, guard band and skew between leaves. The
+stage reports the hold of both at FF, and where either is short it is
+mended with a spare inverter pair or buffer in the path, never by moving a
+base cell. Both paths have a whole cycle for setup and no other logic.
+
+18.10.6 Method and frozen design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 4 uses the method of section 18.9.6 on the ECO 3 revision's final
+layout: the patched RTL (ECO 1, 2, 3 and then ``eco/eco4_drop_hold.patch``,
+with its tests in ``eco/eco4_tests.patch``) synthesized to the spare kinds,
+mapped onto free spares of the ECO 3 layout's inventory, and only the
+changed nets routed again. The patch script reads ECO 3's patch report, so
+that the spare flop that holds DROP_OFF is DROP_OFF's register and not a
+spare. The stage writes the netlist, DEF and GDS beside ECO 3's
+(``build/fast/lane_eco4`` and ``build/fast/cluster_eco4``).
+
+The sign-off configurations ``lane_fast-eco4`` and ``cluster_fast-eco4``
+include the grade's locked limits. Their ``[frozen]`` table starts from the
+ECO 3 revision's final layout and keeps base layers, pins, pin order,
+outline and clock tree, with goals of zero on cells added, removed, moved and
+resized. The power grid is kept as well. The cluster's grid-only layers, M8,
+V8 and M9, are in the ``layers`` of the table, here and in
+``cluster_fast-eco3``. The other grid layers also carry signal routes, so
+the special nets of both levels (rails, stripes and their vias) are
+compared with the start's by ``make grid-check``, for ECO 4 on ECO 3 and
+for every earlier ECO revision: ECO 1 and ECO 2 on the base and ECO 3 on the
+grade.
