@@ -274,10 +274,19 @@ $$(FAST)/$(3)_$(1)/eco_edits.tcl: $(5)/6_final.v $(5)/reports/spare_inventory.tx
 	    || { cat $$(@D)/logs/eco_patch.log; false; }
 	@cat $$(@D)/logs/eco_patch.log
 
-# The stage on the routed database of the start
-$$(FAST)/$(3)_$(1)/6_final.odb: export ECO_EDITS = $$(FAST)/$(3)_$(1)/eco_edits.tcl
-$$(FAST)/$(3)_$(1)/6_final.odb: $(5)/6_final.odb $$(FAST)/$(3)_$(1)/eco_edits.tcl flow/spare_eco.tcl flow/setup.tcl $(7)
-	$$(call layout,fast/$(3)_$(1),flow/spare_eco.tcl,$$<,$$@,$$(@D)/reports/$(1).txt)
+# The stage on the routed database of the start, and the slew of its
+# changed nets read on its extraction, which the second stage mends where
+# it must and which writes the final views
+$$(FAST)/$(3)_$(1)/6_1_route.odb: export ECO_EDITS = $$(FAST)/$(3)_$(1)/eco_edits.tcl
+$$(FAST)/$(3)_$(1)/6_1_route.odb: $(5)/6_final.odb $$(FAST)/$(3)_$(1)/eco_edits.tcl flow/spare_eco.tcl \
+                                  flow/spare_eco_procs.tcl flow/setup.tcl $(7)
+	$$(call layout,fast/$(3)_$(1),flow/spare_eco.tcl,$$<,$$@,$$(@D)/reports/$(1)_route.txt)
+
+$$(FAST)/$(3)_$(1)/6_1_route.spef $$(FAST)/$(3)_$(1)/6_1_route.tcl: $$(FAST)/$(3)_$(1)/6_1_route.odb ;
+
+$$(FAST)/$(3)_$(1)/6_final.odb: $$(FAST)/$(3)_$(1)/6_1_route.odb $$(FAST)/$(3)_$(1)/6_1_route.spef \
+                                $$(FAST)/$(3)_$(1)/6_1_route.tcl flow/spare_eco_slew.tcl flow/spare_eco_procs.tcl
+	$$(call layout,fast/$(3)_$(1),flow/spare_eco_slew.tcl,$$<,$$@,$$(@D)/reports/$(1).txt)
 
 $$(FAST)/$(3)_$(1)/6_final.def $$(FAST)/$(3)_$(1)/6_final.v $$(FAST)/$(3)_$(1)/6_final.spef \
 $$(FAST)/$(3)_$(1)/reports/$(1)_nets.txt $$(FAST)/$(3)_$(1)/reports/$(1).txt \

@@ -14,90 +14,7 @@ source flow/setup.tcl
 
 set stem    [file rootname $::env(STAGE_OUT)]
 set reports [file dirname $::env(STAGE_REPORT)]
-
-#==============================================================================
-# Procedures
-#==============================================================================
-
-# Master, place and orientation of every instance, fill and taps included
-proc cell_places {block} {
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
-
-# Net of every signal pin, by instance and pin
-proc pin_nets {block} {
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            set net [$iterm getNet]
-            dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? "" : [$net getName]}]
-        }
-    }
-    return $nets
-}
-
-proc changed_nets {before after} {
-    set changed [dict create]
-    dict for {pin net} $after {
-        set old [expr {[dict exists $before $pin] ? [dict get $before $pin] : ""}]
-        if {$old ne $net} {
-            dict set changed $net 1
-            dict set changed $old 1
-        }
-    }
-    dict unset changed ""
-    lsort [dict keys $changed]
-}
-
-proc clear_wires {block names} {
-    set cleared 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    return $cleared
-}
-
-# The router can stop on a pin without access (DRT-1231) on a net that the
-# ECO did not touch. The wires of the nets that its messages name are
-# cleared and the route is run again.
-proc route_details {block routing} {
-    global rerouted
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$routing -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set names {}
-        foreach line [split $output \n] {
-            if {![string match *DRT-1231* $line]} continue
-            foreach token [regexp -all -inline {[^\s,;:()'"]+} $line] {
-                if {[$block findNet $token] ne "NULL"} {
-                    lappend names $token
-                }
-            }
-        }
-        if {$attempt > 2 || ![llength $names]} {
-            error $message
-        }
-        set names [lsort -unique $names]
-        puts "$eco: DRT-1231 on [llength $names] nets, their wires cleared: $names"
-        clear_wires $block $names
-        lappend rerouted {*}$names
-    }
-}
+source flow/spare_eco_procs.tcl
 
 #==============================================================================
 # Edits
@@ -133,17 +50,7 @@ foreach name [changed_nets $start_pins [pin_nets $block]] {
     set x [expr {$sum_x / max(1, [llength $added])}]
     set y [expr {$sum_y / max(1, [llength $added])}]
 
-    set buffer NULL
-    set best Inf
-    foreach inst [$block getInsts] {
-        if {![string match spare_*_buf [$inst getName]] || [[$inst findITerm Y] getNet] ne "NULL"} continue
-        lassign [$inst getLocation] bx by
-        set distance [expr {hypot($bx - $x, $by - $y)}]
-        if {$distance < $best} {
-            set buffer $inst
-            set best $distance
-        }
-    }
+    set buffer [free_buffer $block $x $y]
     if {$buffer eq "NULL"} {
         error "$eco: net $name drives [llength $loads] loads, over $fanout_limit, and no spare buffer is free"
     }
@@ -223,64 +130,15 @@ if {[llength $added] || [llength $removed] || [llength $moved] || [llength $resi
 }
 
 #==============================================================================
-# Final views
+# Routed views
 #==============================================================================
 
-# Extraction drops the router's patches, so the layout is written first.
-write_db      $::env(STAGE_OUT)
-write_def     $stem.def
-write_verilog -remove_cells [concat $filler_masters $tap_master] $stem.v
+# The slew stage reads these, with the lists below, and writes the final
+# views.
+lassign [write_layout $stem] violations antennas
 
-utl::teeStringBegin
-check_routes $reports/final_drc.rpt
-set output [utl::teeStringEnd]
-if {![regexp {Number of violations = (\d+)} $output -> violations]} {
-    error "$eco: the router check gave no count of violations"
+set state [open $stem.tcl w]
+foreach name {changes violations antennas eco_spares changed rerouted eco_changed} {
+    puts $state [list set $name [set $name]]
 }
-set antennas [check_antennas -report_file $reports/${eco}_antennas.rpt]
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stem.spef
-read_spef  $stem.spef
-read_constraints
-
-#---- Timing of the whole level ----
-source flow/report_procs.tcl
-set timing $reports/final_timing.txt
-set report [open $timing w]
-report_slack_summary $report
-report_size $report
-close $report
-report_clock_skew    -scenes ss -include_internal_latency >> $timing
-report_clock_skew    -scenes ff -include_internal_latency >> $timing
-report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $timing
-report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $timing
-
-#---- Report of the change ----
-set report [open $::env(STAGE_REPORT) w]
-puts $report $changes
-puts $report "$eco: router violations $violations, antenna violations $antennas"
-puts $report ""
-puts $report "spares used ([llength $eco_spares])"
-foreach spare $eco_spares {
-    puts $report [format "    %-26s %-18s %s" {*}$spare]
-}
-puts $report ""
-puts $report "nets rerouted ([llength [lsort -unique $rerouted]])"
-foreach net [lsort -unique $rerouted] {
-    puts $report "    $net"
-}
-close $report
-
-# The changed nets and registers, for the timing reports of both modes
-set listing [open $reports/${eco}_nets.txt w]
-foreach net $changed {
-    puts $listing "net $net"
-}
-foreach name $eco_changed {
-    puts $listing "register $name"
-}
-foreach spare $eco_spares {
-    puts $listing "spare [lindex $spare 0]"
-}
-close $listing
+close $state
