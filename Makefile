@@ -258,10 +258,11 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model-test rtl-signoff rtl-signoff-lane rtl-signoff-cluster rtl-signoff-lane_eco \
         rtl-signoff-cluster_eco early-signoff
-model-test: build/eco2/src/patches.txt build/fast/eco3/src/patches.txt
+model-test: build/eco2/src/patches.txt build/fast/eco3/src/patches.txt build/fast/eco4/src/patches.txt
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s build/eco2/src/model
 	python3 -m unittest discover -s build/fast/eco3/src/model
+	python3 -m unittest discover -s build/fast/eco4/src/model
 
 rtl-signoff: rtl-signoff-lane rtl-signoff-cluster rtl-signoff-lane_eco rtl-signoff-cluster_eco
 
@@ -284,8 +285,8 @@ early-signoff: early build/eco2/lane/1_synth.v build/eco2/lane/views/vse_lane_ss
 
 # The test command of the repository
 ci: model-test
-	$(MAKE) -j 4 rtl-signoff rtl-signoff-fast rtl-signoff-eco3 early-fast
-	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast early-signoff-eco3
+	$(MAKE) -j 4 rtl-signoff rtl-signoff-fast rtl-signoff-eco3 rtl-signoff-eco4 early-fast
+	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast early-signoff-eco3 early-signoff-eco4
 
 #---- Whole sign-off ----
 # Every level of both revisions and of the 1.1 GHz grade to GDS, the sign-off
@@ -330,6 +331,7 @@ signoff:
 	$(call timed,flow fast,$(MAKE) fast fast-lane-check fast-cluster-check); \
 	$(call timed,equivalence fast,$(MAKE) fast-equivalence); \
 	$(call timed,flow eco3,$(MAKE) eco3 spare-inventory); \
+	$(call timed,flow eco4,$(MAKE) eco4 doc/fast_lane_eco4_spares.png doc/fast_cluster_eco4_spares.png); \
 	$(call timed,hand-off views,$(MAKE) handoff); \
 	$(call timed,sign-off lane,signoff run signoff/lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane); \
 	$(call timed,sign-off cluster,signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster); \
@@ -354,6 +356,15 @@ signoff:
 	    CLUSTER=build/fast/cluster_eco3 $(FAST_FLAT)); \
 	$(call timed,eco3 vt mix,python3 scripts/vt_mix.py build/fast/lane_eco3/6_final.def --max-slvt 25 && \
 	    python3 scripts/vt_mix.py build/fast/cluster_eco3/6_final.def --max-slvt 25); \
+	$(call timed,sign-off lane fast eco4,signoff run signoff/lane_fast_eco4.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/lane_fast_eco4); \
+	$(call timed,sign-off cluster fast eco4,signoff run signoff/cluster_fast_eco4.toml $(SIGNOFF_FLAGS) \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cluster_fast_eco4); \
+	$(call timed,eco4 checks,$(MAKE) eco4-checks eco4-hold-causes); \
+	$(call timed,eco4 flat timing,$(MAKE) flat-timing FLAT=build/flat/eco4 LANE=build/fast/lane_eco4 \
+	    CLUSTER=build/fast/cluster_eco4 $(FAST_FLAT)); \
+	$(call timed,eco4 vt mix,python3 scripts/vt_mix.py build/fast/lane_eco4/6_final.def --max-slvt 25 && \
+	    python3 scripts/vt_mix.py build/fast/cluster_eco4/6_final.def --max-slvt 25); \
 	exit $$status
 
 #---- Checks of ECO 1 alone ----

@@ -84,9 +84,12 @@ $(eval $(call cluster_views,$(FAST)/cluster,$(FAST)/lane/views,fast/cluster,FAST
 $(eval $(call handoff_level,fast,lane,vse_lane,$(FAST)/lane,lane_fast,lane_func.sdc lane_shift.sdc lane_fast_budget.sdc))
 $(eval $(call handoff_level,fast,cluster,vse_cluster,$(FAST)/cluster,cluster_fast,cluster_func.sdc cluster_shift.sdc))
 
-# ECO 3 of the grade, whose lane and cluster views spare_eco.mk writes
+# ECO 3 and ECO 4 of the grade, whose lane and cluster views spare_eco.mk
+# writes
 $(eval $(call handoff_level,fast_eco3,lane,vse_lane,$(ECO3_LANE),lane_fast,lane_func.sdc lane_shift.sdc lane_fast_budget.sdc))
 $(eval $(call handoff_level,fast_eco3,cluster,vse_cluster,$(ECO3_CLUSTER),cluster_fast,cluster_func.sdc cluster_shift.sdc))
+$(eval $(call handoff_level,fast_eco4,lane,vse_lane,$(ECO4_LANE),lane_fast,lane_func.sdc lane_shift.sdc lane_fast_budget.sdc))
+$(eval $(call handoff_level,fast_eco4,cluster,vse_cluster,$(ECO4_CLUSTER),cluster_fast,cluster_func.sdc cluster_shift.sdc))
 
 $(HANDOFF_FILES):
 	@mkdir -p $(dir $@)
