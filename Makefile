@@ -400,5 +400,6 @@ include eco.mk
 include eco_cluster.mk
 include fast.mk
 include spare_eco.mk
+include grid.mk
 include handoff.mk
 include closure.mk
