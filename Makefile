@@ -290,10 +290,11 @@ ci: model-test
 
 #---- Whole sign-off ----
 # Every level of both revisions and of the 1.1 GHz grade to GDS, the sign-off
-# command on each configuration, the grade's after the revisions', and the
-# project's own checks on the final netlists of each. Every step runs, its wall time is logged, and the target fails at
-# the end if any of them failed. SIGNOFF_FLAGS=--release applies the release
-# bars to the whole runs.
+# command on each configuration, the grade's after the revisions', the
+# project's own checks on the final netlists of each, and last the grid of
+# every ECO revision against its start. Every step runs, its wall time is
+# logged, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars to the whole runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_TIMES := $(SIGNOFF_OUT)/times.txt
@@ -365,6 +366,7 @@ signoff:
 	    CLUSTER=build/fast/cluster_eco4 $(FAST_FLAT)); \
 	$(call timed,eco4 vt mix,python3 scripts/vt_mix.py build/fast/lane_eco4/6_final.def --max-slvt 25 && \
 	    python3 scripts/vt_mix.py build/fast/cluster_eco4/6_final.def --max-slvt 25); \
+	$(call timed,grid check,$(MAKE) grid-check); \
 	exit $$status
 
 #---- Checks of ECO 1 alone ----
