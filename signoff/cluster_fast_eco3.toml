@@ -50,8 +50,10 @@ reason = "scan_en is 0 at every SE pin in functional mode, so the scan inputs re
 #---- Change against the start ----
 # No cluster register is added, and the lanes keep their outline and pins.
 [frozen]
-start = "$grade/cluster/6_final.def"
-keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+start  = "$grade/cluster/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+# M8, M9 and the vias between them carry the supply grid alone.
+layers = ["M8", "V8", "M9"]
 
 #---- Metal-only change ----
 [[goal]]
