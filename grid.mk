@@ -30,6 +30,8 @@ $(eval $(call grid_pair,eco2-lane,build/eco1/lane/6_final.def,build/eco2/lane/6_
 $(eval $(call grid_pair,eco2-cluster,$(CLUSTER)/6_final.def,build/eco2/cluster/6_final.def))
 $(eval $(call grid_pair,eco3-lane,$(ECO3_START_lane)/6_final.def,$(ECO3_LANE)/6_final.def))
 $(eval $(call grid_pair,eco3-cluster,$(ECO3_START_cluster)/6_final.def,$(ECO3_CLUSTER)/6_final.def))
+$(eval $(call grid_pair,eco4-lane,$(ECO4_START_lane)/6_final.def,$(ECO4_LANE)/6_final.def))
+$(eval $(call grid_pair,eco4-cluster,$(ECO4_START_cluster)/6_final.def,$(ECO4_CLUSTER)/6_final.def))
 
 #---- Every pair ----
 # $(1) pair

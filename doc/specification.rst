@@ -1806,7 +1806,8 @@ patch script compares the new netlist with the routed one, reuses every net
 of the routed netlist that is functionally equal to a net of the new one,
 and lists the remaining gates and the one new flop. Each is mapped onto a
 free spare of its kind, the nearest to the pins it connects, in the order of
-the patch's fan-in, and the longest wire to a mapped spare is reported. A
+the patch's fan-in, a flop only onto a spare flop on the register's own
+clock, and the longest wire to a mapped spare is reported. A
 used spare leaves its tie nets and takes its functional nets. Only the
 changed nets lose their wires and are routed again, in incremental global
 and detailed routing. No base cell is added, removed, moved or resized, and
@@ -1877,11 +1878,11 @@ search, the tests whose S5 stage falls in the next two core cycles have
 taken their margin while DROP_OFF was 1, and on the ECO 3 revision they can
 drop against it. Such a margin is not counted in M_i, so the lane-by-lane
 bound of section 18.9.5 can fail. The random margin run with DROP_OFF
-written in mid-scan shows it at seed 21 (and 33 of seeds 1 to 40): a line
-of a lane whose DROP_OFF was cleared together with a margin of 255 is
-dropped against that margin by one of the first two tests after the write,
-and is missing from the list although it scores above T_final + M_i
-(Sabik-VSE design review, finding VF-1).
+written in mid-scan shows it at seeds 21 and 33 of seeds 1 to 40. There a
+lane holds DROP_OFF at 1 and a margin of 255, a write clears DROP_OFF and
+lowers the margin, and one of the first two tests after the write drops a
+line against the margin of 255. The line is missing from the list although
+it scores above T_final + M_i (Sabik-VSE design review, finding VF-1).
 
 18.10.2 Function
 ~~~~~~~~~~~~~~~~
@@ -1923,11 +1924,11 @@ cluster, so that software can tell the stepping.
 A ring write to a lane's MARGIN is done in core cycle w when the register
 takes it at the end of that cycle. The ring is asynchronous to the core
 clock, so w is not visible at the ports. The following table gives, field
-by field, the first test of the lane to which the write applies, by the
-cycle of that test's S3 and S5 stages. Tests of every plane follow it, the
-sign planes included. The margin itself enters the test from plane 5 down
-(section 15.2), so the tests of planes 7 and 6 use no margin, but every
-test is held off by DROP_OFF.
+by field, the first test in each bank of the lane to which the write
+applies, by the cycle of that test's S3 and S5 stages. Tests of every plane
+follow it, the sign plane included. The margin itself enters the test from
+plane 5 down (section 15.2), so the tests of planes 7 and 6 use no margin,
+but every test is held off by DROP_OFF.
 
 =======================  ======================  ==============================
 Field                    Revisions               First test the write applies to
@@ -1943,10 +1944,11 @@ The tests whose S5 stage falls in cycles w + 1 and w + 2 use the margin held
 before the write on every revision. On the ECO 4 revision a clearing write
 holds those tests off, so they drop nothing, whatever their plane or margin.
 What a test does not drop is counted as section 18.9.5 states: its line
-goes on to its next plane or finishes, DROPPED does not count it, FINISHED
-counts it when it finishes, and a sign-plane test held off this way leaves a
-line alive, so the block it belongs to does not set the all-dropped flag at
-its end unless its other lines all drop later in the same block. A setting
+goes on to its next plane or finishes, DROPPED does not count it, and
+FINISHED counts it when it finishes. A sign-plane test held off this way
+leaves its line alive after its sign plane, so the block of that bank and
+pass sets nothing (section 15.3), even if the line drops at a later plane.
+The other bank's block of the pass sets the flag as before. A setting
 write lets DROPPED rise by at most the drops already registered, as in
 ECO 3. The host writes MARGIN between searches on every revision, where
 none of this arises.
@@ -1963,14 +1965,18 @@ bank's drop register input, and the read bits 0 and 1 of the lane's ID. At the c
 
 The patch script, run on that inventory, takes 14 spares in the lane from
 six groups: the flops of ``spare_g02`` and ``spare_regs`` (the register
-block's group, near DROP_OFF's own flop in ``spare_g03``), three NOR2, three
+block's group), near DROP_OFF's own flop, which ECO 3 took from the grid
+group ``spare_g03``, three NOR2, three
 NAND2, four inverters, one AOI22 and one OAI22 from ``spare_g02``,
 ``spare_g03``, ``spare_g06``, ``spare_g07`` and ``spare_drop0``. The stage
 adds the buffer of ``spare_g03`` where the ring node's valid net passes the
 fanout limit, 15 spares in all. Its
 longest wire is 62.3 um, from the OAI22 of ``spare_g06`` to the ring node's
-valid register, on the read path of the ID's bits. The gates of each bank's
-drop register stand within 15 um of its D pin. At the cluster the ID's bit
+valid register (clocked by ``clk``), on the read path of the ID's bits. Each
+bank's drop register takes a new NAND2 and inverter within 15 um of its D
+pin. ECO 3's pair on that input is left in place with its inputs on their
+nets and its output without a load, as are the other gates of ECO 3 whose
+function the patch replaces, because a cell is never removed. At the cluster the ID's bit
 0 takes a net of the base netlist that already carries 1 when ID is read,
 so no spare is used and two nets change. The ECO stage reports the spares it
 uses, and the spare inventory of each final layout gives each spare as
@@ -1985,13 +1991,20 @@ the ECO 3 revision's slack less 10 ps at SS, which the ECO 3 stage gives as
 +85.1 ps (bank 0) and +98.3 ps (bank 1), so +75.1 and +88.3 ps.
 
 The copies' paths run from DROP_OFF's flop to the first copy and from the
-first copy to the second, through the reset gate pair, on leaves of the
-core clock near the register block. Section 18.9.7 gives the hold at FF of
-such a path: at least about 31.5 ps from the flop and a gate, against up to
-about 51 ps of hold, uncertainty, guard band and skew between leaves. The
-stage reports the hold of both at FF, and where either is short it is
-mended with a spare inverter pair or buffer in the path, never by moving a
+first copy to the second, each through the NOR2 of its reset, on leaves of
+the core clock near the register block. Section 18.9.7 gives the hold at FF
+of such a path: at least about 31.5 ps from the flop and a gate, against up
+to about 51 ps of hold, uncertainty, guard band and skew between leaves
+where the two flops sit far apart on the tree. The ECO stage reports the
+hold of both at FF, and where either is short it is mended with a spare
+inverter pair or buffer in the path, about 12 ps each, never by moving a
 base cell. Both paths have a whole cycle for setup and no other logic.
+
+A new load far from its driver can also take a reused net over the slew
+limit of 200 ps, which no repair of the base saw. The ECO's second stage
+reads the slew of every changed net on the routed change's extraction and,
+where a pin is over the limit, gives the change's own loads on that net a
+free spare buffer beside the driver, and routes the two nets again.
 
 18.10.6 Method and frozen design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2009,9 +2022,10 @@ The sign-off configurations ``lane_fast-eco4`` and ``cluster_fast-eco4``
 include the grade's locked limits. Their ``[frozen]`` table starts from the
 ECO 3 revision's final layout and keeps base layers, pins, pin order,
 outline and clock tree, with goals of zero on cells added, removed, moved and
-resized. The power grid is kept as well. The cluster's grid-only layers, M8,
-V8 and M9, are in the ``layers`` of the table, here and in
-``cluster_fast-eco3``. The other grid layers also carry signal routes, so
+resized. The SRAMs and the lanes are cells of the base layers, so their
+places are kept with the rest. The power grid is kept as well. The cluster's
+grid-only layers, M8 and M9 and the vias that reach them (V7 and V8), are in
+the ``layers`` of the table, here and in ``cluster_fast-eco3``. The other grid layers also carry signal routes, so
 the special nets of both levels (rails, stripes and their vias) are
 compared with the start's by ``make grid-check``, for ECO 4 on ECO 3 and
 for every earlier ECO revision: ECO 1 and ECO 2 on the base and ECO 3 on the

@@ -52,8 +52,8 @@ reason = "scan_en is 0 at every SE pin in functional mode, so the scan inputs re
 [frozen]
 start  = "$grade/cluster/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-# M8, M9 and the vias between them carry the supply grid alone.
-layers = ["M8", "V8", "M9"]
+# M8, M9 and the vias that reach them (V7, V8) carry the supply grid alone.
+layers = ["V7", "M8", "V8", "M9"]
 
 #---- Metal-only change ----
 [[goal]]

@@ -50,11 +50,12 @@ reason = "scan_en is 0 at every SE pin in functional mode, so the scan inputs re
 #---- Change against the start ----
 # ECO 4 starts from the ECO 3 revision's final layout. No cluster register
 # is added, and the lanes keep their outline and pins. M8, M9 and the vias
-# between them carry the supply grid alone, so they must keep every shape.
+# that reach them (V7, V8) carry the supply grid alone, so they must keep
+# every shape.
 [frozen]
 start  = "$eco3/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 #---- Metal-only change ----
 [[goal]]
