@@ -13,3 +13,7 @@ SIM_SCAN := poppy sim -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps --
 #---- Reset from an unknown state ----
 SIM_RESET_RTL     := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top reset_x_tb
 SIM_RESET_NETLIST := poppy sim -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps --top reset_x_tb
+
+#---- Testbench ----
+# The seed sweep appends the models, sources, bench and plusargs.
+SIM_BENCH := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top vse_cluster_tb
