@@ -403,5 +403,6 @@ include eco_cluster.mk
 include fast.mk
 include spare_eco.mk
 include grid.mk
+include seeds.mk
 include handoff.mk
 include closure.mk
