@@ -722,13 +722,13 @@ diff -ruN a/tb/vse_bench_tests_pkg.sv b/tb/vse_bench_tests_pkg.sv
 +      wait_search(search);
 +
 +      wait_core_settled();
-+      ring_check_margins();
 +      for (int j = 0; j < LANES; j++) begin
 +        ring_read_expect(j + 1, REG_FINISHED, 16'(2 * 2 * BANKS));
 +        ring_read_expect(j + 1, REG_DROPPED, 16'(2 * BANKS * BLOCK_LINES));
 +      end
 +      note_flags(4'b1111);
 +      ring_check_flags("drop off cleared by a core reset");
++      ring_check_margins();
 +    endtask
 +
      //---- Progress ----
