@@ -66,16 +66,27 @@ CHECK_RTL   := $(sort $(wildcard rtl/*.sv))
 override CHECK_RTL := $(strip $(CHECK_RTL))
 RESET_BENCH := tests/reset_x_tb.sv
 
+# The bench expects the cluster identifier of the revision under test. It
+# is read from that revision's own register bank, unless RESET_ID gives it.
+RESET_ID_SOURCE = $(filter %/vse_cluster_regs.sv,$(CHECK_RTL))
+RESET_ID       ?= $(if $(RESET_ID_SOURCE),$$(sed -n "s/^ *localparam logic \[15:0\] BLOCK_ID *= *16'h\([0-9A-Fa-f]*\);.*/\1/p" \
+                  $(RESET_ID_SOURCE)))
+
+# Sets id in the shell, or stops the recipe
+reset_id = id=$(RESET_ID); echo "$$id" | grep -qx '[0-9A-Fa-f]\{4\}' \
+    || { echo "no cluster identifier read from '$(RESET_ID_SOURCE)'"; exit 1; }
+
 # $(1) simulator command and sources, $(2) result folder
 define reset_run
 	@mkdir -p $(2)
-	$(1) > $(2)/simulation.log 2>&1 \
+	$(reset_id); echo "expected identifier: $$id"; \
+	$(1) +block_id=$$id > $(2)/simulation.log 2>&1 \
 	    || { grep 'reset_x_tb: ' $(2)/simulation.log || tail -20 $(2)/simulation.log; false; }
 	grep 'reset_x_tb: ' $(2)/simulation.log
 	grep -q '^reset_x_tb: PASS' $(2)/simulation.log
 endef
 
-.PHONY: reset-check reset-check-rtl reset-check-netlist reset-check-test
+.PHONY: reset-check reset-check-rtl reset-check-netlist reset-check-test reset-id-test
 reset-check: reset-check-rtl reset-check-netlist
 
 reset-check-rtl:
@@ -92,9 +103,30 @@ reset-check-test:
 	mkdir -p $(CHECKS)/reset_broken
 	cp -r rtl $(CHECKS)/reset_broken/
 	patch -s -d $(CHECKS)/reset_broken -p1 < tests/cases/reset_intake_wait.patch
+	$(reset_id); \
 	! $(SIM_RESET_RTL) $(patsubst rtl/%,$(CHECKS)/reset_broken/rtl/%,$(CHECK_RTL)) $(GATE_MODELS) $(MACRO_MODELS) \
-	    $(RESET_BENCH) > $(CHECKS)/reset_broken/simulation.log 2>&1
+	    $(RESET_BENCH) +block_id=$$id > $(CHECKS)/reset_broken/simulation.log 2>&1
 	grep 'reset_x_tb: ' $(CHECKS)/reset_broken/simulation.log
 	grep -q 'reset_x_tb: .*query_tready unknown' $(CHECKS)/reset_broken/simulation.log
+
+# The RTL must fail when the bench expects the identifier with its lowest
+# bit inverted, on that read alone, and when it is given none.
+RESET_ID_TEST := $(CHECKS)/reset_id
+
+reset-id-test:
+	rm -rf $(RESET_ID_TEST)
+	mkdir -p $(RESET_ID_TEST)
+	$(reset_id); \
+	wrong=$$(printf '%04x' $$(( 0x$$id ^ 1 ))); \
+	echo "cluster identifier $$id, bench given $$wrong"; \
+	! $(SIM_RESET_RTL) $(CHECK_RTL) $(GATE_MODELS) $(MACRO_MODELS) $(RESET_BENCH) +block_id=$$wrong \
+	    > $(RESET_ID_TEST)/wrong.log 2>&1 \
+	&& grep 'reset_x_tb: ' $(RESET_ID_TEST)/wrong.log \
+	&& grep -qi "reset_x_tb: wrong reply to the ring read: header 8000 data $$id, expected data $$wrong at" \
+	    $(RESET_ID_TEST)/wrong.log
+	test $$(grep -c '^reset_x_tb: *[0-9]* x ' $(RESET_ID_TEST)/wrong.log) -eq 1
+	! $(SIM_RESET_RTL) $(CHECK_RTL) $(GATE_MODELS) $(MACRO_MODELS) $(RESET_BENCH) > $(RESET_ID_TEST)/none.log 2>&1
+	grep 'reset_x_tb: ' $(RESET_ID_TEST)/none.log
+	grep -q 'reset_x_tb: no expected cluster identifier given' $(RESET_ID_TEST)/none.log
 
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -184,16 +184,10 @@ $(1)-scan-shift: $$($(2)_LANE)/6_final.v $$($(2)_CLUSTER)/6_final.v $$($(2)_LANE
 	$$(MAKE) scan-shift CHECKS=build/checks/$(1) $$($(2)_CHECK_NETLISTS) \
 	    LANE_CHAINS=$$($(2)_LANE)/reports/scan_chains.txt CLUSTER_CHAINS=$$($(2)_CLUSTER)/reports/scan_chains.txt
 
-# The reset bench reads the cluster's identifier through the ring and
-# expects the grade's, so the check runs a copy that expects the one of the
-# patched RTL.
-$$($(2))/reset_x_tb.sv: tests/reset_x_tb.sv $$($(2))/src/patches.txt
-	id=$$$$(sed -n "s/.*BLOCK_ID *= *16'h\([0-9A-F]*\);.*/\1/p" $$($(2))/src/rtl/vse_cluster_regs.sv); \
-	test -n "$$$$id" && sed "s/!== 16'h5A01)/!== 16'h$$$$id)/" $$< > $$@ && grep -q "!== 16'h$$$$id)" $$@
-
-$(1)-reset-check: $$($(2)_LANE)/6_final.v $$($(2)_CLUSTER)/6_final.v $$($(2))/src/patches.txt $$($(2))/reset_x_tb.sv
-	$$(MAKE) reset-check CHECKS=build/checks/$(1) $$($(2)_CHECK_NETLISTS) CHECK_RTL="$$$$(ls $$($(2))/src/rtl/*.sv)" \
-	    RESET_BENCH=$$($(2))/reset_x_tb.sv
+# The reset bench expects the identifier that the revision's own RTL
+# gives, which the check reads from it.
+$(1)-reset-check: $$($(2)_LANE)/6_final.v $$($(2)_CLUSTER)/6_final.v $$($(2))/src/patches.txt
+	$$(MAKE) reset-check CHECKS=build/checks/$(1) $$($(2)_CHECK_NETLISTS) CHECK_RTL="$$$$(ls $$($(2))/src/rtl/*.sv)"
 
 $(1)-equivalence: $$($(2)_LANE)/eq/report.json $$($(2)_CLUSTER)/eq/report.json
 

@@ -273,6 +273,17 @@ module reset_x_tb;
   endtask
 
   //---- Register ring ----
+  // The cluster's ID changes with each revision, so make passes the one of
+  // the RTL under test (+block_id=5A01). A run without it fails at once.
+  logic [15:0] block_id;
+
+  initial begin
+    if (!$value$plusargs("block_id=%h", block_id) || $isunknown(block_id)) begin
+      fault("no expected cluster identifier given (+block_id=HHHH)");
+      finish();
+    end
+  end
+
   // One read of the cluster's ID register, answered after the lanes.
   task automatic ring_read_id();
     logic [15:0] header;
@@ -294,8 +305,9 @@ module reset_x_tb;
     end
     header = ring_out_data;
     @(negedge ring_clk);
-    if (header[15:14] != 2'd2 || header[7:0] != 8'h00 || ring_out_data !== 16'h5A01) begin
-      fault("wrong reply to the ring read", $sformatf(": header %04h data %04h", header, ring_out_data));
+    if (header[15:14] != 2'd2 || header[7:0] != 8'h00 || ring_out_data !== block_id) begin
+      fault("wrong reply to the ring read",
+            $sformatf(": header %04h data %04h, expected data %04h", header, ring_out_data, block_id));
     end
   endtask
 
