@@ -34,7 +34,7 @@
          for (int r = 0; r < LIST_SIZE; r++) begin
            score[q][r] = 0;
            id[q][r]    = 0;
-@@ -233,8 +251,124 @@ package vse_bench_pkg;
+@@ -233,8 +251,139 @@ package vse_bench_pkg;
        for (int j = 0; j < LANES; j++)
          for (int k = 0; k < BANKS; k++)
            for (int l = 0; l < s.count(j, k); l++)
@@ -67,6 +67,21 @@
 +          return m;
 +      end
 +      return -1;
++    endfunction
++
++    // Sum that the margin is taken from at the test after plane m,
++    // a(m+1) 2^(m+1) + P (2^m - 1), in the 24 bits that the lane holds
++    function logic [23:0] margin_operand(block_set s, int lane, int bank, int line, int q, int m);
++      int accumulator = 0;
++      int product;
++      for (int plane = 7; plane > m; plane--) begin
++        product = 0;
++        for (int d = 0; d < DIMS; d++)
++          if (s.elem[lane][bank][line][d][plane])
++            product += int'(query[q][d]);
++        accumulator = (plane == 7) ? -product : 2 * accumulator + product;
++      end
++      return 24'(accumulator * (1 << (m + 1)) + positive(q) * ((1 << m) - 1));
 +    endfunction
 +
 +    // One set scanned with the margin of each lane against the thresholds
@@ -348,7 +363,7 @@
  
        // requests past the last node, and replies, pass unchanged but for the hop
        for (int hop = NODES; hop < 8; hop++)
-@@ -1758,6 +1818,315 @@ package vse_bench_tests_pkg;
+@@ -1758,6 +1818,342 @@ package vse_bench_tests_pkg;
        end
      endtask
  
@@ -413,6 +428,32 @@
 +      end
 +    endfunction
 +
++    // An offset half line for query q, with the value of the query's first
++    // element of that half and the offset k chosen so that the sum of the
++    // test after plane 0 has a low byte below the margin and bits 10 to 8 of
++    // 100. The margin's borrow then runs through bits 8 and 9 and must stop
++    // at bit 10. The line scores 127 P + k and passes, and changing one
++    // query element keeps every threshold at 127 P.
++    function void borrow_line(reference search, block_set s, int lane, int bank, int line, int q, int margin);
++      int          d     = (q % 2) * DIMS / 2;
++      int          first = search.query[q][d];
++      logic [23:0] sum;
++
++      for (int step = 0; step < 127; step++) begin
++        search.query[q][d] = byte'((first - 1 + step) % 127 + 1);
++        for (int k = margin; k <= 256; k++) begin
++          half_line(s, lane, bank, line, q % 2, HALF_OFFSET, k);
++          sum = search.margin_operand(s, lane, bank, line, q, 0);
++          if (sum[7:0] < margin && sum[10:8] == 3'b100) begin
++            $display("margin: borrow line with query %0d element %0d at %0d, k %0d, sum %06h after plane 0", q, d,
++                     search.query[q][d], k, sum);
++            return;
++          end
++        end
++      end
++      fail("margin: bench data find no line whose margin borrow stops at bit 10");
++    endfunction
++
 +    function void half_lines(block_set s, int lane, int bank, int first, int last, int kind0, int kind1, int k);
 +      for (int l = first; l <= last; l++) begin
 +        half_line(s, lane, bank, l, 0, kind0, k);
@@ -456,6 +497,7 @@
 +      test.number('hA0_1000);
 +      half_lines(test, 0, 0, 0, 31, HALF_COLD, HALF_COLD, 0);
 +      half_lines(test, 0, 1, 0, 31, HALF_FIVE, HALF_FIVE, 0);
++      borrow_line(search, test, 0, 1, 31, 0, margin[0]);
 +      half_lines(test, 1, 0, 0, 31, HALF_COLD, HALF_COLD, 0);
 +      half_lines(test, 1, 0, 13, 13, HALF_SIX, HALF_OFFSET, 256);
 +      test.field[1][1] = 0;
@@ -664,7 +706,7 @@
      //---- Progress ----
  
      // With +verbose, read the progress registers every 2000 cycles.
-@@ -1794,6 +2163,8 @@ package vse_bench_tests_pkg;
+@@ -1794,6 +2190,8 @@ package vse_bench_tests_pkg;
        failed          = 1'b0;
        void'($value$plusargs("test=%s", test_name));
        void'($value$plusargs("seed=%d", seed));
@@ -673,7 +715,7 @@
        verbose = $test$plusargs("verbose");
        void'($value$plusargs("period_ns=%f", period_ns));
        if (period_ns <= 0.0)
-@@ -1849,6 +2220,7 @@ package vse_bench_tests_pkg;
+@@ -1849,6 +2247,7 @@ package vse_bench_tests_pkg;
        accept_open       = 1'b0;
        for (int hop = 0; hop < NODES; hop++)
          ring_count[hop] = 0;
@@ -681,7 +723,7 @@
        clear_scratch();
        clear_marks();
  
-@@ -1868,8 +2240,15 @@ package vse_bench_tests_pkg;
+@@ -1868,8 +2267,15 @@ package vse_bench_tests_pkg;
  
        case (test_name)
          "workload":   test_workload();
@@ -699,7 +741,7 @@
          "burst":      test_burst();
          "short":      test_short();
          "scales": begin
-@@ -1878,8 +2257,14 @@ package vse_bench_tests_pkg;
+@@ -1878,8 +2284,14 @@ package vse_bench_tests_pkg;
          end
          "onequery":   test_onequery();
          "fillorder":  test_fillorder();

@@ -1,6 +1,6 @@
 --- a/tb/vse_bench_pkg.sv
 +++ b/tb/vse_bench_pkg.sv
-@@ -405,6 +405,37 @@ package vse_bench_pkg;
+@@ -420,6 +420,37 @@ package vse_bench_pkg;
            sign_plane += int'(query[q][d]);
        return -128 * sign_plane + 127 * positive(q);
      endfunction
@@ -170,7 +170,7 @@
  
      // Small lines and queries put many scores within the margin of the 16th
      // entry. MARGIN starts at a random value and is raised to limit in
-@@ -1896,6 +1970,7 @@ package vse_bench_tests_pkg;
+@@ -1922,6 +1996,7 @@ package vse_bench_tests_pkg;
      // between the two sets while the passes of set 0 may still run.
      task test_margin_exact();
        reference search  = new_search("margin", MARGIN_QUERIES);
@@ -178,7 +178,7 @@
        block_set warm    = new();
        block_set test    = new();
        int       margin [LANES] = '{1, 0, 255, MARGIN_EXACT};
-@@ -1936,12 +2011,21 @@ package vse_bench_tests_pkg;
+@@ -1963,12 +2038,21 @@ package vse_bench_tests_pkg;
        test.field[3][1] = 8;
  
        search.add_set(warm);
@@ -200,7 +200,7 @@
        clear_marks();
        expect_refs.push_back(search);
        push_queries(search, 1'b1);
-@@ -1965,6 +2049,67 @@ package vse_bench_tests_pkg;
+@@ -1992,6 +2076,67 @@ package vse_bench_tests_pkg;
        if (window > search.most_reads() + SCAN_SLACK)
          fail($sformatf("margin: %0d cycles for %0d plane reads in one bank, so lines read past plane 5",
                         window, search.most_reads()));
@@ -268,7 +268,7 @@
      endtask
  
      int probe_count;
-@@ -2078,15 +2223,23 @@ package vse_bench_tests_pkg;
+@@ -2105,15 +2250,23 @@ package vse_bench_tests_pkg;
        wait_mark(MARK_SET + 1);
      endtask
  
@@ -294,7 +294,7 @@
  
        cut_search("cut by a core reset");
        value = 16'(data_rng.range(1, 16'hFFFF));
-@@ -2110,18 +2263,45 @@ package vse_bench_tests_pkg;
+@@ -2137,18 +2290,45 @@ package vse_bench_tests_pkg;
          scratch[1][2] = written_value(1, REG_MARGIN, value);
        wait_core_settled();
        ring_check_margins();
@@ -343,7 +343,7 @@
        ring_check_margins();
        ready_block = 1'b0;
        wait_search(probe);
-@@ -2221,6 +2401,10 @@ package vse_bench_tests_pkg;
+@@ -2248,6 +2428,10 @@ package vse_bench_tests_pkg;
        for (int hop = 0; hop < NODES; hop++)
          ring_count[hop] = 0;
        probe_count       = 0;
@@ -354,7 +354,7 @@
        clear_scratch();
        clear_marks();
  
-@@ -2241,8 +2425,13 @@ package vse_bench_tests_pkg;
+@@ -2268,8 +2452,13 @@ package vse_bench_tests_pkg;
        case (test_name)
          "workload":   test_workload();
          "drop": begin
