@@ -306,7 +306,9 @@ listed in the following table.
        with 17 clearing writes while the cold sets are scanned. Then a
        search of two queries whose second set has an empty bank 0 in every
        lane and a bank 1 that keeps one line past the sign plane, so that a
-       pass of slot 0 meets it: every FLAG reads 0
+       pass of slot 0 meets it: every FLAG reads 0. In the exact search, a
+       line of lane 0, bank 1 passes while the margin's borrow stops at bit
+       10 of its sum (section 4.1)
    * - ``random +seed=2 +margin=40``
      - MARGIN raised in mid-scan; every returned score exact, and every
        missing vector below T_final + M or tied with T_final (Sabik-VSE
@@ -349,21 +351,87 @@ expected 0000``. The mutants check of the eco lane catches it in ``drop``.
 
 On the eco RTL coverage reaches 1,151 of 1,151 lines and 498 of 499
 branches. The results of the mutants check on the eco RTL are given in the
-following table.
+following table. The cluster's second row is the run
+``build/signoff/c_eco_mutants`` with the borrow line of section 4.1.
 
-=================  ==========  ===========  ===================================
-Configuration      All         Control      Survivors
-=================  ==========  ===========  ===================================
-eco cluster        27 of 30    18 of 20     1, 9, 23, 99, 100
-eco lane           27 of 30    17 of 20     11, 12, 18, 95, 104, 109
-=================  ==========  ===========  ===================================
+==========================  ==========  ===========  ==========================
+Configuration               All         Control      Survivors
+==========================  ==========  ===========  ==========================
+eco cluster                 27 of 30    18 of 20     1, 9, 23, 99, 100
+eco cluster, borrow line    28 of 30    18 of 20     1, 9, 99, 100
+eco lane                    27 of 30    17 of 20     11, 12, 18, 95, 104, 109
+==========================  ==========  ===========  ==========================
 
-The eco lane's mutant 18 is the base lane's mutant 17. The other survivors,
-but for mutant 23, keep their numbers and reasons from section 3. Mutant 23
-of the eco cluster's draw is bit 10 of the weight-stage sum stuck at 0 in the
-run of zeros above the margin's byte (lane 0, bank 1). It changes a bound
-only when the margin's borrow passes bits 8 and 9 of the sum. Its cases have
-not been examined, and it stays a listed survivor.
+The eco lane's mutant 18 is the base lane's mutant 17. The other survivors
+keep their numbers and reasons from section 3.
+
+4.1 Mutant 23
+-------------
+
+Mutant 23 of the eco cluster's draw holds bit 10 of the weight-stage sum at 0
+in the run of zeros above the margin's byte (``bound_sum[10]`` in
+``zeros_below``, lane 0, bank 1). The sum s is the score of the planes above
+the tested one plus the remainder bound, before the margin M is taken off.
+The mutant changes a bound exactly when all of the following hold:
+
+* the test follows plane 5 or a lower plane, and the lane's M is not 0,
+* the low byte of s is below M, so the margin borrows from bit 8,
+* bits 10 to 8 of s read 100.
+
+The borrow then ends at bit 10 in the RTL. In the mutant it runs on through
+bit 10 to the next 1 above it, and through bit 23 where there is none, so the
+bound comes out 2,048 lower, whatever the upper bits hold. The test's
+outcome changes only while the list of 16 is full and the true bound b lies
+in T <= b < T + 2,048. The mutant then drops a line that the RTL keeps.
+
+What the ports show depends on the rest of that line's scan:
+
+* If the line would drop at a later test, only its plane reads and the scan
+  time fall. Lists, FINISHED, DROPPED and FLAG are unchanged.
+* If the line would pass plane 0, its score is at least T + M, above the
+  16th entry, so the RTL inserts it. FINISHED of the lane is one lower and
+  DROPPED one higher, and the list differs unless 16 lines of higher rank
+  follow it. An approximate list shows the loss only for a score of at least
+  T_final + M.
+
+FLAG never differs, because the test after the sign plane takes no margin.
+With M = 0 the mutant changes nothing, so every run without a margin in lane
+0 is blind to it, and in ECO 3 a lane that holds DROP_OFF drops nothing at
+all. The other searches in which lane 0 holds a margin (the small search of
+``ring``, and the probe and cut searches of the reset runs) either keep
+their lists short of 16, so that nothing drops, or hold lines that drop
+after the sign plane or plane 6, before any margin applies. In the exact
+search of ``drop`` (M = 1) bank 1 of lane 0 held only lines that drop after
+plane 5 with any margin, and with M = 1 a kept line meets the pattern at a
+test with a chance of 1 in 2,048. The random margin search meets the pattern
+by chance alone. The mutant is not equivalent, but no run had reached it.
+
+The exact search now gives line 31 of lane 0, bank 1 an offset half for the
+even queries (score 127 P + k, which passes) beside a half that drops after
+plane 5 for the odd ones. The testbench chooses the first element of query
+0 and the offset k so that s after plane 0 has a low byte of 0 and bits 10 to
+8 of 100 for that query, and prints the choice: ``margin: borrow line with
+query 0 element 0 at 105, k 137, sum 07a400 after plane 0``. Every threshold
+stays at 127 P, fewer than 16 lines of the set still enter each list, and
+the busiest bank reads 394 planes instead of 384. The runs simulate 190,750
+``clk`` cycles as before. The window on the scan time still fails a margin
+from plane 6 (``355 cycles for 394 plane reads``) and from plane 4 (603
+cycles). With the mutant, forced on lane 0, bank 1 alone in the simulator,
+and in the sign-off command's mutants check, ``drop`` fails with ``BENCH
+FAIL margin: beat 5: got score 504571 id a00000 query 0 valid 1 rank 5
+reserved 00, expected score 504708 id a0103f query 0 valid 1 rank 5 reserved
+00``. With the earlier testbench the mutant survived every run.
+
+The change is a test change alone. ``eco/eco1_tests.patch`` holds the line,
+and ``eco/eco2_tests.patch`` and ``eco/eco3_tests.patch`` only move by the
+added lines. ``eco/eco4_tests.patch`` applies 27 lines further down. The RTL of ``build/eco2/src/rtl`` is byte-identical before and
+after, and so are the RTL copies of the grade and of ECO 3. With the borrow
+line, the command's gate-level check passed all 24 items on the cluster's
+synthesized and final netlists, for the eco revision
+(``build/signoff/c_eco_gs_cov``) and for ECO 3
+(``build/signoff/cf_eco3_gs_cov``). Coverage stayed at 1,151 of 1,151 lines
+and 498 of 499 branches on the eco RTL and at 1,156 and 501 of 502 on the
+ECO 3 RTL. The lanes' gate-level checks were not run again.
 
 5 The 1.1 GHz grade
 ===================
@@ -381,6 +449,14 @@ those of the eco lane (section 4 and section 3). The check of held
 descriptors in ``drop`` and both FLAG checks of section 4 pass at the
 grade's period and fail there with mutant 106 and with bank 0's
 pass-admitted flop stuck at 1.
+
+The cluster's check at the grade's period draws the eco cluster's sites.
+With the borrow line of section 4.1 it catches 28 of 30 and 18 of 20, and its
+survivors are mutants 1, 9, 99 and 100 (run ``build/signoff/cf_mutants``).
+The clearing writes of ``drop`` take their data from the generator of the
+bench data, and the grade's period leaves time for 16 of them instead of 17,
+so the exact search draws other queries. It prints ``margin: borrow line with
+query 0 element 0 at 68, k 201, sum 07b400 after plane 0``.
 
 6 ECO 3 revision
 ================
@@ -619,8 +695,13 @@ loaded at every descriptor. That mutant survived the first run of the check,
 because every run gave lane 1 the same line count in consecutive sets. The
 count change in the ``drop`` run's DROP_OFF search kills it. Mutants 98 and
 99 are mutants 99 and 100 of the grade's draw, and mutants 1, 9 and 23 keep
-their numbers, all with the reasons of sections 3 and 4. The results are
-given in the following table.
+their numbers, all with the reasons of sections 3 and 4. The borrow line of
+section 4.1 kills mutant 23 here too, in ``drop`` (run
+``build/signoff/cf_eco3_mutants``). At the grade's period the search draws
+the queries of section 5 and prints ``margin: borrow line with query 0 element 0
+at 68, k 201, sum 07b400 after plane 0``. The mutant fails it with ``BENCH
+FAIL margin: beat 2: got score 508836 id a010e5 ..., expected score 508836
+id a0103f ...``. The results are given in the following table.
 
 =======================  ==========  ===========  =============================
 Run                      All         Control      Survivors
@@ -628,7 +709,54 @@ Run                      All         Control      Survivors
 first                    27 of 30    17 of 20     1, 9, 23, 98, 99, 110
 with the count change    27 of 30    18 of 20     1, 9, 23, 98, 99
 with mid-scan writes     27 of 30    18 of 20     1, 9, 23, 98, 99
+with the borrow line     28 of 30    18 of 20     1, 9, 98, 99
 =======================  ==========  ===========  =============================
+
+The mutants check of the ECO 3 lane was run with the command that the
+configuration gives, ``signoff run signoff/lane_fast_eco3.toml --only
+lock,design,bench,mutants -j 3`` (run ``build/signoff/lf_eco3_mutants``).
+The command runs it as for the grade's lane, through the cluster's testbench
+with the lane tested where it stands, and it passed with 27 of 30 and 17 of
+20. Its draw holds no mutant in the logic of ECO 3: none in DROP_OFF's
+register, the drop gate, the read-back of bit 8 or the identifiers. It
+differs from the grade lane's draw in one control site. The grade's mutant
+94, the comparison of the drop test stuck at 1, left the draw with the
+rewritten line. The grade's mutants 95 to 109 move down by one, and the new
+mutant 109 (``qload_valid_q`` stuck at 1) is caught by ``short``. The six
+survivors are sites of the eco and grade lanes, as the following table
+shows, and keep the reasons of section 3. Run again with the borrow line
+(``build/signoff/lf_eco3_mutants_borrow``), the check gave the same
+verdicts.
+
+============  ========  =========  ==============================================
+ECO 3 lane    Eco lane  Base lane  Change
+============  ========  =========  ==============================================
+11            11        11         reply toggle bit of the ring-side synchronizer
+                                   inverted
+12            12        12         core reset synchronizer's second flop not
+                                   reset
+18            18        17         reset value of ``issue_q[6]`` in bank 0
+94            95        95         ``ring_pending`` does not hold itself
+103           104       104        reply toggle changes on an access in the
+                                   first cycle of a core reset
+108           109       109        ``processed`` ignores ``valid_q[6]`` in bank
+                                   0
+============  ========  =========  ==============================================
+
+The same check of the ECO 4 lane (``signoff/lane_fast_eco4.toml``) could
+not run before ``eco/eco4_tests.patch`` existed (run
+``build/signoff/lf_eco4_mutants``). The ECO 4 copy of the sources then
+carried the ECO 3 testbench, which expects the ECO 3 identifiers. The bench
+check failed ``core_reset``, ``ring_reset`` and ``ring`` (``BENCH FAIL node 0
+register 00 reads 5a03, expected 5a02`` in ``ring``), and the mutants check
+stopped with ``error run: with no mutant on, run test=core_reset of
+vse_cluster_tb does not pass on the RTL as Yosys reads it``, because the
+command requires every run to pass with no mutant on before it judges any.
+With the ECO 4 testbench it passed with 27 of 30 and 17 of 20 (run
+``build/signoff/lf_eco4_mutants_tests``). Its draw is the ECO 3 lane's, site
+for site, and holds no mutant in the logic of ECO 3 or of ECO 4 (the two
+delayed copies of DROP_OFF). Its survivors are the six of the table above,
+with the same numbers.
 
 Coverage reaches 1,156 of 1,156 lines and 501 of 502 branches, before and
 after the writes in mid-scan were added. The arm not reached is the one of
@@ -674,7 +802,57 @@ DROP_OFF set in some lanes only is checked against
 the lane-by-lane bound, not against exact lists, which the specification
 does not promise there. The clearing of DROP_OFF by a core reset is seen
 through MARGIN's read-back alone. The rate of the DROP_OFF search exceeds its
-limit by 0.003. The mutants check of the ECO 3 lane was not run. The seed
-sweep of the clearing write was run outside the twelve runs, and seed 21
-fails the same way in the simulator when run again from the patched
-sources.
+limit by 0.003. The seed sweep of the clearing write was run outside the
+twelve runs, and seed 21 fails the same way in the simulator when run again
+from the patched sources. The mutants check of the ECO 3 lane draws no
+mutant in the logic of ECO 3 (section 6.3), so that logic is judged by the
+faults of section 6.2 alone.
+
+7 Four-state reset check
+========================
+
+``tests/reset_x_tb.sv`` starts the cluster from unknown values in the
+simulator and holds both resets for 40 ``clk`` cycles. From the sixth edge of
+each clock on, no control output may be unknown, at the ports or at the
+lanes' pins toward the cluster, and no port may offer a transfer in reset.
+After the release it reads the cluster's ID through the ring, then runs a
+search of three queries over two sets and compares every result beat with a
+list computed in the testbench. ``make reset-check`` runs it on the RTL and
+on the final netlists of both levels, which run from unknown values with the
+kit's cell models.
+
+The cluster's ID changes with the revision, so the testbench takes the
+expected value as ``+block_id=HHHH`` and fails at time 0 without it. The make
+rule reads ``BLOCK_ID`` from the ``vse_cluster_regs.sv`` among the RTL that
+it is given (``CHECK_RTL``), and ``RESET_ID`` can set it instead. The spare
+ECO revisions call the same rule with their own RTL, so the ECO 3 revision
+no longer runs an edited copy of the testbench, and ECO 4 needs none.
+
+The check was run on each revision's RTL and on the final netlists that the
+last whole build left, linked into the build folder unchanged, with no flow
+stage run (``make reset-check CHECKS=build/checks/NAME`` with the netlists
+and RTL of each revision). The ECO 4 netlists were those of a build in
+progress. Each run judged 3,821 core and 760 ring samples and 48 result
+beats, with the results given in the following table.
+
+================  ==========  ====  ========
+Revision          ID          RTL   Netlists
+================  ==========  ====  ========
+base              0x5A01      PASS  PASS
+eco               0x5A01      PASS  PASS
+1.1 GHz grade     0x5A01      PASS  PASS
+ECO 3             0x5A02      PASS  PASS
+ECO 4             0x5A03      PASS  PASS
+================  ==========  ====  ========
+
+``make reset-id-test`` runs the testbench on the RTL once with the lowest bit
+of the ID inverted and once without the plusarg. Both runs must fail, the
+first on the ID read alone. On the base RTL they fail with:
+
+* ``reset_x_tb: wrong reply to the ring read: header 8000 data 5a01,
+  expected data 5a00 at 540.370 ns``
+* ``reset_x_tb: no expected cluster identifier given (+block_id=HHHH) at
+  0.000 ns``
+
+``make reset-check-test``, in which the query loader's wait flag keeps no
+reset, still fails with ``query_tready`` unknown in 4,471 samples.
