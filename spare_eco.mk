@@ -66,10 +66,12 @@ spare-inventory:
 
 # The inventory must fail on a lane DEF that lacks one group's TIEHI cell,
 # on one with a line it cannot read, and on ECO 3's lane where the stage
-# report leaves out a spare that the layout uses.
+# report leaves out a spare that the layout uses. The naming of used spare
+# flops must fail where ECO 4's report names a flop that ECO 3's lane has
+# free.
 SPARE_TEST := $(ECO3)/spare_inventory_test
 
-spare-inventory-test: $(ECO3_LANE)/reports/eco3.txt
+spare-inventory-test: $(ECO3_LANE)/reports/eco3.txt $(ECO3_LANE)/6_final.v $(ECO4_LANE)/reports/eco_patch.txt
 	@mkdir -p $(SPARE_TEST)
 	sed -f tests/cases/spare_tie_deleted.sed $(FAST)/lane/6_final.def > $(SPARE_TEST)/tie_deleted.def
 	! grep -q '^    - spare_g03_tiehi ' $(SPARE_TEST)/tie_deleted.def
@@ -87,6 +89,9 @@ spare-inventory-test: $(ECO3_LANE)/reports/eco3.txt
 	grep -q '^spares used (18)$$' $(SPARE_TEST)/use_dropped.txt
 	! $(call spare_inventory,lane,$(ECO3_LANE)/6_final.def,$(SPARE_LEF_lane),$(SPARE_TEST)/use_dropped_inventory.txt,eco3=$(SPARE_TEST)/use_dropped.txt)
 	grep '^FAIL  spare_g03_flop is used by none of the changes given$$' $(SPARE_TEST)/use_dropped_inventory.txt
+	! python3 scripts/name_spare_registers.py $(ECO3_LANE)/6_final.v --reports $(ECO4_LANE)/reports/eco_patch.txt \
+	    -o $(SPARE_TEST)/named.v 2> $(SPARE_TEST)/named.txt
+	grep '^name_spare_registers: spare_g02_flop is a free spare in .*, not u_regs.drop_off_delay\[0\]$$' $(SPARE_TEST)/named.txt
 
 #---- Revision ----
 # $(1) change (eco3), $(2) its upper-case name, $(3) sources it copies,
@@ -195,7 +200,9 @@ $$($(2)_LANE)/eq/report.json $$($(2)_CLUSTER)/eq/report.json: RTL = $$(call eco_
 
 # The checker is given no hints: those of a synthesis describe a netlist
 # that the patched layout does not follow, and with them the search found
-# no pairing of the registers. The checker refuses linked paths, so the
+# no pairing of the registers. Without the registers' names on the used
+# spare flops it found none for ECO 4's lane either, whose DROP_OFF and its
+# two copies look alike, so it reads a copy of the netlist with those names. The checker refuses linked paths, so the
 # lane's views are named by their real paths.
 $$($(2)_LANE)/synth_stages $$($(2)_CLUSTER)/synth_stages: $$($(2))/src/patches.txt
 	rm -rf $$@
@@ -204,11 +211,12 @@ $$($(2)_LANE)/synth_stages $$($(2)_CLUSTER)/synth_stages: $$($(2))/src/patches.t
 $(2)_EQ_LIBERTY_cluster = $$(filter-out $$($(2)_LANE)/%,$$(LIBERTY_fast/cluster_$(1))) \
                           $$(realpath $$($(2)_LANE)/views/vse_lane_ss.lib)
 
-$$($(2)_LANE)/eq/report.json: $$($(2)_LANE)/6_final.v $$($(2)_LANE)/synth_stages
-	$$(call equivalence,$$($(2)_LANE),vse_lane,$$($(2)_LANE)/6_final.v,,$$(LIBERTY_fast/lane))
+$$($(2)_LANE)/eq/report.json: $$($(2)_LANE)/6_final_named.v $$($(2)_LANE)/synth_stages
+	$$(call equivalence,$$($(2)_LANE),vse_lane,$$<,,$$(LIBERTY_fast/lane))
 
-$$($(2)_CLUSTER)/eq/report.json: $$($(2)_CLUSTER)/6_final.v $$($(2)_CLUSTER)/synth_stages $$($(2)_LANE)/views/vse_lane_ss.lib
-	$$(call equivalence,$$($(2)_CLUSTER),vse_cluster,$$($(2)_CLUSTER)/6_final.v,vse_lane,$$($(2)_EQ_LIBERTY_cluster))
+$$($(2)_CLUSTER)/eq/report.json: $$($(2)_CLUSTER)/6_final_named.v $$($(2)_CLUSTER)/synth_stages \
+                                 $$($(2)_LANE)/views/vse_lane_ss.lib
+	$$(call equivalence,$$($(2)_CLUSTER),vse_cluster,$$<,vse_lane,$$($(2)_EQ_LIBERTY_cluster))
 
 # Hold buffers by cause in the changed layouts, spares counted apart
 $(1)-hold-causes: $$($(2)_LANE)/6_final.v $$($(2)_CLUSTER)/6_final.v $$($(2)_LANE)/views/vse_lane.lef
@@ -251,8 +259,15 @@ SPARE_ECO_SIGNOFF_CHECKS := frozen,equiv,slack
 # prerequisites of the stage, $(8) stage reports of the earlier changes on
 # the start, as CHANGE=REPORT, $(9) patch reports of those changes
 define spare_eco_level
-$(2)_START_$(3) := $(5)
-$(2)_USES_$(3)  := $(8) $(1)=$$(FAST)/$(3)_$(1)/reports/$(1).txt
+$(2)_START_$(3)   := $(5)
+$(2)_USES_$(3)    := $(8) $(1)=$$(FAST)/$(3)_$(1)/reports/$(1).txt
+$(2)_PATCHES_$(3) := $(9) $$(FAST)/$(3)_$(1)/reports/eco_patch.txt
+
+# The final netlist with each used spare flop under its register's name,
+# for the equivalence proof
+$$(FAST)/$(3)_$(1)/6_final_named.v: $$(FAST)/$(3)_$(1)/6_final.v $$($(2)_PATCHES_$(3)) \
+                                    scripts/name_spare_registers.py scripts/eco_patch.py
+	python3 scripts/name_spare_registers.py $$< --reports $$($(2)_PATCHES_$(3)) -o $$@
 
 # Spare cells that give the routed level the function of the new netlist
 $$(FAST)/$(3)_$(1)/eco_edits.tcl: $(5)/6_final.v $(5)/reports/spare_inventory.txt $$($(2))/$(3)_spares/1_synth.v \
@@ -339,7 +354,7 @@ $(eval $(call spare_eco_level,eco3,ECO3,cluster,vse_cluster,$(ECO3_START)/cluste
 
 #---- ECO 4 on ECO 3 ----
 $(eval $(call spare_eco_revision,eco4,ECO4,$(ECO3)/src,$(ECO4_PATCH) $(wildcard $(ECO4_TEST_PATCH))))
-$(eval $(call spare_eco_level,eco4,ECO4,lane,vse_lane,$(ECO3_LANE),$(LIBERTY_fast/lane),,$(ECO3_USES_lane),$(ECO3_LANE)/reports/eco_patch.txt))
-$(eval $(call spare_eco_level,eco4,ECO4,cluster,vse_cluster,$(ECO3_CLUSTER),$(LIBERTY_fast/cluster_eco4),$(ECO4_LANE_VIEWS),$(ECO3_USES_cluster),$(ECO3_CLUSTER)/reports/eco_patch.txt))
+$(eval $(call spare_eco_level,eco4,ECO4,lane,vse_lane,$(ECO3_LANE),$(LIBERTY_fast/lane),,$(ECO3_USES_lane),$(ECO3_PATCHES_lane)))
+$(eval $(call spare_eco_level,eco4,ECO4,cluster,vse_cluster,$(ECO3_CLUSTER),$(LIBERTY_fast/cluster_eco4),$(ECO4_LANE_VIEWS),$(ECO3_USES_cluster),$(ECO3_PATCHES_cluster)))
 
 .DEFAULT_GOAL := $(SPARE_ECO_GOAL)
