@@ -286,7 +286,8 @@ early-signoff: early build/eco2/lane/1_synth.v build/eco2/lane/views/vse_lane_ss
 # The test command of the repository
 ci: model-test
 	$(MAKE) -j 4 rtl-signoff rtl-signoff-fast rtl-signoff-eco3 rtl-signoff-eco4 early-fast
-	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast early-signoff-eco3 early-signoff-eco4
+	$(MAKE) ci-flow check-floorplan-test early-signoff early-signoff-fast early-signoff-eco3 early-signoff-eco4 \
+	    early-signoff-cluster-eco4
 
 #---- Whole sign-off ----
 # Every level of both revisions and of the 1.1 GHz grade to GDS, the sign-off

@@ -236,15 +236,18 @@ $(1)-signoff-cluster: $(1)-cluster $$($(2))/cluster/1_synth.v $$($(2)_LANE_VIEWS
 #---- Continuous integration ----
 # The revision's sources and bench, and the early sign-off of its lane's
 # netlist from synthesis. Its cluster synthesizes against the changed
-# lane's views, which need the routed grade, so it is judged in make
-# signoff alone.
-.PHONY: rtl-signoff-$(1) early-signoff-$(1)
+# lane's views, which need the routed grade lane and every change on it,
+# so its early sign-off is a target of its own.
+.PHONY: rtl-signoff-$(1) early-signoff-$(1) early-signoff-cluster-$(1)
 rtl-signoff-$(1): $$($(2))/src/patches.txt
 	signoff run signoff/lane_fast_$(1).toml --only lock,design -j 4 --out $$(SIGNOFF_OUT)/lane_fast_$(1)_rtl
 	signoff run signoff/cluster_fast_$(1).toml --only lock,design,bench -j 4 --out $$(SIGNOFF_OUT)/cluster_fast_$(1)_rtl
 
 early-signoff-$(1): $$($(2))/lane/1_synth.v
 	signoff run signoff/lane_fast_$(1).toml --early $$($(2))/lane/1_synth.v --out $$(SIGNOFF_OUT)/lane_fast_$(1)_early
+
+early-signoff-cluster-$(1): $$($(2))/cluster/1_synth.v
+	signoff run signoff/cluster_fast_$(1).toml --early $$($(2))/cluster/1_synth.v --out $$(SIGNOFF_OUT)/cluster_fast_$(1)_early
 
 #---- Both levels ----
 .PHONY: $(1)
