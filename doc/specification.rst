@@ -1970,7 +1970,9 @@ group ``spare_g03``, three NOR2, three
 NAND2, four inverters, one AOI22 and one OAI22 from ``spare_g02``,
 ``spare_g03``, ``spare_g06``, ``spare_g07`` and ``spare_drop0``. The stage
 adds the buffer of ``spare_g03`` where the ring node's valid net passes the
-fanout limit, 15 spares in all. Its
+fanout limit, and its slew stage the buffer of ``spare_regs`` where the
+valid register's inverted output passes the slew limit (section 18.10.5),
+16 spares in all (run 18). Its
 longest wire is 62.3 um, from the OAI22 of ``spare_g06`` to the ring node's
 valid register (clocked by ``clk``), on the read path of the ID's bits. Each
 bank's drop register takes a new NAND2 and inverter within 15 um of its D
