@@ -336,3 +336,10 @@ write at any time (Sabik-VSE cluster specification, section 18.10). Its
 identifiers read 0x5A12 (lane) and 0x5A03 (cluster). The register map, the
 pins, the outline, the clock tree and the power grid are those of the ECO 3
 revision and of the grade, and the lane's views keep the grade's LEF.
+
+The ECO 4 revision keeps the grade's timing at the boundary: setup +93.5 ps
+in the lane and +53.3 ps at the cluster at SS, hold +3.3 ps and +6.5 ps at
+the worst corner (run 18). It used 16 spares in each lane and none at the
+cluster, so 368 of the lane's spares and 554 of the cluster's stay free,
+ties aside, for a later change. ``make handoff`` writes its views into
+``build/handoff/fast_eco4``, with the lane's LEF equal to the grade's.

@@ -97,6 +97,34 @@ cluster_fast-eco3,setup_slack_ns,0.053345
 cluster_fast-eco3,synth_cells,21977
 cluster_fast-eco3,timed_endpoints,31711
 cluster_fast-eco3,wire_length_um,503437
+cluster_fast-eco4,bench_cycles,14028
+cluster_fast-eco4,bench_drop_fill_lines_per_cycle,3.923
+cluster_fast-eco4,bench_drop_lines_per_cycle,7.38
+cluster_fast-eco4,bench_drop_window_cycles,555
+cluster_fast-eco4,bench_dropoff_lines_per_cycle,0.973
+cluster_fast-eco4,bench_fill_beats_per_cycle,1
+cluster_fast-eco4,bench_lines_per_cycle,0.992
+cluster_fast-eco4,bench_lines_per_cycle_interleaved,0.985
+cluster_fast-eco4,bench_lines_per_cycle_lane_order,0.985
+cluster_fast-eco4,bench_window_end_ns,12351.9
+cluster_fast-eco4,bench_window_start_ns,1074.3
+cluster_fast-eco4,cell_area_um2,4695.4
+cluster_fast-eco4,core_area_um2,84630.2
+cluster_fast-eco4,die_area_um2,154483
+cluster_fast-eco4,eco4_cells_added,0
+cluster_fast-eco4,eco4_cells_moved,0
+cluster_fast-eco4,eco4_cells_removed,0
+cluster_fast-eco4,eco4_cells_resized,0
+cluster_fast-eco4,excepted_endpoints,311
+cluster_fast-eco4,exceptions,11
+cluster_fast-eco4,hold_slack_ns,0.006512
+cluster_fast-eco4,max_delays_ns,0.909
+cluster_fast-eco4,period_ns,0.909
+cluster_fast-eco4,power_mw,198.449
+cluster_fast-eco4,setup_slack_ns,0.053345
+cluster_fast-eco4,synth_cells,22062
+cluster_fast-eco4,timed_endpoints,31711
+cluster_fast-eco4,wire_length_um,503428
 lane,bench_cycles,14014
 lane,bench_drop_fill_lines_per_cycle,3.923
 lane,bench_drop_lines_per_cycle,7.38
@@ -195,3 +223,31 @@ lane_fast-eco3,setup_slack_ns,0.093485
 lane_fast-eco3,synth_cells,17099
 lane_fast-eco3,timed_endpoints,24148
 lane_fast-eco3,wire_length_um,242084
+lane_fast-eco4,bench_cycles,14028
+lane_fast-eco4,bench_drop_fill_lines_per_cycle,3.923
+lane_fast-eco4,bench_drop_lines_per_cycle,7.38
+lane_fast-eco4,bench_drop_window_cycles,555
+lane_fast-eco4,bench_dropoff_lines_per_cycle,0.973
+lane_fast-eco4,bench_fill_beats_per_cycle,1
+lane_fast-eco4,bench_lines_per_cycle,0.992
+lane_fast-eco4,bench_lines_per_cycle_interleaved,0.985
+lane_fast-eco4,bench_lines_per_cycle_lane_order,0.985
+lane_fast-eco4,bench_window_end_ns,12351.9
+lane_fast-eco4,bench_window_start_ns,1074.3
+lane_fast-eco4,cell_area_um2,3866.32
+lane_fast-eco4,core_area_um2,19842.2
+lane_fast-eco4,die_area_um2,20472.3
+lane_fast-eco4,eco4_cells_added,0
+lane_fast-eco4,eco4_cells_moved,0
+lane_fast-eco4,eco4_cells_removed,0
+lane_fast-eco4,eco4_cells_resized,0
+lane_fast-eco4,excepted_endpoints,344
+lane_fast-eco4,exceptions,10
+lane_fast-eco4,hold_slack_ns,0.003288
+lane_fast-eco4,max_delays_ns,0.909
+lane_fast-eco4,period_ns,0.909
+lane_fast-eco4,power_mw,42.69
+lane_fast-eco4,setup_slack_ns,0.093484
+lane_fast-eco4,synth_cells,17170
+lane_fast-eco4,timed_endpoints,24152
+lane_fast-eco4,wire_length_um,242472
