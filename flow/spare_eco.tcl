@@ -66,15 +66,7 @@ foreach name [changed_nets $start_pins [pin_nets $block]] {
         lappend moved [lindex $entry 1]
     }
     incr fanout_nets
-    set output [odb::dbNet_create $block ${eco}_fanout_$fanout_nets]
-    use_spare [$buffer getName] [list A $name Y [$output getName]]
-    foreach iterm $moved {
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        connect_pin $inst [[$iterm getMTerm] getName] $output
-        $inst setDoNotTouch $held
-    }
+    hang_on_buffer $block $buffer $name $moved ${eco}_fanout_$fanout_nets
     lappend eco_spares [list [$buffer getName] [regsub {_buf$} [$buffer getName] {}] buf]
     puts [format "$eco: %s drove %d loads; %s takes %d of them, %d of the base's" $name [llength $loads] \
         [$buffer getName] [llength $moved] [expr {[llength $moved] - [llength $added]}]]

@@ -135,6 +135,21 @@ proc move_pin {name pin net} {
     connect_pin [edit_inst $name] $pin [edit_net $net]
 }
 
+# A free spare buffer takes the given loads of a net on a new net of its
+# own, which is returned.
+proc hang_on_buffer {block buffer name loads output_name} {
+    set output [odb::dbNet_create $block $output_name]
+    use_spare [$buffer getName] [list A $name Y $output_name]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        connect_pin $inst [[$iterm getMTerm] getName] $output
+        $inst setDoNotTouch $held
+    }
+    return $output
+}
+
 # The free spare buffer nearest a point, or NULL
 proc free_buffer {block x y} {
     set buffer NULL

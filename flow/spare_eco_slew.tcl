@@ -75,15 +75,7 @@ if {[llength $repairs]} {
         if {$buffer eq "NULL"} {
             error "$eco: net $name is over the slew limit and no spare buffer is free"
         }
-        set output [odb::dbNet_create $block ${eco}_slew_[llength $changed]]
-        use_spare [$buffer getName] [list A $name Y [$output getName]]
-        foreach iterm $loads {
-            set inst [$iterm getInst]
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            connect_pin $inst [[$iterm getMTerm] getName] $output
-            $inst setDoNotTouch $held
-        }
+        set output [hang_on_buffer $block $buffer $name $loads ${eco}_slew_[llength $changed]]
         lappend eco_spares [list [$buffer getName] [regsub {_buf$} [$buffer getName] {}] buf]
         lappend changed [$output getName]
         lappend rerouted [$output getName]
