@@ -286,6 +286,8 @@ $$(FAST)/$(3)_$(1)/eco_edits.tcl: $(5)/6_final.v $(5)/reports/spare_inventory.tx
 	    || { cat $$(@D)/logs/eco_patch.log; false; }
 	@cat $$(@D)/logs/eco_patch.log
 
+$$(FAST)/$(3)_$(1)/reports/eco_patch.txt: $$(FAST)/$(3)_$(1)/eco_edits.tcl ;
+
 # The stage on the routed database of the start, and the slew of its
 # changed nets read on its extraction, which the second stage mends where
 # it must and which writes the final views
