@@ -1007,7 +1007,8 @@ at FF. The findings of both readings are listed in the following table.
 
 The tests of a DROP_OFF write in mid-scan, added to the ECO 3 bench after
 release 1.3, found one case that section 18.9.5 of the specification
-states wrongly. It is listed in the following table and stays open.
+states wrongly. It is listed in the following table. The specification's
+bound was kept, and ECO 4 closes the finding in the hardware.
 
 .. list-table::
    :header-rows: 1
@@ -1034,4 +1035,192 @@ states wrongly. It is listed in the following table and stays open.
      - ECO 3 bench, ``random +seed=2 +margin=40``: passes at seed 2, fails
        its bound at seeds 21 and 33 of 1 to 40 (verification plan,
        section 6.4)
-     - open
+     - closed by ECO 4, which holds the drop test off after a clearing
+       write (specification, section 18.10): the directed test and the
+       random margin run at seeds 1 to 40 pass on ECO 4 and fail on ECO 3
+       (run 18); the fault stays ECO 3's erratum
+
+10 Review of the ECO 4 plan
+===========================
+
+The plan of ECO 4 was reviewed twice. Its first form was read once from the
+requirements and the plan, and its four findings (EF-1 to EF-4) were taken
+into the plan before the specification was written. Section 18.10 of the
+specification was then reviewed by a reviewer with no part in it, who read
+only the requirements and the specification, and worked eight cases
+through it: a write that clears DROP_OFF and lowers the margin from 255 to
+0 in mid-scan, a write that sets DROP_OFF and raises the margin, a clearing
+write over a block's sign-plane tests, a core reset alone in mid-search
+followed by a search, a ring reset alone while DROP_OFF is 1, the delayed
+copies under the scan shift check and the equivalence proof, their hold at
+FF, and the identifiers read in the first ring access after a core reset.
+Its findings are E4-1 to E4-11. The findings of both readings are listed in
+the following table, and VF-1 of section 9 is closed by ECO 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - EF-1
+     - The plan put the test that finds the fault into the shared
+       testbench, while the ECO 3 revision stays signed off. Its bench then
+       fails on ECO 3's RTL, and no release run can pass every
+       configuration.
+     - moderate
+     - The test is one of ECO 4's tests (``eco/eco4_tests.patch``). It is
+       run once on ECO 3's RTL, where it must fail, and the ECO 3 revision
+       keeps its tests of release 1.3, with the fault as its erratum.
+     - the VF-1 test on ECO 3's RTL and on ECO 4's RTL and netlists; ECO 3's
+       bench in the release run
+     - fixed: fails on ECO 3's RTL (``drop hold: DROPPED of lane 3 reads 12``), passes on ECO 4's RTL and on both levels' netlists (run 18)
+   * - EF-2
+     - The plan's write timing did not hold. From DROP_OFF 1 and margin 255,
+       a write of both to 0 in cycle w lets the stated rule drop a line
+       below T at the plane-0 test whose S5 falls in w + 1, where the fixed
+       hardware finishes it. With DROP_OFF 0 the tests in w + 1 and w + 2
+       use the old margin, because it is taken at S3, so the rule was wrong
+       for the margin byte since ECO 1. A clearing write also holds off
+       sign-plane drops for two cycles and can leave the flag clear.
+     - moderate
+     - The specification states the first test each field applies to, for
+       every revision and plane (section 18.10.3), and 18.9.5 is corrected.
+       ECO 4's model follows these rules.
+     - ECO 4's tests of clearing and setting writes in mid-scan, with
+       sign-plane drops and the flag, on the RTL and the netlists
+     - fixed: ``random`` at seeds 2 and 21, ``core_reset`` and the model's unit tests pass on ECO 4 (run 18)
+   * - EF-3
+     - Carrying DROP_OFF with the margin from S3 to S5 and gating on the
+       carried bit alone breaks ECO 3's setting timing: after a write of
+       {1, 255} the tests of the next two cycles drop against the old
+       margin while DROP_OFF reads 1, and DROPPED counts up to four lines a
+       lane.
+     - moderate
+     - DROP_OFF ORed with its two delayed copies, shared by the banks
+       (section 18.10.2).
+     - ECO 4's test of a setting write in mid-scan: no drop counted after
+       the write's first S5
+     - fixed: DROPPED rises by at most 2 after the setting write (run 18)
+   * - EF-4
+     - The ``frozen`` table kept base layers, pins, pin order, outline and
+       clock tree, but not the power grid. A reroute that moved a via of the
+       lane's M5 and M6 grid would pass it, and no earlier ECO revision's
+       grid was compared.
+     - low
+     - The cluster's grid-only layers join the ``frozen`` layers of ECO 3
+       and ECO 4, and ``make grid-check`` compares the special nets of each
+       level of every ECO revision with its start.
+     - ``make grid-check`` (seen to fail on four bad inputs); the
+       ``frozen`` check with layers at the cluster
+     - fixed: every pair of ECO 1 to ECO 4 keeps its grid, and both
+       clusters' ``frozen`` checks pass with V7, M8, V8 and M9 (run 18)
+   * - E4-1
+     - The failing case of section 18.10.1 was worded so that the margin of
+       255 could be read as written with the clearing write, in which case
+       M_i is 255 and the bound cannot fail, and its seeds could be read as
+       33 of 40.
+     - moderate
+     - Reworded: the lane holds 255 before the write, and seeds 21 and 33
+       of 1 to 40 fail.
+     - the directed VF-1 test and the seed sweep
+     - fixed: seeds 1 to 40 pass on ECO 4 in Verilator and the simulator, and 21 and 33 (and 17 and 35 in the simulator) fail on ECO 3 (run 18)
+   * - E4-2
+     - Section 18.10.3 said that a block whose sign-plane test was held off
+       still sets the flag if its other lines drop later. Section 15.3 makes
+       a block whose line survived its sign plane set nothing, so a bench
+       written from 18.10.3 would expect a 1 where the hardware gives 0.
+     - moderate
+     - Corrected: the block of that bank and pass sets nothing, the other
+       bank's block sets the flag as before.
+     - ECO 4's clearing write over sign-plane tests, with the flag
+     - fixed: FLAG reads 0 in the lane whose sign-plane tests were held off (run 18)
+   * - E4-3
+     - Section 18.10.5 mended a short hold with "a spare inverter pair or
+       buffer", where 18.9.7 says "inverter pair and its buffer", and did
+       not say which leaves the copies use.
+     - moderate
+     - The stage reports each copy's hold at FF, and 18.10.5 gives the
+       rule. The copies' D pins read +33.3 and +25.1 ps at FF in the flow,
+       so no delay spare is used.
+     - the stage's timing report; sign-off hold of ``lane_fast-eco4``
+     - fixed: +33.3 and +25.1 ps in the flow, lane hold at sign-off +3.3
+       ps at the worst corner (run 18)
+   * - E4-4
+     - The ID read path's longest wire ends at the ring node's valid
+       register, whose clock was not named, and no timing was given for the
+       paths behind the net that the new loads reach.
+     - moderate
+     - The register is on ``clk``. The second stage of the change reads
+       every changed net's slew on the routed extraction and buffers the
+       change's own loads where a pin is over the limit: the valid net read
+       208.6 ps and reads 144.1 ps.
+     - the crossings, electrical and slack checks of ``lane_fast-eco4``;
+       the stage's slew table
+     - fixed (run 18)
+   * - E4-5
+     - The equivalence proof of 18.9.3 relies on spare flops feeding only
+       SI pins, which no longer holds for DROP_OFF and its copies, and the
+       specification did not say how they are paired with the RTL's
+       registers.
+     - moderate
+     - The project's proof reads a copy of the final netlist whose used spare flops carry their registers' names from the patch reports, because without them the search found no pairing of the lane (no proof, exit 2).
+     - the sign-off command's ``equiv`` and ``rtl`` checks and the
+       project's equivalence run of both ECO 4 levels
+     - fixed: the command's checks pass, and all four ECO 3 and ECO 4 levels prove equal (run 18)
+   * - E4-6
+     - Section 18.10.4 gave each bank "a gate pair" and 18.10.5 "no gate
+       level" without saying what becomes of ECO 3's pair on that input.
+     - low
+     - Section 18.10.4 says that new NAND2 and inverter take the input and
+       ECO 3's pair stays without a load, because no cell is removed.
+     - the stage's timing report: the drop registers keep +80.9 and +96.9
+       ps at SS against floors of +75.1 and +88.3 ps
+     - fixed (run 18)
+   * - E4-7
+     - Section 18.10.4 placed DROP_OFF's flop in ``spare_g03`` and 18.9.5 in
+       the register block's group.
+     - low
+     - ECO 3's patch report gives ``spare_g03``, a grid group near the
+       register block, and 18.10.4 says so.
+     - ECO 3's patch report
+     - fixed
+   * - E4-8
+     - The mapping of section 18.9.6 did not say that a flop takes a spare
+       flop on its own clock, and the ring node's group holds a
+       ``ring_clk`` flop.
+     - low
+     - The patch script maps a flop only onto a free spare flop on the
+       register's clock, and 18.9.6 says so.
+     - the crossings check of ``lane_fast-eco4``
+     - fixed (run 18)
+   * - E4-9
+     - The ``frozen`` table did not name the SRAM places that the
+       requirements keep, and V7, whose vias all land on the grid-only M8,
+       was missing from the layers.
+     - low
+     - SRAMs and lanes are cells of the base layers, so their places are
+       kept. V7 joins the layers of both ECO clusters.
+     - the ``frozen`` check of both ECO clusters
+     - fixed: 9 of 9 items each (run 18)
+   * - E4-10
+     - The slack floors of 18.10.5 are not targets of the ECO 4
+       configuration.
+     - low
+     - The sign-off command measures no single register's path, so the
+       floors are read from the stage's timing report in the run record.
+     - the stage's timing report
+     - not taken: read in run 18
+   * - E4-11
+     - The specification left the chain report of the scan shift check and
+       the identifiers' first read after a core reset to other documents.
+     - low
+     - The changed levels keep their start's chains, and the check reads
+       the copied chain report. The four-state reset check reads the
+       cluster's identifier of the revision under test.
+     - the scan shift and reset checks of ECO 4; ECO 4's identifier test
+     - fixed: scan shift and reset pass, identifiers read 0x5A12 and 0x5A03 in the first access after each reset (run 18)

@@ -3,8 +3,10 @@ Run record
 ==========
 
 Every run that decided something is listed below, with its record. Timing is
-at SS with 5% OCV and the specification's uncertainty. Hold is at FF. Figures
-that pass through an SRAM rest on its typical-only view and are estimates.
+at SS with 5% OCV and the specification's uncertainty. Hold is the sign-off
+command's worst corner in rows of a sign-off run, and FF in the others.
+Figures that pass through an SRAM rest on its typical-only view and are
+estimates.
 
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   DRC       Cells  Area (um2)
@@ -73,6 +75,9 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 16   fast lane ECO 3, release PASS  +93.5      0           +3.1      0          0         21549  20472 die
 16   fast cluster ECO 3, rel. PASS  +53.3      0           +6.5      0          0         29868  154483 box
 16   fast both levels flat          +43.0      0           +6.2      n/a        n/a       n/a    n/a
+18   fast lane ECO 4, sign-off PASS +93.5      0           +3.3      0          0         21549  20472 die
+18   fast cluster ECO 4, s/o PASS +53.3      0           +6.5      0          0         29868  154483 box
+18   fast both levels flat, ECO 4   +43.0      0           +6.2      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -104,3 +109,5 @@ Records:
   ECO 3 revision from a clean clone, release 1.3 (16_release.rst)
 - Run 17, hold of the grade lane's scan hops after the clock tree, release
   1.2 against run 15 (17_scan_hops.rst)
+- Run 18, ECO 4 on the ECO 3 revision at both levels, each level signed off
+  (18_eco4.rst)
