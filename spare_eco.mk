@@ -333,7 +333,7 @@ $$(FAST)/$(3)_$(1)/reports/spare_inventory.txt: $$(FAST)/$(3)_$(1)/6_final.def s
 # The final layout with the spares used by the earlier changes marked in
 # one colour and those used by this change in the next
 doc/fast_$(3)_$(1)_spares.png: $$(FAST)/$(3)_$(1)/reports/spare_inventory.txt flow/picture.tcl
-	env LEF_FILES="$$(LEF_fast/$(3)_$(1))" PICTURE_DEF=$$(FAST)/$(3)_$(1)/6_final.def PICTURE_WIDTH=$$(PICTURE_WIDTH_$(3)) \
+	env LEF_FILES="$$(LEF_fast/$(3)_$(1))" PICTURE_DEF=$$(FAST)/$(3)_$(1)/6_final.def PICTURE_WIDTH=$$(PICTURE_WIDTH_lane) \
 	    PICTURE_MARK="$$$$(awk '$$$$1 ~ /^spare_/ && $$$$8 == "used" && $$$$9 != "$(1)" {print $$$$1}' $$<)" \
 	    PICTURE_MARK_NEXT="$$$$(awk '$$$$1 ~ /^spare_/ && $$$$8 == "used" && $$$$9 == "$(1)" {print $$$$1}' $$<)" \
 	    PICTURE_FIT_MARKS=1 PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
