@@ -95,7 +95,7 @@ spare-inventory-test: $(ECO3_LANE)/reports/eco3.txt $(ECO3_LANE)/6_final.v $(ECO
 
 #---- Revision ----
 # $(1) change (eco3), $(2) its upper-case name, $(3) sources it copies,
-# $(4) its patches, $(5) the change it starts from, or nothing for the grade
+# $(4) its patches, $(5) folder of the lane it starts from
 define spare_eco_revision
 $(2)_DESIGNS := $$($(2))/src/design.json $$($(2))/src/designs/lane.json
 
@@ -146,10 +146,11 @@ $$($(2))/cluster/1_synth.v $$($(2))/cluster_spares/1_synth.v: $$($(2))/src/patch
 # One corner a session, as for the grade's lane. The cluster's layout keeps
 # its lanes' places and pins, so the changed lane's outline must be its
 # start's.
-$$($(2)_LANE)/views/vse_lane.lef: $$($(2)_LANE)/6_final.odb flow/spare_eco_view.tcl flow/abstract.tcl
+$$($(2)_LANE)/views/vse_lane.lef: $$($(2)_LANE)/6_final.odb flow/spare_eco_view.tcl flow/abstract.tcl \
+                                  $(5)/views/vse_lane.lef
 	@mkdir -p $$(dir $$@)
 	$$(call layout,fast/lane_$(1),flow/spare_eco_view.tcl,$$<,$$($(2)_LANE)/logs/view_lef.done,$$@,,lef)
-	cmp $$@ $$($(2)_START_lane)/views/vse_lane.lef
+	cmp $$@ $(5)/views/vse_lane.lef
 
 $$($(2)_LANE)/views/vse_lane_ss.lib: $$($(2)_LANE)/6_final.odb flow/spare_eco_view.tcl flow/abstract.tcl
 	@mkdir -p $$(dir $$@)
@@ -353,12 +354,12 @@ $(ECO3_START)/%/reports/spare_inventory.txt: $(ECO3_START)/%/6_final.def scripts
 	$(call spare_inventory,$*,$<,$(SPARE_LEF_$*),$@) || { tail -3 $@; false; }
 
 #---- ECO 3 on the grade ----
-$(eval $(call spare_eco_revision,eco3,ECO3,$(ECO3_START)/src,$(ECO3_PATCH) $(wildcard $(ECO3_TEST_PATCH))))
+$(eval $(call spare_eco_revision,eco3,ECO3,$(ECO3_START)/src,$(ECO3_PATCH) $(wildcard $(ECO3_TEST_PATCH)),$(ECO3_START)/lane))
 $(eval $(call spare_eco_level,eco3,ECO3,lane,vse_lane,$(ECO3_START)/lane,$(LIBERTY_fast/lane)))
 $(eval $(call spare_eco_level,eco3,ECO3,cluster,vse_cluster,$(ECO3_START)/cluster,$(LIBERTY_fast/cluster_eco3),$(ECO3_LANE_VIEWS)))
 
 #---- ECO 4 on ECO 3 ----
-$(eval $(call spare_eco_revision,eco4,ECO4,$(ECO3)/src,$(ECO4_PATCH) $(wildcard $(ECO4_TEST_PATCH))))
+$(eval $(call spare_eco_revision,eco4,ECO4,$(ECO3)/src,$(ECO4_PATCH) $(wildcard $(ECO4_TEST_PATCH)),$(ECO3_LANE)))
 $(eval $(call spare_eco_level,eco4,ECO4,lane,vse_lane,$(ECO3_LANE),$(LIBERTY_fast/lane),,$(ECO3_USES_lane),$(ECO3_PATCHES_lane)))
 $(eval $(call spare_eco_level,eco4,ECO4,cluster,vse_cluster,$(ECO3_CLUSTER),$(LIBERTY_fast/cluster_eco4),$(ECO4_LANE_VIEWS),$(ECO3_USES_cluster),$(ECO3_PATCHES_cluster)))
 
