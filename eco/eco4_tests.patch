@@ -424,7 +424,7 @@ diff -ruN a/tb/vse_bench_tests_pkg.sv b/tb/vse_bench_tests_pkg.sv
    //---- Bench ----
  
    class bench;
-@@ -2876,6 +2887,309 @@
+@@ -2903,6 +2914,309 @@
        ring_check_flags("probe after ring resets");
      endtask
  
@@ -734,7 +734,7 @@ diff -ruN a/tb/vse_bench_tests_pkg.sv b/tb/vse_bench_tests_pkg.sv
      //---- Progress ----
  
      // With +verbose, read the progress registers every 2000 cycles.
-@@ -2901,7 +3215,61 @@
+@@ -2928,7 +3242,61 @@
  
      //---- Run ----
  
@@ -796,7 +796,7 @@ diff -ruN a/tb/vse_bench_tests_pkg.sv b/tb/vse_bench_tests_pkg.sv
        test_name       = "";
        seed            = 1;
        period_ns       = 1.0;
-@@ -2991,48 +3359,9 @@
+@@ -3018,48 +3386,9 @@
            report_progress();
          join_none
  
