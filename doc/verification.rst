@@ -424,7 +424,8 @@ reserved 00, expected score 504708 id a0103f query 0 valid 1 rank 5 reserved
 
 The change is a test change alone. ``eco/eco1_tests.patch`` holds the line,
 and ``eco/eco2_tests.patch`` and ``eco/eco3_tests.patch`` only move by the
-added lines. ``eco/eco4_tests.patch`` applies 27 lines further down. The RTL of ``build/eco2/src/rtl`` is byte-identical before and
+added lines, and ``eco/eco4_tests.patch`` was refreshed to the new line
+numbers. The RTL of ``build/eco2/src/rtl`` is byte-identical before and
 after, and so are the RTL copies of the grade and of ECO 3. With the borrow
 line, the command's gate-level check passed all 24 items on the cluster's
 synthesized and final netlists, for the eco revision
@@ -793,10 +794,9 @@ search with the clearing write fails its bound on the RTL, at seeds 21 and
 testbench, and at 17, 21, 33 and 35 in the simulator (``drop off in scan: query 1: line c810bc of lane 2, score 516800, missing,
 not below 516636 + 24`` at seed 21). In each case a line at 127 P + k was
 dropped against the margin of 255 by one of the first two tests after the
-write. Seed 2 drops only lines below T there. Either the specification
-counts the margin held in the two core cycles before a clearing write, or
-the RTL takes DROP_OFF into the test at S3 with the margin. The case stays
-open until one of them changes.
+write. Seed 2 drops only lines below T there. The fault stays in the ECO 3
+revision as its erratum, and ECO 4 fixes it in the hardware (section 8).
+``make seed-sweep-eco3`` repeats the sweep on the ECO 3 sources.
 
 DROP_OFF set in some lanes only is checked against
 the lane-by-lane bound, not against exact lists, which the specification
@@ -856,3 +856,274 @@ first on the ID read alone. On the base RTL they fail with:
 
 ``make reset-check-test``, in which the query loader's wait flag keeps no
 reset, still fails with ``query_tready`` unknown in 4,471 samples.
+
+8 ECO 4 revision
+================
+
+ECO 4 holds each lane's drop test off for two more core cycles after a
+MARGIN write that clears DROP_OFF, so that no test drops against a margin
+that it took while DROP_OFF was 1, and it changes the identifiers to 0x5A12
+in the lanes and 0x5A03 at the cluster (Sabik-VSE cluster specification,
+section 18.10). Its testbench and reference model are those of the ECO 3
+revision with the changes of ``eco/eco4_tests.patch``, which make applies
+after ``eco/eco4_drop_hold.patch`` to the ECO 4 copy of the sources. The
+ECO 3 revision keeps the bench of release 1.3, and every one of its twelve
+runs still passes on the ECO 3 RTL (run ``cf_eco3_rtl_r2``).
+
+The checks of the earlier revisions are kept. Two short runs of the ECO 3
+revision share one simulation in ECO 4 (``+test=short +next=onequery``,
+where ``+next`` names a test that follows the first), and the entry this
+frees runs the random margin run at seed 21, at which the ECO 3 RTL breaks
+the bound of the list (section 6.4). The runs are listed in the following
+table with the ``clk`` cycles that they simulate.
+
+======================================  ==============  ==============
+Run                                     ECO 3           ECO 4
+======================================  ==============  ==============
+``random +seed=2 +margin=40``           34,038          49,939
+``random +seed=21 +margin=40``          not a run       51,358
+``short``, then ``onequery``            6,902, 8,054    14,548
+``core_reset``                          49,587          57,257
+other eight runs                        148,090         148,090
+all twelve                              246,671         321,192
+======================================  ==============  ==============
+
+In run ``cf_eco4_rtl_r2`` the twelve runs took 21.3 s together in
+Verilator, against 16.3 s for the ECO 3 revision in run ``cf_eco3_rtl_r2``
+just before it on an idle machine, within the 40 s that the design
+description gives the runs. The bench checks took 48.3 s and 35.5 s, the
+build of the bench included, and the design checks before them 15 s and
+5 s. The bench check of ECO 4 took 41.3 s in an earlier run on a machine
+with a load of about 6, so most of the difference lies in the build and not
+in the runs.
+
+8.1 Checks
+----------
+
+The new checks join existing runs, as the following table shows. Every run
+of ``random`` with ``+margin`` makes the first two, so they are made at
+seeds 2 and 21 and in the seed sweep of section 8.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks of the ECO 4 revision
+   * - ``random +seed=2 +margin=40``, ``random +seed=21 +margin=40``
+     - Drop hold. Sixteen half queries over a warm set that puts every
+       threshold at 127 P. In one lane each bank holds seven lines of
+       127 P + k, one for each context, with k from 1 to 190, which a
+       margin of 255 drops by plane 5 and a margin of 0 keeps. The other
+       lanes hold lines that drop after the sign plane. The lane starts with
+       DROP_OFF over a margin of 255, and while it scans, its MARGIN is
+       written to 0x000 and back to 0x1FF in turn, four clearing writes in
+       all, answered before 896 cycles after the last fill beat, the least
+       time that the lane's 16 passes of 56 plane reads a bank can take.
+       The lane's banks test planes 5 to 0 in three of every four cycles.
+       The results are held until the lane's DROPPED has been read, which
+       must be 0. The lists must then be exact, the lane must count 224
+       finished lines, each other lane 1,024 dropped lines, and FLAG must
+       read 1 in the other lanes and 0 in this one.
+
+       DROP_OFF over sign planes. One half query. In set 1 both banks of
+       one lane hold lines that drop after the sign plane, and every other
+       block long lines. The lane holds DROP_OFF, which is cleared 50 cycles
+       after the last fill beat, while its sign-plane tests are in flight.
+       Its first lines have by then read every plane and finished, so it
+       must count finished lines of set 1 as well as dropped ones, and its
+       FLAG must read 0. A second lane then gets DROP_OFF, answered before
+       the pass can end, and its DROPPED, read as soon as the write is
+       answered, may rise by 2 at most and must be above 0, with finished
+       lines of set 1 after it. FINISHED and DROPPED of every lane add up
+       to its lines
+   * - ``core_reset``
+     - A core reset alone in mid-scan while every lane holds DROP_OFF. A
+       search of two queries over a warm set and a set of lines that drop
+       after the sign plane is queued during the reset, so that its first
+       query beat is offered in the first cycle after the release. Every
+       lane must count 8 finished and 128 dropped lines, every FLAG must
+       read 1, the lists must be exact, and MARGIN must read 0. The port
+       and ring monitors of section 1 judge every output known after the
+       reset
+   * - ``ring``, ``core_reset``, ``ring_reset``
+     - The identifiers 0x5A12 and 0x5A03 wherever the earlier revisions
+       read theirs, among them the first ring access after each core reset
+       and after each ring reset (section 6.1)
+
+8.2 Model
+---------
+
+The model takes a MARGIN write made during a search together with the core
+cycle at whose end the register takes it, and a search takes the cycle of
+each test's S5 stage. A test uses the margin of its S3 stage, two cycles
+earlier, and is held off when DROP_OFF was 1 in any cycle from its S3 to its
+S5 stage. A held test drops nothing, so its line goes on to its next plane
+or finishes, and the counters and the flag follow the drops as made. A
+write between searches applies from the first test, as before, and a core
+reset clears the writes. MARGIN reads back the value written last.
+
+Six new unit tests place a test at every cycle around a write: a clearing
+write with a new margin of 255 and of 0 on a line of 127 P + k, a clearing
+write over a sign-plane test with the flag, a held last test that finishes,
+a setting write, the margin byte alone raised and lowered, and the read-back
+and a core reset. The identifier test expects 0x5A12 and 0x5A03. ``make
+model-test`` runs the ECO 4 copy's tests after the ECO 3 copy's, and all 54
+pass.
+
+8.3 Faults
+----------
+
+Each new check was seen to fail on a faulty copy of the ECO 4 RTL, every
+run of the bench in the simulator. The new tests of ``random`` follow the
+ECO 3 revision's, which catch some faults first, so each fault was also run
+on a copy of the bench that makes the new tests first. The faults and the
+first failure of each are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Failures
+   * - ECO 3 RTL, with the ECO 4 bench
+     - ``random +seed=2``: ``drop hold: DROPPED of lane 3 reads 12, but
+       every line scores above T and DROP_OFF held every margin above 0``
+       in the simulator, and the same with 10 lines in Verilator. At seeds
+       1 to 40 in the simulator the drop hold fails at each of the 36 seeds
+       that reach it, with 8 to 14 lines dropped, and seeds 17, 21, 33 and
+       35 fail the bound of section 6.1 before it
+   * - The second delayed copy missing
+     - ``random +seed=2``: ``drop hold: DROPPED of lane 3 reads 8, ...``.
+       ``random +seed=21``: the bound of section 6.1. With the new tests
+       first, seed 21 gives ``DROPPED of lane 3 reads 6``
+   * - The copies taken from bit 8 of a MARGIN write instead of DROP_OFF
+     - ``random +seed=2``: ``drop hold: DROPPED of lane 3 reads 12, ...``.
+       ``random +seed=21``: the bound
+   * - The copies loaded only by a MARGIN write
+     - ``random``: ``drop off in scan: query 0: line c82032 of lane 0,
+       below T + M, scanned after DROP_OFF was cleared, is listed``, and
+       with the new tests first ``drop off over sign planes: lane 2
+       finished 68 and dropped 0 lines, so DROP_OFF was not cleared in its
+       scan``. ``ring_reset``: ``probe before ring reset: FLAG of lane 3
+       reads 0000, expected 0001``
+   * - DROP_OFF and its copies reset by the ring reset instead of the core
+       reset
+     - ``core_reset``: ``node 1 register 02 reads 0088, expected 0008``,
+       every line of the search after the reset finished
+   * - Bank 1's drop register not gated
+     - ``drop``: the DROP_OFF search of section 6.1. ``random``: the lane
+       with DROP_OFF alone, and with the new tests first ``drop hold:
+       DROPPED of lane 2 reads 61, ...``
+   * - Lane ID 0x5A11
+     - ``ring``: ``node 1 register 00 reads 5a11, expected 5a12``.
+       ``core_reset``: the read after the error window. ``ring_reset``: ``ID
+       read in the first cycle after a ring reset, node 1: ring reply 8000
+       5a11, expected 8000 5a12``
+   * - Cluster ID 0x5A02
+     - The same three runs, at node 0
+
+The check of the setting write was seen to fail on a copy of the bench that
+makes it first, with bank 1's gate removed: ``drop off over sign planes:
+DROPPED of lane 1 rose from 42 after DROP_OFF was set to 46, by more than
+2`` at seed 2. Two faults passed every run: the
+copies reset by the ring reset alone, and the copies with no reset. Each
+copy takes DROP_OFF every cycle, and the core reset clears DROP_OFF, so both
+copies are 0 two cycles after a core reset begins, long before the first
+test of the next search, and no output was unknown in the simulator's
+four states. They differ from the RTL only in the two cycles after a ring
+reset that meets a clearing write, which no port can place.
+
+Four faults planted in a copy of the model each fail some of the new unit
+tests: DROP_OFF judged in the S5 cycle alone, as on ECO 3 (four tests), the
+margin taken in the S5 cycle (two), a held sign-plane test that still
+drops (two, and three of the ECO 3 revision), and DROP_OFF kept through a
+core reset (one, and two of the earlier revisions).
+
+8.4 Seed sweep
+--------------
+
+``make seed-sweep-eco4`` runs the random margin run of the ECO 4 copy at
+seeds 1 to 40 in Verilator, where the sign-off command runs the bench, and
+in the simulator, and fails when any seed fails or gives no verdict.
+``make seed-sweep-eco3`` does the same on the ECO 3 copy with its own
+bench. The sweep runs outside CI. Its results are given in the following
+table.
+
+============  ==========  ============  ======================
+Revision      Simulator   Seeds passed  Seeds failed
+============  ==========  ============  ======================
+ECO 4         Verilator   40 of 40      none
+ECO 4         simulator   40 of 40      none
+ECO 3         Verilator   38 of 40      21, 33
+ECO 3         simulator   36 of 40      17, 21, 33, 35
+============  ==========  ============  ======================
+
+The sweep of ECO 4 took 2 min 56 s for both simulators, and that of ECO 3
+2 min 22 s. Every failure on ECO 3 is the bound of the search with the
+clearing write, as in section 6.4 (``drop off in scan: query 1: line c810bc
+of lane 2, score 516800, missing, not below 516636 + 24`` at seed 21 in
+both), and ECO 3's sweep target exits with an error.
+
+8.5 Netlists, coverage and mutants
+----------------------------------
+
+The sign-off command's gate-level, coverage and mutants checks of
+``cluster_fast-eco4`` and ``lane_fast-eco4`` were run one at a time on the
+sources of section 8.1, with the synthesis and final netlists that the ECO 4
+stage wrote at both levels (runs ``cf_eco4_gatesim``, ``cf_eco4_coverage``
+and ``cf_eco4_mutants`` at the cluster, and ``lf_eco4_gatesim``,
+``lf_eco4_coverage`` and ``lf_eco4_mutants`` at the lane). Every check
+passed. Their figures are given in the following table.
+
+==================  ========================  ========================
+Check               Cluster                   Lane
+==================  ========================  ========================
+gate level          24 of 24 items, 245 s     24 of 24 items, 247 s
+lines               1,161 of 1,161            500 of 500
+branches            503 of 504                188 of 189
+mutants, all        28 of 30                  27 of 30
+mutants, control    18 of 20                  17 of 20
+==================  ========================  ========================
+
+The gate-level items are the twelve runs on each netlist, each from three
+random starts and from all ones. The branch arm not reached at either level
+is the grade's: a threshold broadcast in the cycle of a commit to the same
+slot.
+
+Neither draw holds a mutant in the logic of ECO 4. The cluster's survivors
+are mutants 1, 9, 98 and 99, with the reasons of sections 3 and 6.3. Mutant
+23, which survived in the eco revision, the grade and ECO 3, is caught by the
+run at seed 21. The lane's survivors are mutants 11, 12, 18, 94, 103 and
+108, the six of the eco lane (section 4), of which the last three are
+mutants 95, 104 and 109 of its draw.
+
+8.6 Not checked
+---------------
+
+The cycle of a ring write is not visible at the ports, so the two cycles in
+which a clearing write holds the drop test off are judged by outcomes that
+hold wherever the write falls. A sign-plane test held off at the very start
+of a pass keeps its bank's block from setting the flag only when every
+earlier test of the pass ran with DROP_OFF at 0, which needs the write within
+two cycles of the pass's first test. No port can place that, so the rule is
+checked in the model's unit tests alone, and the bench's DROP_OFF-over-sign-
+planes check holds for any cycle of the write within the pass. In the same
+way a setting write that applies one or two cycles late, as the carried-bit
+design of Sabik-VSE cluster specification, section 18.10.2 would, is not
+seen: the drops of those cycles reach DROPPED long before the read that
+follows the write.
+
+The drop hold check catches a fault of the clearing write only where the
+two cycles after some write hold a test of planes 5 to 0 in flight, about
+three writes in four. The ECO 3 RTL failed it at every seed that reached it,
+but a fault that hits one of the two cycles alone is caught less surely. The
+check rests on the RTL's ring latency, in that the seven writes must be
+answered before 896 cycles after the last fill beat, and fails where they
+are not. The DROP_OFF-over-sign-planes check rests on the RTL's commit 14
+cycles after the last fill beat and fails where no line of set 1 finished
+before the clearing write.
+
+The mutants checks of both levels were run on the RTL only, and their
+figures rest on the draws above. The seed sweep covers the random margin
+run alone.
