@@ -974,11 +974,12 @@ pass.
 8.3 Faults
 ----------
 
-Each new check was seen to fail on a faulty copy of the ECO 4 RTL, every
-run of the bench in the simulator. The new tests of ``random`` follow the
-ECO 3 revision's, which catch some faults first, so each fault was also run
-on a copy of the bench that makes the new tests first. The faults and the
-first failure of each are given in the following table.
+Each new check was seen to fail on a faulty copy of the ECO 4 RTL, on which
+every run of the bench was repeated in the simulator. The new tests of
+``random`` follow the ECO 3 revision's, which catch some faults first, so
+each fault was also run on a copy of the bench that makes the new tests
+first. The faults and the first failure of each are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -1010,7 +1011,8 @@ first failure of each are given in the following table.
    * - DROP_OFF and its copies reset by the ring reset instead of the core
        reset
      - ``core_reset``: ``node 1 register 02 reads 0088, expected 0008``,
-       every line of the search after the reset finished
+       every line of the search after the reset finished. ``ring_reset``:
+       ``node 2 register 06 reads 00cc, expected 01cc``
    * - Bank 1's drop register not gated
      - ``drop``: the DROP_OFF search of section 6.1. ``random``: the lane
        with DROP_OFF alone, and with the new tests first ``drop hold:
@@ -1026,13 +1028,13 @@ first failure of each are given in the following table.
 The check of the setting write was seen to fail on a copy of the bench that
 makes it first, with bank 1's gate removed: ``drop off over sign planes:
 DROPPED of lane 1 rose from 42 after DROP_OFF was set to 46, by more than
-2`` at seed 2. Two faults passed every run: the
-copies reset by the ring reset alone, and the copies with no reset. Each
-copy takes DROP_OFF every cycle, and the core reset clears DROP_OFF, so both
-copies are 0 two cycles after a core reset begins, long before the first
-test of the next search, and no output was unknown in the simulator's
-four states. They differ from the RTL only in the two cycles after a ring
-reset that meets a clearing write, which no port can place.
+2`` at seed 2. Two faults passed every run: the copies alone reset by the
+ring reset, and the copies with no reset. Each copy takes DROP_OFF every
+cycle, and the core reset clears DROP_OFF, so both copies are 0 two cycles
+after a core reset begins, long before the first test of the next search,
+and no output was unknown in the simulator's four states. The first differs
+from the RTL only in the two cycles after a ring reset that meets a clearing
+write, which no port can place.
 
 Four faults planted in a copy of the model each fail some of the new unit
 tests: DROP_OFF judged in the S5 cycle alone, as on ECO 3 (four tests), the
@@ -1059,11 +1061,11 @@ ECO 3         Verilator   38 of 40      21, 33
 ECO 3         simulator   36 of 40      17, 21, 33, 35
 ============  ==========  ============  ======================
 
-The sweep of ECO 4 took 2 min 56 s for both simulators, and that of ECO 3
-2 min 22 s. Every failure on ECO 3 is the bound of the search with the
-clearing write, as in section 6.4 (``drop off in scan: query 1: line c810bc
-of lane 2, score 516800, missing, not below 516636 + 24`` at seed 21 in
-both), and ECO 3's sweep target exits with an error.
+The sweep of ECO 4 took 2 min 30 s for both simulators, and that of ECO 3
+1 min 57 s, on an idle machine. Every failure on ECO 3 is the bound of the
+search with the clearing write, as in section 6.4 (``drop off in scan: query
+1: line c810bc of lane 2, score 516800, missing, not below 516636 + 24`` at
+seed 21 in both), and ECO 3's sweep target exits with an error.
 
 8.5 Netlists, coverage and mutants
 ----------------------------------
@@ -1071,15 +1073,16 @@ both), and ECO 3's sweep target exits with an error.
 The sign-off command's gate-level, coverage and mutants checks of
 ``cluster_fast-eco4`` and ``lane_fast-eco4`` were run one at a time on the
 sources of section 8.1, with the synthesis and final netlists that the ECO 4
-stage wrote at both levels (runs ``cf_eco4_gatesim``, ``cf_eco4_coverage``
-and ``cf_eco4_mutants`` at the cluster, and ``lf_eco4_gatesim``,
-``lf_eco4_coverage`` and ``lf_eco4_mutants`` at the lane). Every check
-passed. Their figures are given in the following table.
+stage wrote at both levels for run 18, linked into the build folder
+unchanged (runs ``cf_eco4_gatesim_r2``, ``cf_eco4_coverage_r2`` and
+``cf_eco4_mutants_r2`` at the cluster, and ``lf_eco4_gatesim_r2``,
+``lf_eco4_coverage_r2`` and ``lf_eco4_mutants_r2`` at the lane). Every
+check passed. Their figures are given in the following table.
 
 ==================  ========================  ========================
 Check               Cluster                   Lane
 ==================  ========================  ========================
-gate level          24 of 24 items, 245 s     24 of 24 items, 247 s
+gate level          24 of 24 items, 224 s     24 of 24 items, 233 s
 lines               1,161 of 1,161            500 of 500
 branches            503 of 504                188 of 189
 mutants, all        28 of 30                  27 of 30
@@ -1091,12 +1094,14 @@ random starts and from all ones. The branch arm not reached at either level
 is the grade's: a threshold broadcast in the cycle of a commit to the same
 slot.
 
-Neither draw holds a mutant in the logic of ECO 4. The cluster's survivors
-are mutants 1, 9, 98 and 99, with the reasons of sections 3 and 6.3. Mutant
-23, which survived in the eco revision, the grade and ECO 3, is caught by the
-run at seed 21. The lane's survivors are mutants 11, 12, 18, 94, 103 and
-108, the six of the eco lane (section 4), of which the last three are
-mutants 95, 104 and 109 of its draw.
+Neither draw holds a mutant in the logic of ECO 4, the two delayed copies,
+their OR and the identifiers. The cluster's survivors are mutants 1, 9, 98
+and 99, with the reasons of sections 3 and 6.3. Mutant 23 (section 4.1) is
+caught by ``drop``, and was caught by the run at seed 21 as well in a run
+of the check made before the borrow line was added. The lane's survivors
+are those of the ECO 3 lane, with its numbers (section 6.3). The same
+checks were run once before the borrow line, with the same verdicts and the
+same survivors.
 
 8.6 Not checked
 ---------------
@@ -1124,6 +1129,6 @@ are not. The DROP_OFF-over-sign-planes check rests on the RTL's commit 14
 cycles after the last fill beat and fails where no line of set 1 finished
 before the clearing write.
 
-The mutants checks of both levels were run on the RTL only, and their
-figures rest on the draws above. The seed sweep covers the random margin
-run alone.
+Neither mutants draw holds a site of ECO 4's logic, which is judged by the
+faults of section 8.3 alone. The seed sweep covers the random margin run
+alone.
