@@ -21,8 +21,8 @@ A search runs in four phases:
    complete and a block set is held by all four lanes.
 3. End of scan. The memory controller sends the end-of-scan mark.
 4. Result output. After the last score is inserted, the cluster streams 16
-   results for every loaded query on the result port and then returns to
-   query load.
+   results for every loaded query on the result port and returns to query
+   load 5 cycles after the last result beat is taken.
 
 2 Cluster ports
 ===============
@@ -140,14 +140,15 @@ are queued behind the held descriptor.
 
 The end-of-scan mark is a single beat with ``fill_tuser`` = 1 and
 ``fill_tdata[255]`` = 1. ``fill_tdest`` and ``fill_tlast`` are ignored. A set
-is open from the cycle its first descriptor goes to a lane until every lane
+is open from the cycle the port takes its first descriptor until every lane
 holds its packet. The mark closes the open set. A lane that is partway
 through its packet is padded with zero data beats up to the 256th, and a lane
 that has no packet of the set is given an empty one, a lone descriptor with
 both line counts 0. Lines below the line count whose words were padded are
 scanned as zero vectors. The set then starts like any other, and the search
 ends once every set has been scanned against every query. A mark with no set
-open closes nothing.
+open closes nothing. The mark may come before the batch is complete, and the
+search then ends once the batch is complete and every set has been scanned.
 
 4.4 Flow control
 ----------------
@@ -157,7 +158,7 @@ has reported that it is out of reset, a few cycles after release. It falls in
 the cycle after the end-of-scan mark is taken and stays 0 through result
 output, until the cluster returns to query load.
 
-While no descriptor is held and the cluster is not in result output,
+While no descriptor is held and no end-of-scan mark has been taken,
 ``fill_tready`` is 1 in every cycle, so the port accepts one beat per cycle,
 descriptors and data beats alike. A set's four packets of 257 beats each thus
 take 1,028 cycles when the controller offers a beat in every cycle.
@@ -190,8 +191,9 @@ until each beat is taken, and the port holds its beat while ``result_tready``
 is 0.
 
 Ranking orders by score, the higher first, and between equal scores by vector
-ID, the lower first. The list of a query is the exact top 16 of every line
-scanned against it, whatever order the lanes finish in.
+ID, the lower first. Lines equal in score and vector ID are separate lines,
+and each can take a place in the list. The list of a query is the exact top
+16 of every line scanned against it, whatever order the lanes finish in.
 
 6 Register ring
 ===============
@@ -221,20 +223,27 @@ The node answers a request with a reply of the same address and hop 0. A read
 reply carries the register's value in its data word, a write reply the value
 written. The kind is 3 (error) for an address that is not in the node's map
 and around a core reset (section 7). An error reply carries the written value
-for a write and 0 for a read. A write to a read-only register is ignored and
-answered with kind 2.
+for a write and 0 for a read. A write answered with kind 3 changes no
+register. A write to a read-only register is ignored and answered with
+kind 2.
 
 6.2 Rules
 ---------
 
 Only one request may be outstanding on the whole ring. The host sends the next
-request only after the reply to the previous one has left ``ring_out``.
+request only after the reply to the previous one has left ``ring_out``. A word
+that passes the cluster leaves ``ring_out`` 7 ``ring_clk`` cycles after it
+entered ``ring_in``, and a reply leaves 13 ``ring_clk`` cycles after its
+request's header entered. Each of the two synchronizers that the request and
+its reply cross can delay the reply by one more ``ring_clk`` cycle, so a host
+that has no reply 15 ``ring_clk`` cycles after the header entered takes the
+request as lost.
 
 A node drops every word that reaches it while it holds a request, passing
 words included, from the cycle after the request's data word until its
-reply's data word is sent. A header that is not followed by a word in the
-next cycle is dropped with no reply, and the next word after a gap is always
-taken as a header.
+reply's data word is sent. A node that takes a header not followed by a word
+in the next cycle drops it with no reply. A header that passes the node goes
+on alone. The next word after a gap is always taken as a header.
 
 6.3 Cluster registers (hop 0)
 -----------------------------
@@ -245,7 +254,7 @@ The cluster's register map is given in the following table.
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
 0x00     ID          RO    0x5A01   block identifier; 0x5A02 in the grade's ECO 3 revision, 0x5A03 in its ECO 4 revision
-0x01     STATUS      RO    0x0000   [1:0] phase (0 load, 1 scan, 2 scan after the end-of-scan mark, 3 output), [6:2] queries loaded, [7] end-of-scan seen
+0x01     STATUS      RO    0x0000   [1:0] phase (0 load, 1 scan, 2 scan after the end-of-scan mark, 3 output), [6:2] queries loaded, [7] end-of-scan seen; [6:2] and [7] read 0 from the return to query load
 0x02     SETS        RO    0x0000   block sets started in this search
 0x03     SCRATCH     RW    0x0000   no function
 0x04     INSERTS     RO    0x0000   list insertions in this search, bits [15:0]
@@ -266,7 +275,7 @@ specification, sections 15.2 and 15.3).
 Address  Name        Type  Reset    Content
 =======  ==========  ====  =======  ================================================
 0x00     ID          RO    0x5A10   lane identifier; 0x5A11 in the grade's ECO 3 revision, 0x5A12 in its ECO 4 revision
-0x01     STATUS      RO    0x0000   [7:0] passes finished in this search
+0x01     STATUS      RO    0x0000   [7:0] passes finished since the counters were cleared
 0x02     FINISHED    RO    0x0000   lines that reached plane 0 and passed, bits [15:0]
 0x03     DROPPED     RO    0x0000   lines dropped, bits [15:0]
 0x04     SCRATCH     RW    0x0000   no function
@@ -302,20 +311,23 @@ identifiers read 0x5A12 in every lane and 0x5A03 at the cluster.
 Software writes every reserved bit as 0 on every revision. A bit that is
 reserved in one revision can be given a function in a later one, as bit 8
 of MARGIN is, and a 1 written there would then change the function. The
-identifiers and the read-back of a write of 0x01FF to MARGIN tell the
+identifiers and the read-back of a write of 0x00FF to MARGIN tell the
 revisions apart, as the following table gives.
 
 =====================  ==========  ==========  =========================
-Revision               Lane ID     Cluster ID  MARGIN after 0x01FF
+Revision               Lane ID     Cluster ID  MARGIN after 0x00FF
 =====================  ==========  ==========  =========================
 base                   0x5A10      0x5A01      0x0000
 eco, 1.1 GHz grade     0x5A10      0x5A01      0x00FF
-grade with ECO 3       0x5A11      0x5A02      0x01FF
-grade with ECO 4       0x5A12      0x5A03      0x01FF
+grade with ECO 3       0x5A11      0x5A02      0x00FF
+grade with ECO 4       0x5A12      0x5A03      0x00FF
 =====================  ==========  ==========  =========================
 
+Software then writes MARGIN with the value it means to use.
+
 The counters wrap. They keep their values after a search and are cleared when
-the first pass of the next search is committed to the lane.
+the first pass of the next search is committed to the lane, so a search with
+no block set leaves them as the search before it left them.
 
 7 Resets
 ========
@@ -328,7 +340,8 @@ cluster and in every lane. Each is asserted asynchronously and released
 through a two-flop synchronizer of its domain at each level, so a domain
 leaves reset at the second rising edge of its clock after its pin rises. Every
 register takes its reset synchronously, and both clocks must run while either
-reset is asserted.
+reset is asserted. ``ring_clk`` may stop while no request is outstanding,
+outside a reset and the 10 ``ring_clk`` cycles after each release.
 
 At power-up both resets must be asserted together for at least 6 ``ring_clk``
 cycles. The reset handshake of the ring nodes is held in flops without a
@@ -341,14 +354,17 @@ is 0, and every word on ``ring_in`` is dropped, including words sampled at the
 first two ``ring_clk`` edges after ``ring_rst_n`` rises. After either reset, a
 stream transfer may be offered in the first cycle and is taken as soon as the
 port's ready signal is 1, and a ring request may be sent from the third
-``ring_clk`` edge after ``ring_rst_n`` rises.
+``ring_clk`` edge after ``ring_rst_n`` rises. After resets of both domains that
+overlap, power-up included, a request sent up to 10 ``ring_clk`` cycles after
+the later release may get kind 3 and is not done, and a later request is
+served.
 
 7.2 Reset of one domain
 -----------------------
 
-The outcome of a reset of one domain alone is given in the following table.
-No ring request is replayed or invented, and every request gets at most one
-reply.
+The outcome of a reset of one domain while the other domain runs is given in
+the following table. No ring request is replayed or invented, and every
+request gets at most one reply.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +375,10 @@ reply.
      - Ring reset alone
    * - search
      - Aborted. Queries, lists, thresholds, block sets and counters are lost.
-       The cluster returns to query load.
+       The cluster returns to query load. The next query beat is taken as the
+       first beat of a new batch, and fill data beats are discarded until a
+       descriptor, so the dispatcher restarts at a query and the memory
+       controller at a set.
      - Goes on untouched.
    * - memory contents
      - Kept, and never read before they are written again.

@@ -469,10 +469,11 @@ relies on.
 10 Register ring
 ================
 
-The ring runs through the cluster's node and then lanes 0 to 3, one stage per
-node on ``ring_clk`` (Sabik-VSE cluster interfaces, section 6). The ring side
-of a node holds the request it has taken (kind, address and data) and changes
-its request toggle, which crosses into ``clk`` through a two-flop synchronizer.
+The ring runs through an entry register, the cluster's node, lanes 0 to 3
+and an exit register, one stage per node on ``ring_clk`` (Sabik-VSE cluster
+interfaces, section 6). The ring side of a node holds the request it has taken
+(kind, address and data) and changes its request toggle, which crosses into
+``clk`` through a two-flop synchronizer.
 The register side performs the access, holds the reply data and changes its
 reply toggle, which returns the same way.
 
