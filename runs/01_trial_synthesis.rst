@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 01: trial synthesis and read banks
-=====================================
+======================================
 
 1 Purpose
 =========

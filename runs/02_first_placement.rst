@@ -1,6 +1,6 @@
-===================================
+======================================
 Run 02: first placement of both levels
-===================================
+======================================
 
 1 Purpose
 =========

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 07: base closure, rebuilt from a clone
-=========================================
+==========================================
 
 1 Purpose
 =========

@@ -1,6 +1,6 @@
-=======================================================================
+========================================================================
 Run 16: release run of 1.0, the grade with spares and its ECO 3 revision
-=======================================================================
+========================================================================
 
 1 Purpose
 =========

@@ -75,9 +75,20 @@ Run  Level, stage reached           WNS (ps)   TNS (ps)    Hold      Overflow   
 16   fast lane ECO 3, release PASS  +93.5      0           +3.1      0          0         21549  20472 die
 16   fast cluster ECO 3, rel. PASS  +53.3      0           +6.5      0          0         29868  154483 box
 16   fast both levels flat          +43.0      0           +6.2      n/a        n/a       n/a    n/a
-18   fast lane ECO 4, sign-off PASS +93.5      0           +3.3      0          0         21549  20472 die
-18   fast cluster ECO 4, s/o PASS +53.3      0           +6.5      0          0         29868  154483 box
+18   fast lane ECO 4, s/o PASS      +93.5      0           +3.3      0          0         21549  20472 die
+18   fast cluster ECO 4, s/o PASS   +53.3      0           +6.5      0          0         29868  154483 box
 18   fast both levels flat, ECO 4   +43.0      0           +6.2      n/a        n/a       n/a    n/a
+19   lane, release PASS             +64.8      0           +7.7      0          0         25180  20353 die
+19   cluster, release PASS          +29.1      0           +10.4     0          0         33625  154149 box
+19   eco lane, release PASS         +59.8      0           +7.5      0          0         25393  20353 die
+19   eco cluster, release PASS      +29.2      0           +10.4     0          0         33625  154149 box
+19   fast lane, release PASS        +93.5      0           +3.4      0          0         21549  20472 die
+19   fast cluster, release PASS     +53.3      0           +6.5      0          0         29868  154483 box
+19   fast lane ECO 3, release PASS  +93.5      0           +3.1      0          0         21549  20472 die
+19   fast cluster ECO 3, rel. PASS  +53.3      0           +6.5      0          0         29868  154483 box
+19   fast lane ECO 4, release PASS  +93.5      0           +3.3      0          0         21549  20472 die
+19   fast cluster ECO 4, rel. PASS  +53.3      0           +6.5      0          0         29868  154483 box
+19   fast both levels flat, ECO 4   +43.0      0           +6.2      n/a        n/a       n/a    n/a
 ===  =============================  =========  ==========  ========  =========  ========  =====  ==============
 
 Records:
@@ -111,3 +122,5 @@ Records:
   1.2 against run 15 (17_scan_hops.rst)
 - Run 18, ECO 4 on the ECO 3 revision at both levels, each level signed off
   (18_eco4.rst)
+- Run 19, release run of both 1.0 revisions, the grade, its ECO 3 and its
+  ECO 4 revision from a clean clone, release 1.4 (19_release.rst)
