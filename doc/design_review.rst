@@ -1075,10 +1075,10 @@ the following table, and VF-1 of section 9 is closed by ECO 4.
      - moderate
      - The test is one of ECO 4's tests (``eco/eco4_tests.patch``). It is
        run once on ECO 3's RTL, where it must fail, and the ECO 3 revision
-       keeps its tests of release 1.3, with the fault as its erratum.
+       keeps its own tests, without ECO 4's, with the fault as its erratum.
      - the VF-1 test on ECO 3's RTL and on ECO 4's RTL and netlists; ECO 3's
        bench in the release run
-     - fixed: fails on ECO 3's RTL (``drop hold: DROPPED of lane 3 reads 12``), passes on ECO 4's RTL and on both levels' netlists (run 18)
+     - fixed: fails on ECO 3's RTL (``drop hold: DROPPED of lane 3 reads 12``), passes on ECO 4's RTL and on both levels' netlists (run 18); ECO 3's bench passes in the release run (run 19)
    * - EF-2
      - The plan's write timing did not hold. From DROP_OFF 1 and margin 255,
        a write of both to 0 in cycle w lets the stated rule drop a line

@@ -345,4 +345,6 @@ in the lane and +53.3 ps at the cluster at SS, hold +3.3 ps and +6.5 ps at
 the worst corner (run 18). It used 16 spares in each lane and none at the
 cluster, so 368 of the lane's spares and 554 of the cluster's stay free,
 ties aside, for a later change. ``make handoff`` writes its views into
-``build/handoff/fast_eco4``, with the lane's LEF equal to the grade's.
+``build/handoff/fast_eco4``, with the lane's LEF equal to the grade's. The
+ECO 4 revision is released in release 1.4 with the earlier revisions (run
+19, commit 4d7fa0a), whose release run repeated run 18's figures.

@@ -1868,7 +1868,7 @@ of the ECO 3 revision, in the hardware, and keeps the bound of section
 18.9.5 as it is stated there, because host software and silicon validation
 rely on the bound and not on the pipeline. The ECO 3 revision stays as
 released (release 1.3), and the fault is its erratum (Sabik-VSE cluster
-integration notes, section 11).
+integration notes, section 12.1).
 
 18.10.1 Fault
 ~~~~~~~~~~~~~

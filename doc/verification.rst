@@ -867,8 +867,9 @@ in the lanes and 0x5A03 at the cluster (Sabik-VSE cluster specification,
 section 18.10). Its testbench and reference model are those of the ECO 3
 revision with the changes of ``eco/eco4_tests.patch``, which make applies
 after ``eco/eco4_drop_hold.patch`` to the ECO 4 copy of the sources. The
-ECO 3 revision keeps the bench of release 1.3, and every one of its twelve
-runs still passes on the ECO 3 RTL (run ``cf_eco3_rtl_r2``).
+ECO 3 revision keeps its own bench, without those changes, and every one of
+its twelve runs still passes on the ECO 3 RTL (run ``cf_eco3_rtl_r2``, and
+the release run of run 19).
 
 The checks of the earlier revisions are kept. Two short runs of the ECO 3
 revision share one simulation in ECO 4 (``+test=short +next=onequery``,
