@@ -312,7 +312,9 @@ The ECO 4 revision's flat check at FF, functional mode:
 
 ``.ci/run`` on a clean clone of commit 2094dad, with an empty ``HOME``,
 ended with exit status 0 after 1,128 s, beside the first half hour of the
-release run. Commit 2094dad differs from 4d7fa0a in documents only.
+release run, and on a clean clone of commit 0fafcf1, which declares the
+release, after 1,081 s on an otherwise idle machine. Both commits differ
+from 4d7fa0a in documents only.
 
 7 Not done
 ==========
