@@ -132,9 +132,10 @@ because the reset handshake of the ring nodes starts from a known state only
 if they overlap. After that either may be asserted alone, with the outcomes of
 Sabik-VSE cluster interfaces, section 7.2. The chip must not offer a ring
 request until the third ``ring_clk`` edge after ``ring_rst_n`` rises. After
-resets of both domains that overlap, power-up included, a request sent up to
-10 ``ring_clk`` cycles after the later release may get kind 3 and is not done,
-and a later request is served.
+resets of both domains that overlap, or where one begins within 10
+``ring_clk`` cycles after the other's release, power-up included, a request
+sent up to 10 ``ring_clk`` cycles after the later release may get kind 3 and
+is not done, and a later request is served.
 
 7 Scan
 ======

@@ -233,11 +233,13 @@ kind 2.
 Only one request may be outstanding on the whole ring. The host sends the next
 request only after the reply to the previous one has left ``ring_out``. A word
 that passes the cluster leaves ``ring_out`` 7 ``ring_clk`` cycles after it
-entered ``ring_in``, and a reply leaves 13 ``ring_clk`` cycles after its
-request's header entered. Each of the two synchronizers that the request and
-its reply cross can delay the reply by one more ``ring_clk`` cycle, so a host
-that has no reply 15 ``ring_clk`` cycles after the header entered takes the
-request as lost.
+entered ``ring_in``. A reply leaves 13 ``ring_clk`` cycles after its request's
+header entered, but a kind 3 reply that the ring side gives itself around a
+core reset can leave from 10. Each of the two synchronizers that a request and
+its reply cross can add one ``ring_clk`` cycle, and a request held after a
+ring reset (section 7.2) waits until at most 10 ``ring_clk`` cycles after
+``ring_rst_n`` rose, so a host that has no reply 23 ``ring_clk`` cycles after
+the header entered takes the request as lost.
 
 A node drops every word that reaches it while it holds a request, passing
 words included, from the cycle after the request's data word until its
@@ -354,10 +356,11 @@ is 0, and every word on ``ring_in`` is dropped, including words sampled at the
 first two ``ring_clk`` edges after ``ring_rst_n`` rises. After either reset, a
 stream transfer may be offered in the first cycle and is taken as soon as the
 port's ready signal is 1, and a ring request may be sent from the third
-``ring_clk`` edge after ``ring_rst_n`` rises. After resets of both domains that
-overlap, power-up included, a request sent up to 10 ``ring_clk`` cycles after
-the later release may get kind 3 and is not done, and a later request is
-served.
+``ring_clk`` edge after ``ring_rst_n`` rises. After resets of both domains
+that overlap, or where one begins within 10 ``ring_clk`` cycles after the
+other's release, power-up included, a request sent up to 10 ``ring_clk``
+cycles after the later release may get kind 3 and is not done, and a later
+request is served.
 
 7.2 Reset of one domain
 -----------------------
@@ -402,7 +405,8 @@ request gets at most one reply.
        served.
      - Held by the node until its handshake ends, within 10 ``ring_clk``
        cycles after ``ring_rst_n`` rises, and then served. It is never
-       refused.
+       refused, unless the ring reset began within 10 ``ring_clk`` cycles
+       after ``rst_n`` rose (section 7.1).
 
 8 Lane ports
 ============
